@@ -137,3 +137,114 @@ and sends the ``COPIES`` sum beats in slot order.
 Sum pipeline. An 11-bit subtract and square take about 870 ps at SS, so the pipeline is cut by
 delay: subtract with partial products, carry-save squares into the tree, tree and final add,
 accumulate. That is four cycles after the beat.
+
+Throughput
+----------
+
+An 8K picture coded as 7680x4352 has 120 x 68 = 8,160 CTUs. At 120 pictures a second that is
+979,200 CTUs a second, or 1,440 cycles of 709 ps a CTU. With a 40% margin the block must
+sustain one CTU per 1,024 cycles.
+
+* Processing: a unit pair takes 16 cycles, so 64 units take 512 cycles. A unit row with a ninth
+  unit takes 80 cycles, because the ninth unit takes a pair's slot alone. The bottom right CTU
+  (9 x 9 units) takes 720 cycles.
+* Input: each stream delivers one item a cycle at most. ``src_`` carries 544 beats for CTUs below
+  the first CTU row, ``rec_`` 512 and ``edge_`` 64. The source stream therefore sets the input
+  rate at 544 cycles a CTU.
+* Input of CTU n+1 overlaps processing of CTU n through the double-buffered tiles, so the
+  sustained rate is the larger of the two, about 544 cycles a CTU, and 720 for the bottom right
+  CTU alone. Both lie well inside 1,024 cycles. The margin absorbs stalls on the input streams.
+
+Sum latency
+-----------
+
+The last beat of a CTU leaves a copy at cycle T and ``dbk_data`` at T+1. The sums take four
+cycles (subtract with partial products, carry-save squares into the tree, tree and final add,
+accumulate), so every slot's sums are ready at T+4. ``lanai_output`` sends slot s at T+5+s. The
+last sum beat leaves ``COPIES`` + 3 cycles after the last ``dbk_`` beat: 9 at 6 copies and 11 at
+8, against the limit of 12.
+
+Memories
+--------
+
+=================  =========================  ===================================================
+group              macros                     organization
+=================  =========================  ===================================================
+line buffer        10 x ``fakeram7_256x256``  a word holds a 4-column half-group of luma rows 60
+                                              to 63 with its 2x2 Cb and 2x2 Cr (240 bits), and
+                                              16 bits of edge fields of the block above it
+tiles              8 x ``fakeram_256x128``    a word holds one window row of a unit column: luma
+                                              columns 8g-4 to 8g+3 and chroma columns 4g-2 to
+                                              4g+1 (120 bits); reconstructed and source, double
+                                              buffered, two macros a buffer
+borders            2 x ``fakeram_256x128``    columns 60 to 63 of every row for the next CTU,
+                                              the staged top border and the source rows above
+                                              the CTU
+=================  =========================  ===================================================
+
+Packing:
+
+* Line buffer: 7,680 columns make 1,920 half-groups of 4 columns. Half-group h lives in macro
+  h mod 10 at address h / 10, so each macro uses 192 of its 256 words, and the two half-groups of
+  a window lie in different macros and are read in one cycle.
+* Edge fields in the line buffer: a block's QpY and no-filter flag stand in both of its
+  half-group words, and the lower left-edge bS in the left one (10 of the 16 spare bits). A
+  unit at an interior CTU corner reads QpY of the block above-left from the right half-group,
+  which the next CTU has not yet overwritten.
+* Tiles: a CTU has 64 rows of 8 window words, 512 words, in two macros split by luma row bit 1
+  (address = row bits 5:2, row bit 0, word index). The eight rows of a unit are then four in
+  each macro, read two a cycle in a unit's four cycles.
+* Macro read data leave 240 ps after the clock (218 ps typical with the 10% derate of a
+  typical-only view), so every macro output is registered before any logic.
+
+Floorplan
+---------
+
+The outline is an L in a 2:1 bounding box, with the north-east corner (40% of the width by 45%
+of the height) notched for the motion-compensation block's reference-cache macros. The L's area
+is 0.82 of the box, so with a box of 2H by H:
+
+* L area = (cell area + macro area) / 0.62, and H = sqrt(L area / 1.64).
+* Macro area: 10 x 33.25 x 84 + 10 x 16.72 x 84 = 41,975 um2.
+* With the plan's estimate of 14,000 um2 of cells, the L is 90,280 um2 and the box about
+  469 x 235 um. The west arm is 0.6 of the width (281 um) and the lower arm 0.55 of the height
+  (129 um). The floorplan script derives the outline from the synthesized cell area in the same
+  way.
+
+Macros stand 84 um tall with all pins on one 84 um edge on M4, in rows of facing pairs that share
+a channel:
+
+* Channel width: a facing pair of line-buffer macros brings 2 x 523 signal pins to one channel,
+  and each of those nets runs along the channel to its mouth. A 15 um channel holds about 415
+  M3, 310 M5 and 235 M7 tracks, about 960 in all, which is close to the demand. Narrower
+  channels get no taps either.
+* Row A, north edge of the west arm: six line-buffer macros as three facing pairs, 3 x (2 x
+  33.25 + 15) = 244.5 um, channels open to the south.
+* Row B, south edge of the west arm: ten tile and border macros as five facing pairs, 5 x (2 x
+  16.72 + 15) = 242.2 um, channels open to the north. The gap of about 39 um at its east end
+  takes the ``dbk_`` pins.
+* Lower arm, south edge: four line-buffer macros as two facing pairs, 163 um of its 188 um. The
+  gap at the east end takes the ``sse_`` output stage and pins.
+* The logic band between the rows is 235 - 2 x 84 = 67 um tall in the west arm and 129 - 84 =
+  45 um in the lower arm. It follows the data: input stage at the west pins, window assembler
+  and front end at the inner corner of the L, copies along the band on both sides with slot 0
+  next to the ``dbk_`` gap, sums out at the east end. The register file sits at the east end of
+  row A next to the north pins.
+* Macros are mirrored in x only, never rotated. The grid is straps on M8 and M9 over the L, with
+  via stacks to the M1 rails and to the macros' M4 supply pins. Signals stay on M1 to M7.
+
+Clocks, resets and test
+-----------------------
+
+* ``fab_clk`` runs only the register file. Configuration crosses to ``core_clk`` as one set
+  with a request and acknowledge over held data, and status returns the same way.
+* Each reset is synchronized for assertion and release in its own domain. Ready and valid
+  outputs are registers cleared by that reset, together with the logic behind them.
+* Registers use synchronous resets, because no ASAP7 scan flop has an asynchronous one.
+  Datapath registers have no reset.
+* Clock gates (``lanai_clock_gate``, test enable on ``scan_en``): one per slot for its copy and
+  sums, one for the source transpose, one for the front-end tables, one for the register file.
+  They close between CTUs and when idle, and each domain's reset opens them.
+* Full scan with 16 mux-D chains that never mix clock domains, swapped and stitched by location
+  in the flow. The reset synchronizers' first stages are left off the chains, and ``scan_mode``
+  takes the internal resets from the pins.

@@ -1,0 +1,33 @@
+{
+  "top": "lanai_dbf",
+  "files": [
+    "rtl/lanai_pkg.sv",
+    "rtl/lanai_sync.sv",
+    "rtl/lanai_clock_gate.sv",
+    "rtl/lanai_ram_line.sv",
+    "rtl/lanai_ram_tile.sv",
+    "rtl/lanai_dbf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lanai_dbf_tb",
+    "files": ["tb/lanai_dbf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lanai_model.py",
+  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lanai_dbf_func.sdc"]},
+  "goal": {"figure": "bench_ctu_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,87 @@
+Lanai-DBF design review
+=======================
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part
+in it, working concrete cases step by step. A second reading of the plan followed. Every case
+below held for the plan as it then stood, and the plan and specification were changed for each.
+The last column names the testbench run (``+test=NAME``) or flow run that covers the case.
+
+======  ========  ==========================================  ==========================================  ==============================
+id      severity  failing case                                fix                                         covered by
+======  ========  ==========================================  ==========================================  ==============================
+DR-1    serious   The first unit column of a CTU needs        The front end keeps the previous CTU's      ``pictures`` (3x3, QpY changing
+                  QpY, no-filter and the top-edge bS of the   eight right-column edge words (the used     per CTU, slot 0 offsets
+                  previous CTU's right-column blocks. With    fields) in registers.                       nonzero), checked at every
+                  edge words kept only for the current and                                                vertical CTU edge
+                  next CTU, those of CTU n+1 had overwritten
+                  them, and 119 of 120 CTU edges of a row
+                  used wrong beta and tc.
+DR-2    serious   The row above's edge words (30,720 bits     Each bottom block's edge fields ride in     ``pictures`` (3x3, QpY changing
+                  for 960 blocks) did not fit a border        the spare 16 bits of its two line-buffer    between CTU rows), every
+                  macro beside the borders.                   words and are staged with the top border.   horizontal CTU edge
+DR-3    serious   With one luma filter alternating V(u) and   Units go in pairs (V u, V u+1, H u,         RTL assertion on the control
+                  H(u-1), and half windows reused from 8      H u+1), filter depth at most 4,             strobes in every run; window
+                  cycles earlier, the last beat came 32 to    window-aligned tile words, beats in         latency 29 cycles in the
+                  41 cycles after the first read.             column order. 29 cycles.                    plan's cycle table
+DR-4    serious   The corner unit of an interior CTU needed   Left border merged into the tile words at   ``pictures`` (3x3: corner units
+                  720 bits from one single-port border        input; top border, corner included,         of the interior CTU) with the
+                  macro in a 4-cycle slot, so the schedule    staged window-aligned. A unit reads at      latency assertion on
+                  slipped once a CTU.                         most four words from any macro.
+DR-5    serious   Reset makes the block idle and idle         Each domain's reset opens every clock       ``reset_timing`` from a random
+                  closes the clock gates, so registers        gate of that domain. The minimum reset      start, at the minimum length,
+                  behind a gate kept their power-up values    length counts those cycles.                 then an access in the first
+                  and the first access could finish a stale                                               cycle after release
+                  write.
+DR-6    serious   A toggle handoff lost or invented a         Request and acknowledge over held data.     ``resets`` and ``reset_timing``
+                  configuration when one side was reset       The core requests a full reload on          (each reset in each cycle of a
+                  mid-transfer.                               leaving reset, each side ignores the        handoff, then a picture
+                                                              handshake while the other is in reset.      checked bit-exact)
+DR-7    serious   ``rec_ready`` stayed high in the cycle the  Ready and valid outputs are registers       ``resets`` (reset with
+                  core reset fell, and an AHB write right     cleared by the synchronized reset with the  ``rec_valid`` high; AHB write
+                  after the fabric reset completed OKAY       logic behind them (see R-4).                and read in the first cycle
+                  while the register file was still in        ``ahb_hreadyout`` holds a transfer until    after each reset)
+                  reset, and was lost.                        the synchronized release.
+DR-8    serious   The first sum stage held an 11-bit          Sum pipeline cut by delay: subtract with    per-stage slack report at
+                  subtract and square (870 ps at SS), and     partial products, carry-save squares,       placement and after routing
+                  the stages spread by 500 ps.                tree and final add, accumulate.
+DR-9    minor     A picture one CTU wide deferred the write   Defer only where another CTU follows in     ``pictures`` (1x3)
+                  of columns 60 to 63 to a CTU that never     the row.
+                  comes.
+DR-10   minor     At QpY 51, bS 2 and tc offset +6 the tc     Front-end adders sized for -24 to 65        ``limits``
+                  index reaches 65 before the clip, and at    before the clip.
+                  -12 with -6 it goes negative.
+DR-11   minor     The plan's unit table and latency items     Corrected in the plan.                      first synthesis cell count
+                  did not add up.
+R-1     serious   QpY of the above-left block is lost at      QpY and no-filter go into both half-group   ``pictures`` (3x3, QpY changing
+                  every interior CTU corner: its edge fields  words of a block, the lower left-edge bS    at every CTU)
+                  sat in one half-group word, which the next  into the left one.
+                  CTU overwrites before the corner unit
+                  reads it.
+R-2     serious   The sums left out rows 60 to 63 of every    The source stream resends the four rows     every case-driven run (sums
+                  CTU row but the last, which the horizontal  above each CTU (32 beats). They are held    checked over the whole
+                  CTU edge changes, so a candidate that       in the reconstructed border macro and       picture)
+                  damages them could win.                     summed with the first unit row.
+R-3     serious   After a core reset a picture could start    The ready outputs stay low after a core     ``resets``
+                  before the reloaded configuration reached   reset until the core holds a configuration
+                  the core, and ran with reset values.        from the register file.
+R-4     serious   The asynchronously asserted reset gated     Reset assertion is synchronized too, and    ``resets`` (ready low from the
+                  ``rec_ready`` and cleared valid outputs at  the ready and valid registers are cleared   synchronized reset on); the
+                  an arbitrary time, inside the setup window  by that reset with the logic behind them.   reset crossing in sign-off
+                  of running neighbours.
+R-5     serious   "Next picture start" differed between the   The configuration is sampled at a           ``config`` (pictures back to
+                  input stage and the front end while two     picture's first accepted item and carried   back with different offsets,
+                  pictures overlapped, so the last CTU of a   with the tile buffer.                       not drained)
+                  picture could run with the next one's
+                  offsets.
+R-6     serious   After a core-only reset the three streams   The interface requires the senders to       ``resets`` (streams restarted at
+                  could stay offset from each other for       restart at a picture's first item after a   a picture start after a core
+                  good, since nothing marks a CTU or          core reset (they share ``core_rst_n`` in    reset, checked bit-exact)
+                  picture.                                    the SoC), and ready stays low until the
+                                                              configuration is loaded.
+======  ========  ==========================================  ==========================================  ==============================
+
+Checked and found sound in the first review: self-containment of luma and 4:2:0 chroma window
+units, vertical before horizontal edges, the beat format, tile and line-buffer capacity and
+addressing, the 36-bit sums, macro clock-to-output of 240 ps with the derate, port budgets
+against pin positions, the outline and macro rows at 468 x 234 um (also at 3 and 8 copies), and
+throughput against 1,024 cycles.
