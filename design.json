@@ -6,28 +6,86 @@
     "rtl/lanai_clock_gate.sv",
     "rtl/lanai_ram_line.sv",
     "rtl/lanai_ram_tile.sv",
+    "rtl/lanai_reset_sync.sv",
+    "rtl/lanai_regs.sv",
+    "rtl/lanai_luma_filter.sv",
+    "rtl/lanai_chroma_filter.sv",
+    "rtl/lanai_transpose.sv",
+    "rtl/lanai_copy.sv",
+    "rtl/lanai_sse.sv",
+    "rtl/lanai_output.sv",
+    "rtl/lanai_input.sv",
+    "rtl/lanai_edge_param.sv",
+    "rtl/lanai_window.sv",
     "rtl/lanai_dbf.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lanai_dbf_tb",
-    "files": ["tb/lanai_dbf_tb.sv"],
+    "files": [
+      "tb/lanai_dbf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +case=pic_2x2 +seed=2",
+      "+test=pictures",
+      "+test=wide",
+      "+test=limits",
+      "+test=config",
+      "+test=resets",
+      "+test=reset_timing +verilator+rand+reset+2",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lanai_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lanai_dbf_func.sdc"]},
-  "goal": {"figure": "bench_ctu_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lanai_dbf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ctu_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

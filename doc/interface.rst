@@ -111,7 +111,10 @@ Every slot s deblocks the whole picture as H.265 specifies for Main 10, 4:2:0, w
 ``slice_beta_offset_div2`` and ``slice_tc_offset_div2`` from register ``SLOT_OFFSETS_s``,
 ``pps_cb_qp_offset`` and ``pps_cr_qp_offset`` from ``CHROMA_QP``, edges on the 8x8 luma grid with
 the bS values of the edge words, and QpY and the no-filter flag of the blocks on both sides of
-each edge. Chroma edges are filtered where they lie on the 16x16 luma grid and bS is 2.
+each edge. Chroma edges are filtered where they lie on the 16x16 luma grid and bS is 2. The bS
+of a chroma edge is taken per four-line luma segment, so each pair of chroma lines follows the
+bS of the four luma lines it covers. (A conforming encoder gives both segments of an 8x8 block
+edge the same bS 2, so this rule matters only for edge words that differ there.)
 All vertical edges of the picture are filtered before the horizontal ones, as in the standard.
 Only slot 0's samples leave the block.
 
