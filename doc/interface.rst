@@ -11,8 +11,8 @@ Ports
 -----
 
 All core ports are sampled and driven on the rising edge of ``core_clk``. AHB-Lite ports use
-``fab_clk``. ``COPIES`` is the slot count, set in the package ``lanai_pkg`` (6 in this
-implementation unless the plan says otherwise).
+``fab_clk``. ``COPIES`` is the slot count, set in the package ``lanai_pkg`` (3 in this
+implementation, see the plan).
 
 ================  =====  =====  =========  ==========================================
 port              dir    width  clock      use
@@ -198,13 +198,17 @@ Responses
 ~~~~~~~~~
 
 * IDLE and BUSY transfers, and any transfer with ``ahb_hsel`` low, get a zero-wait OKAY.
-* A read or write of a listed register, word-sized and aligned, gets a zero-wait OKAY. A write
-  takes effect at the end of its data phase. A read in the transfer that follows a write to the
-  same register returns the written value.
+* A read of a listed register, word-sized and aligned, gets a zero-wait OKAY.
+* A write of a listed RW register, word-sized and aligned, has one wait state (``ahb_hreadyout``
+  low in the first cycle of its data phase) and then OKAY. The wait state lets the field ranges
+  of ``ahb_hwdata`` be checked from a register, so no path runs from ``ahb_hwdata`` to the
+  response. The write takes effect at the end of its data phase. A read in the transfer that
+  follows a write to the same register returns the written value.
 * These get a two-cycle ERROR (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high),
   read data 0 and no effect: an ``ahb_hsize`` other than 2, an address with bits [1:0] not 0, an
-  unlisted address (including ``SLOT_OFFSETS_s`` for s >= COPIES), a write to ``ID`` or
-  ``STATUS``, and a write whose field is out of the range above.
+  unlisted address (including ``SLOT_OFFSETS_s`` for s >= COPIES), and a write to ``ID`` or
+  ``STATUS``. A write whose field is out of the range above gets the wait state and then the
+  two-cycle ERROR, with no effect.
 
 Configuration handoff
 ~~~~~~~~~~~~~~~~~~~~~

@@ -77,6 +77,8 @@ and 3 come first. Steps 0 and 1 are segment A (upper or left), steps 2 and 3 seg
 ======================  =====  ================================================================
 signal                  width  meaning
 ======================  =====  ================================================================
+``ahead_valid``         1      a filter step next cycle, with ``ahead_pass``, ``ahead_index``
+                               and ``ahead_unit`` as below, so a copy can register its selects
 ``step_valid``          1      a filter step this cycle
 ``step_pass``           1      0 vertical, 1 horizontal
 ``step_index``          2      step 0 to 3

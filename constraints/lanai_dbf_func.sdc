@@ -1,0 +1,52 @@
+# CLOCKS
+create_clock -name core_clk -period 709 [get_ports core_clk]
+create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+
+# MODE
+# Functional mode: scan shift and test mode are off.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+source [file join [file dirname [info script]] lanai_dbf_common.sdc]
+
+# CORE STREAMS
+set stream_inputs [get_ports {rec_valid rec_data* src_valid src_data* edge_valid edge_data*}]
+set_input_delay {*}$core_outside -max 280 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set stream_outputs [get_ports {rec_ready src_ready edge_ready}]
+set_output_delay {*}$core_outside -max 280 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# DEBLOCKED BEATS
+set_output_delay {*}$core_outside -max 320 [get_ports dbk_*]
+set_output_delay {*}$core_outside -min 0 [get_ports dbk_*]
+
+# SUMS
+set_output_delay {*}$core_outside -max 390 [get_ports sse_*]
+set_output_delay {*}$core_outside -min 0 [get_ports sse_*]
+
+# REGISTER BUS
+set bus_inputs [get_ports ahb_* -filter "direction == input"]
+set bus_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$fab_outside -max 1250 $bus_inputs
+set_input_delay {*}$fab_outside -min 0 $bus_inputs
+set_output_delay {*}$fab_outside -max 1250 $bus_outputs
+set_output_delay {*}$fab_outside -min 0 $bus_outputs
+
+# SCAN PORTS
+set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core_outside -max 280 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 280 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# RESETS
+# Both resets are asserted asynchronously at the ports and enter the block only through reset
+# synchronizers, since the scan bypass is off. Each is bounded by one period of its own domain in
+# place of a port budget.
+set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous input, no hold relation to core_clk.
+set_false_path -hold -from [get_ports core_rst_n]
+# Register file reset, bounded by one fab_clk period.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]
+# Asynchronous input, no hold relation to fab_clk.
+set_false_path -hold -from [get_ports fab_rst_n]

@@ -1,0 +1,65 @@
+LANAI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = lanai_dbf
+export DESIGN_NICKNAME = lanai_dbf
+export VERILOG_FILES = $(sort $(wildcard $(LANAI_ROOT)/rtl/*.sv))
+export SYNTH_NETLIST_FILES ?= $(LANAI_ROOT)/build/synth/lanai_dbf.v
+export SDC_FILE ?= $(LANAI_ROOT)/constraints/lanai_dbf_func.sdc
+
+# LIBRARIES
+# The netlist may use every Vt, so every Vt is loaded; the first gives taps, ties and fillers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# FLOORPLAN
+# CORE_UTILIZATION starts the stock floorplan, which floorplan.tcl then replaces with the L.
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 0
+export OUTLINE_ASPECT = 2
+export NOTCH_WIDTH_FRACTION = 0.40
+export NOTCH_HEIGHT_FRACTION = 0.45
+export MACRO_CHANNEL = 15
+export MACRO_ROW_END_GAP = 20
+export LOGIC_BAND_MIN = 20
+# Ceiling for the placed L; growth past it means repair, scan or clones have outgrown the outline.
+export L_UTILIZATION_LIMIT = 0.75
+export PINS_WEST = rec_* src_* edge_*
+export PINS_SOUTH = dbk_*
+export PINS_EAST = sse_*
+export PINS_NORTH = ahb_* core_clk fab_clk core_rst_n fab_rst_n scan_*
+export FOOTPRINT_TCL = $(LANAI_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LANAI_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LANAI_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LANAI_ROOT)/flow/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(LANAI_ROOT)/flow/taps.tcl
+export PDN_TCL = $(LANAI_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(LANAI_ROOT)/flow/pdn_straps.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Module regions along the band are a trial, off unless LAYOUT_REGIONS=1.
+export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(LAYOUT_REGIONS)),$(LANAI_ROOT)/flow/regions.tcl)
+export POST_GLOBAL_PLACE_TCL = $(LANAI_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(LANAI_ROOT)/flow/clone.tcl
+export SCAN_CHAINS = 16
+export SCAN_SYNC_PATTERN = *first_stage*
+export SCAN_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+export CLONE_PATTERN = *.broadcast_*
+export CLONE_COPY_PATTERN = ^g_slot\[[0-9]+\]
+export CLONE_MAX_LOADS = 24
+export CLONE_INVERTER = INVx2_ASAP7_75t_L
+export CLONE_SLACK_MARGIN = 70
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

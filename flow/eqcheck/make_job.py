@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Lay out an eqcheck run of a netlist against the RTL, and write its job file."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+TOP = "lanai_dbf"
+TEMPLATE = Path(__file__).with_name("job.yaml.in")
+
+
+def drop_scan_out(text):
+    """Take scan_out off the top's port list and keep its drivers on an inner wire."""
+    header = re.search(r"module\s+%s\s*\((.*?)\);" % TOP, text, re.S)
+    if not header:
+        sys.exit(f"make_job.py: no module {TOP} in the netlist")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if "scan_out" not in ports:
+        sys.exit("make_job.py: scan_out is not a port of the netlist")
+    ports.remove("scan_out")
+    text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+    text, count = re.subn(r"\boutput(\s*\[15:0\]\s*)scan_out\s*;", r"wire\1scan_out;", text)
+    if count != 1:
+        sys.exit(f"make_job.py: found {count} declarations of the output scan_out, not one")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("run_dir")
+    parser.add_argument("netlist")
+    parser.add_argument("stages")
+    parser.add_argument("budget_s", type=int)
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+    libraries = os.environ["LIBERTY_FILES"].split()
+    if not Path(args.netlist).is_file():
+        sys.exit(f"make_job.py: no netlist {args.netlist}")
+
+    # eqcheck refuses paths through a link and inputs in its own folder.
+    shutil.rmtree(args.run_dir, ignore_errors=True)
+    run_dir = Path(args.run_dir).resolve()
+    inputs = run_dir / "in"
+    inputs.mkdir(parents=True)
+
+    # scan_out is tied low in the RTL and carries the chains after layout, so neither design
+    # compares it.
+    command = ["tools/synthesize", "ref", "--top", TOP, "--remove-port", "scan_out",
+               "-o", str(inputs / "reference.v")]
+    for library in libraries:
+        command += ["--lib", library]
+    subprocess.run(command + args.rtl, check=True)
+
+    netlist = Path(args.netlist).read_text()
+    (inputs / "netlist.v").write_text(drop_scan_out(netlist))
+    shutil.copytree(args.stages, inputs / "stages")
+
+    job = TEMPLATE.read_text()
+    job = job.replace("@LIBERTY@", ", ".join(f"'{library}'" for library in libraries))
+    job = job.replace("@BUDGET@", str(args.budget_s))
+    (run_dir / "job.yaml").write_text(job)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,56 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set notch_x [[odb::dbDoubleProperty_find $block notch_x] getValue]
+set channel $::env(MACRO_CHANNEL)
+
+# MACROS BY MASTER
+# Each row takes its macros in dictionary order of the instance path, west to east.
+set line_macros {}
+set tile_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 { lappend line_macros [$inst getName] }
+    fakeram_256x128 { lappend tile_macros [$inst getName] }
+  }
+}
+set line_macros [lsort -dictionary $line_macros]
+set tile_macros [lsort -dictionary $tile_macros]
+if { [llength $line_macros] != 10 || [llength $tile_macros] != 10 } {
+  utl::error FLW 902 "macros: expected 10 line and 10 tile macros, found\
+    [llength $line_macros] and [llength $tile_macros]"
+}
+
+# FACING PAIRS
+# Pins lie on the west edge in R0; the west macro of a pair is mirrored (MY) to face east.
+proc macros_place_pairs { names x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {west east} $names {
+    set master [[$block findInst $west] getMaster]
+    set macro_width [expr {double([$master getWidth]) / $dbu}]
+    place_macro -macro_name $west -location [list $x $y] -orientation MY
+    set x [expr {$x + $macro_width + $::env(MACRO_CHANNEL)}]
+    place_macro -macro_name $east -location [list $x $y] -orientation R0
+    set x [expr {$x + $macro_width}]
+  }
+  return $x
+}
+
+set macro_height [expr {double([[[$block findInst [lindex $line_macros 0]] getMaster] getHeight]) / $dbu}]
+set row_a_end [macros_place_pairs [lrange $line_macros 0 5] 0 [expr {$height - $macro_height}]]
+set row_b_end [macros_place_pairs $tile_macros 0 0]
+set lower_end [macros_place_pairs [lrange $line_macros 6 9] $notch_x 0]
+puts [format "macros: row A ends at x %.3f, row B at %.3f, lower arm at %.3f of %.3f" \
+  $row_a_end $row_b_end $lower_end $width]
+
+foreach name [concat $line_macros $tile_macros] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if { [$box yMax] > [$die yMax] || [$box xMax] > [$die xMax] } {
+    utl::error FLW 903 "macros: $name lies outside the die"
+  }
+}

@@ -1,0 +1,241 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
+set fanout $::env(SCAN_ENABLE_FANOUT)
+
+proc scan_location { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to its port.
+proc scan_clock_port { net } {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set input ""
+    foreach pin {CLK A} {
+      if { [$driver findITerm $pin] ne "NULL" } {
+        set input [$driver findITerm $pin]
+        break
+      }
+    }
+    if { $input eq "" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc scan_port_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes the cells that drove a net which now has no load, back to the tie cell.
+proc scan_remove_dangling { net } {
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# SCAN FLOPS BY CLOCK
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set port [scan_clock_port [[$inst findITerm CLK] getNet]]
+  if { $port eq "" } {
+    utl::error FLW 920 "scan: no clock port found for [$inst getName]"
+  }
+  dict lappend domains $port $inst
+}
+set total 0
+dict for {port insts} $domains {
+  incr total [llength $insts]
+  puts "scan: [llength $insts] scan flops on $port"
+}
+
+# CHAINS PER CLOCK
+# Chains follow the flop count of each clock, at least one each, by largest remainder.
+set shares [dict create]
+set remainders {}
+set given 0
+dict for {port insts} $domains {
+  set exact [expr {double($chain_count) * [llength $insts] / $total}]
+  set whole [expr {max(1, int($exact))}]
+  dict set shares $port $whole
+  lappend remainders [list $port [expr {$exact - $whole}]]
+  incr given $whole
+}
+foreach item [lsort -real -decreasing -index 1 $remainders] {
+  if { $given >= $chain_count } {
+    break
+  }
+  dict incr shares [lindex $item 0]
+  incr given
+}
+if { $given != $chain_count } {
+  utl::error FLW 921 "scan: $given chains for $chain_count scan ports"
+}
+
+# ORDER BY LOCATION
+# A clock's flops are cut into strips by x, equal in count. Each strip runs south along its
+# west half and back north along its east half, so both ends lie near the scan pins on the
+# north edge.
+set chains {}
+dict for {port insts} $domains {
+  set strips [dict get $shares $port]
+  set placed {}
+  foreach inst $insts {
+    lappend placed [list {*}[scan_location $inst] $inst]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set size [expr {int(ceil(double([llength $placed]) / $strips))}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lrange $placed [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 1 [lrange $members $half end]]
+    set order {}
+    foreach item [concat $down $up] {
+      lappend order [lindex $item 2]
+    }
+
+    # A chain must not end on a synchronizer's first stage.
+    set last [expr {[llength $order] - 1}]
+    while { $last > 0 && [string match $::env(SCAN_SYNC_PATTERN) [[lindex $order $last] getName]] } {
+      incr last -1
+    }
+    if { $last < [llength $order] - 1 } {
+      set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] \
+        [list [lindex $order $last]]]
+    }
+    lappend chains [list $port $order]
+  }
+}
+
+# STITCH
+# SDFH has only QN, so every stage inverts the shifted data.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  lassign $chain port order
+  set net [scan_port_net "scan_in\[$index\]"]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [scan_output_net $inst QN]
+  }
+
+  # The scan output takes a buffer of its own; the tie cell that held it low is removed.
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$bterm getNet]
+  if { $old_net ne "NULL" } {
+    $bterm disconnect
+    scan_remove_dangling $old_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm Y] connect $out_net
+  $bterm connect $out_net
+  $buffer setLocation {*}[scan_location [lindex $order end]]
+  $buffer setPlacementStatus PLACED
+
+  puts $report "chain $index clock $port length [llength $order] in scan_in\[$index\] out scan_out\[$index\]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  puts "scan: chain $index on $port, [llength $order] flops"
+  incr index
+}
+close $report
+
+# SCAN ENABLE TREE
+# Loads are split by median cuts along the longer side until a group fits one buffer; the
+# buffers then form the loads of the next level, up to the port.
+proc scan_split_groups { items limit } {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [scan_split_groups [lrange $sorted $half end] $limit]]
+}
+
+set loads {}
+foreach chain $chains {
+  foreach inst [lindex $chain 1] {
+    lappend loads [list {*}[scan_location $inst] [$inst findITerm SE]]
+  }
+}
+set level 0
+set buffers 0
+while { [llength $loads] > $fanout } {
+  set next {}
+  foreach group [scan_split_groups $loads $fanout] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$buffers"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$buffers"]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr buffers
+  }
+  set loads $next
+  incr level
+}
+set root [scan_port_net scan_en]
+foreach item $loads {
+  [lindex $item 2] connect $root
+}
+puts "scan: scan_en tree of $buffers buffers in $level levels"

@@ -1,0 +1,62 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# RESET SYNCHRONIZERS STAY PLAIN
+# A synchronizer's first stage whose D comes straight from a port is a reset synchronizer;
+# it is left off the chains, so it keeps its plain flop.
+proc scan_reset_first_stage { inst } {
+  if { ![string match $::env(SCAN_SYNC_PATTERN) [$inst getName]] } {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# SWAP
+# SDFH has SE and SI on top of the pins of DFFHQN, which odb's swapMaster refuses, so each
+# flop is made anew under its own name. SE and SI are joined when the chains are stitched.
+set swapped [dict create]
+set kept {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $name -> edge size vt] } {
+    continue
+  }
+  if { [scan_reset_first_stage $inst] } {
+    lappend kept [$inst getName]
+    continue
+  }
+  set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+  if { $scan_master eq "NULL" } {
+    utl::error FLW 910 "scan: [$inst getName] ($name) has no scan twin"
+  }
+  set inst_name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  foreach {pin net} $nets {
+    if { $net ne "NULL" } {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  dict incr swapped "$name -> [$scan_master getName]"
+}
+
+dict for {pair count} $swapped {
+  puts "scan: $count $pair"
+}
+foreach name $kept {
+  puts "scan: kept plain, reset synchronizer $name"
+}
+
+# NO FLOP LEFT UNSWAPPED
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isSequential] && ![string match SDF* [$master getName]] && [lsearch $kept [$inst getName]] < 0 \
+       && ![string match ICG* [$master getName]] && ![$master isBlock] } {
+    utl::error FLW 911 "scan: [$inst getName] ([$master getName]) has no scan twin"
+  }
+}

@@ -1,0 +1,53 @@
+SYNTH_DIR := build/synth
+SYNTH_WORK := build/synth-work
+EARLY_DIR := build/synth-early
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_SDC := constraints/lanai_dbf_func.sdc
+
+# LIBRARIES
+# Slow corner only. LVT comes first and sets the units, SLVT follows for late paths, and the
+# macros' typical views come last.
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+cell_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(NLDM)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(NLDM)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(NLDM)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+            $(NLDM)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) \
+                        $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
+
+.PHONY: synth eqcheck early
+
+# SYNTHESIS
+# The run reads a copy of the RTL, which the equivalence check reads again, so that both see the
+# same text while the sources move on.
+RTL_COPY := $(SYNTH_WORK)/rtl
+
+synth: $(SYNTH_DIR)/lanai_dbf.v
+
+$(SYNTH_DIR)/lanai_dbf.v: flow/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
+	rm -rf $(SYNTH_DIR) $(SYNTH_WORK)/stages $(RTL_COPY)
+	mkdir -p $(SYNTH_DIR) $(SYNTH_WORK)/stages $(RTL_COPY)
+	cp --parents $(RTL_FILES) $(RTL_COPY)/
+	echo $(addprefix $(RTL_COPY)/,$(RTL_FILES)) > $(RTL_COPY)/files.txt
+	tools/synthesize flow/synth.tcl $(SYNTH_DIR) $(SYNTH_WORK)/stages $(SYNTH_SDC) \
+	    $$(cat $(RTL_COPY)/files.txt) 2> $(SYNTH_DIR)/synth.log
+	grep -h 'FLOW-04[0-9]' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/estimate_notes.txt
+	cp $(SDC_FILES) $(SYNTH_DIR)/
+
+# EQUIVALENCE
+# Proves NETLIST against the RTL with the stages of the synthesis run that made it.
+NETLIST ?= $(SYNTH_DIR)/lanai_dbf.v
+EQCHECK_DIR := $(SYNTH_WORK)/eqcheck
+EQCHECK_BUDGET_S ?= 3600
+
+eqcheck:
+	flow/eqcheck/make_job.py $(EQCHECK_DIR) $(NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
+	    $$(cat $(RTL_COPY)/files.txt)
+	cd $$(realpath $(EQCHECK_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
+
+# EARLY SIGN-OFF
+early: $(SYNTH_DIR)/lanai_dbf.v
+	signoff run signoff/lanai_dbf.toml --early $< --out $(EARLY_DIR) -j 4

@@ -1,0 +1,85 @@
+# Usage: gatesyn flow/synth.tcl OUT_DIR STAGES_DIR SDC RTL_FILES..
+# LIBERTY_FILES names the libraries in the order of reading.
+lassign $argv out_dir stages_dir sdc_file
+set rtl_files [lrange $argv 3 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set_thread_count 8
+
+# LIBRARIES
+# SLVT is offered for late paths, and its leakage price keeps it off the rest.
+foreach file $::env(LIBERTY_FILES) {
+    read_liberty $file
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef \
+         $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+         $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+         $platform/lef/fakeram7_256x256.lef \
+         $platform/lef/fakeram_256x128.lef
+flow_source $platform/setRC.tcl
+
+# CELLS
+# The platform's own bars, plus DFFHQx4, which has no scan twin for the swap in layout. Scan
+# flops are swapped in by the layout flow, and clock gates come only from the RTL.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*}
+set_layout_estimate -figures {leak_price 0.3}
+
+# REGISTERS
+# Every register of the RTL stays under its own name and polarity, so that the sign-off's rtl
+# check and eqcheck can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+read_rtl -top lanai_dbf {*}$rtl_files
+set_keep_hierarchy -all -across
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# An instantiated clock gate whose enable is constant would be dropped without this.
+set clock_gates [get_cells -hierarchical -quiet *u_icg]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+# BUILD
+synthesize -effort high -stages $stages_dir
+
+# REPORTS
+write_netlist -flat -paths $out_dir/lanai_dbf.v
+report_results > $out_dir/results.txt
+report_estimate > $out_dir/estimate.txt
+report_cell_usage > $out_dir/cells_by_module.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_design_area > $out_dir/area.txt
+report_checks -path_count 4 -format full > $out_dir/paths.txt
+foreach clock {core_clk fab_clk} {
+    report_checks -to [all_registers -clock $clock -data_pins] -path_count 1 > $out_dir/paths_$clock.txt
+}
+
+# CELLS BY UNIT AND THRESHOLD
+# A unit is the top-level instance that holds the cell; the top's own cells count as lanai_dbf.
+set counts [dict create]
+set slvt_counts [dict create]
+set total 0
+set slvt_total 0
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [expr {[string first / $name] < 0 ? "lanai_dbf" : [lindex [split $name /] 0]}]
+    set slvt [string match *_SL [get_property $cell ref_name]]
+    dict incr counts $unit
+    dict incr slvt_counts $unit $slvt
+    incr total
+    incr slvt_total $slvt
+}
+set report [open $out_dir/units.txt w]
+puts $report [format "%-32s %8s %8s" unit cells slvt]
+foreach unit [lsort [dict keys $counts]] {
+    puts $report [format "%-32s %8d %8d" $unit [dict get $counts $unit] [dict get $slvt_counts $unit]]
+}
+puts $report [format "%-32s %8d %8d" total $total $slvt_total]
+puts $report [format "slvt share %.1f%%" [expr {100.0 * $slvt_total / $total}]]
+close $report

@@ -1,0 +1,376 @@
+#!/usr/bin/env python3
+"""Holds a placed Lanai-DBF DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+LAYER_LEVEL = {f"M{n}": n for n in range(1, 10)}
+RAIL_HALF_WIDTH = 0.009  # the last full row's rail on the notch's lower edge
+CHANNEL_TOLERANCE = 0.1  # place_macro may move a macro onto the track grid
+
+
+class Check:
+    def __init__(self):
+        self.misses = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+        if not ok:
+            self.misses += 1
+
+
+# CONFIGURATION
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# LEF SIZES
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# DEF
+def read_def(path):
+    design = {"components": {}, "pins": {}, "special": [], "wires": [], "nets": {}}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    design["dbu"] = int(stripped.split()[3])
+                elif stripped.startswith("DIEAREA"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", stripped)]
+                    design["die"] = numbers
+                else:
+                    match = re.match(r"(COMPONENTS|PINS|SPECIALNETS|NETS)\s+\d+", stripped)
+                    if match:
+                        section = match.group(1)
+                continue
+            if stripped.startswith(f"END {section}"):
+                section = None
+                continue
+            statement.append(stripped)
+            if not stripped.endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if section == "COMPONENTS":
+                match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+                if match:
+                    name, master, status, x, y, orient = match.groups()
+                    design["components"][name] = (master, status, int(x), int(y), orient)
+                else:
+                    name, master = text.split()[1:3]
+                    design["components"][name] = (master, "UNPLACED", 0, 0, "N")
+            elif section == "PINS":
+                name = text.split()[1]
+                layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+                net = re.search(r"\+\s+NET\s+(\S+)", text)
+                design["pins"][name] = {
+                    "net": net.group(1) if net else name,
+                    "layer": layer.group(1) if layer else None,
+                    "rect": tuple(int(v) for v in layer.groups()[1:]) if layer else None,
+                    "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
+                    "special": "+ SPECIAL" in text or "+ USE POWER" in text or "+ USE GROUND" in text,
+                }
+            elif section == "SPECIALNETS":
+                for layer, width, points in re.findall(
+                        r"(?:ROUTED|NEW)\s+(M\d)\s+(\d+)(?:\s+\+\s+SHAPE\s+\S+)?((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)(?:\s+[A-Za-z_]\w*)?)+)", text):
+                    design["special"].extend(segments(layer, int(width), points))
+            elif section == "NETS":
+                words = text.split()
+                name = words[1]
+                design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0])
+                for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)((?:\s*\([^)]*\)\s*\S*)+)", text):
+                    design["wires"].append((name, layer))
+    return design
+
+
+def segments(layer, width, points):
+    shapes = []
+    coords = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+\d+)?\s*\)", points)
+    previous = None
+    for x, y in coords:
+        x = previous[0] if x == "*" else int(x)
+        y = previous[1] if y == "*" else int(y)
+        if previous is not None:
+            # Special wires have no end extension: the path runs from point to point.
+            half_x = width // 2 if previous[0] == x else 0
+            half_y = width // 2 if previous[1] == y else 0
+            shapes.append((layer, min(previous[0], x) - half_x, min(previous[1], y) - half_y,
+                           max(previous[0], x) + half_x, max(previous[1], y) + half_y))
+        previous = (x, y)
+    return shapes
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]), min(a[3], b[3]) - max(a[1], b[1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of scan_stitch.tcl")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                            "platforms", "asap7"))
+    arguments = parser.parse_args()
+
+    for path in (arguments.def_path, arguments.config, arguments.chains):
+        if not os.path.isfile(path):
+            print(f"FAIL  input: {path} is missing")
+            return 1
+    settings = read_config(arguments.config)
+    lef = os.path.join(arguments.platform, "lef")
+    sizes = read_sizes([os.path.join(lef, name) for name in os.listdir(lef)
+                        if re.match(r"(asap7sc7p5t_28_\w+_1x_\d+a|fakeram\w*)\.lef$", name)])
+    design = read_def(arguments.def_path)
+    dbu = design["dbu"]
+    check = Check()
+
+    # OUTLINE AND NOTCH
+    die = design["die"]
+    check.item("die", len(die) == 4 and die[0] == 0 and die[1] == 0, f"DIEAREA {die}")
+    width = die[2] / dbu
+    height = die[3] / dbu
+    aspect = float(settings["OUTLINE_ASPECT"])
+    check.item("aspect", abs(width / height - aspect) < 0.01 * aspect, f"{width:.3f} x {height:.3f} um")
+    site_width, row_height = 0.054, 0.27
+    notch_x = round((1 - float(settings["NOTCH_WIDTH_FRACTION"])) * width / site_width) * site_width
+    notch_y = round((1 - float(settings["NOTCH_HEIGHT_FRACTION"])) * height / row_height) * row_height
+    notch = (round(notch_x * dbu), round(notch_y * dbu), die[2], die[3])
+    l_area = width * height - (width - notch_x) * (height - notch_y)
+    print(f"INFO  notch from x {notch_x:.3f} um and y {notch_y:.3f} um, L area {l_area:.1f} um2")
+
+    inside = []
+    cell_area = macro_area = 0.0
+    unknown = set()
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        w, h = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        box = (x, y, x + round(w * dbu), y + round(h * dbu))
+        if status == "UNPLACED":
+            inside.append(f"{name} unplaced")
+        elif min(overlap(box, notch)) > 0:
+            inside.append(name)
+        if master.startswith("fakeram"):
+            macro_area += w * h
+        else:
+            cell_area += w * h
+    check.item("masters", not unknown, f"no LEF size for {sorted(unknown)[:5]}" if unknown else "every master has a LEF size")
+    check.item("notch cells", not inside, f"{len(inside)} components in or unplaced, first {inside[:3]}" if inside
+               else "no component in the notch")
+
+    pins_in = [name for name, pin in design["pins"].items() if pin["place"] and pin["rect"] and min(overlap(
+        (pin["place"][0] + pin["rect"][0], pin["place"][1] + pin["rect"][1],
+         pin["place"][0] + pin["rect"][2], pin["place"][1] + pin["rect"][3]), notch)) >= 0
+        and not pin["special"]]
+    check.item("notch pins", not pins_in, f"pins on the notch: {pins_in[:5]}" if pins_in else "no signal pin on the notch")
+
+    if not design["special"]:
+        check.item("grid", False, "no supply wire read from SPECIALNETS")
+    tolerance = round(RAIL_HALF_WIDTH * dbu)
+    grid_in = [shape for shape in design["special"]
+               if overlap(shape[1:], notch)[0] > 0 and overlap(shape[1:], notch)[1] > tolerance]
+    check.item("notch grid", not grid_in, f"{len(grid_in)} supply shapes in the notch, first {grid_in[:2]}" if grid_in
+               else f"none of {len(design['special'])} supply shapes reaches into the notch past {RAIL_HALF_WIDTH} um")
+    check.item("notch wires", not design["wires"], f"{len(design['wires'])} routed signal wires, not judged by place"
+               if design["wires"] else "no signal wire in the design yet, so none in the notch")
+
+    # UTILIZATION ON THE L
+    utilization = (cell_area + macro_area) / l_area
+    floor = float(settings["CORE_UTILIZATION"]) / 100 - 0.01
+    ceiling = float(settings["L_UTILIZATION_LIMIT"])
+    check.item("utilization", floor <= utilization <= ceiling,
+               f"{utilization:.3f} of the L (cells {cell_area:.1f} um2, macros {macro_area:.1f} um2), "
+               f"allowed {floor:.2f} to {ceiling:.2f}")
+
+    # PIN SIDES
+    sides = {}
+    for side in ("WEST", "SOUTH", "EAST", "NORTH"):
+        for pattern in settings[f"PINS_{side}"].split():
+            sides[pattern] = side
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        side = next((side for pattern, side in sides.items() if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)), None)
+        if side is None or pin["place"] is None:
+            wrong.append(f"{name} has no side or place")
+            continue
+        x, y = pin["place"][0] / dbu, pin["place"][1] / dbu
+        actual = ("WEST" if x <= 0.5 else "EAST" if x >= width - 0.5 else
+                  "SOUTH" if y <= 0.5 else "NORTH" if y >= height - 0.5 else "INSIDE")
+        if (actual == "NORTH" and x >= notch_x) or (actual == "EAST" and y >= notch_y):
+            actual += " notch edge"
+        if actual != side:
+            wrong.append(f"{name} at ({x:.2f}, {y:.2f}) on {actual}, wanted {side}")
+    signal_pins = sum(1 for pin in design["pins"].values() if not pin["special"])
+    check.item("pin sides", not wrong, f"{len(wrong)} misplaced, first {wrong[:3]}" if wrong
+               else f"{signal_pins} signal pins on their sides, none on the notch edges")
+
+    # MACROS
+    macros = {name: item for name, item in design["components"].items() if item[0].startswith("fakeram")}
+    turned = [f"{name} {item[4]}" for name, item in macros.items() if item[4] not in ("N", "FN")]
+    check.item("macro orientation", not turned and len(macros) == 20,
+               f"{len(macros)} macros, not N or FN: {turned[:4]}" if turned or len(macros) != 20
+               else "20 macros, each N or mirrored in x only (FN)")
+    channel = float(settings["MACRO_CHANNEL"])
+    unfaced = []
+    for name, (master, status, x, y, orient) in macros.items():
+        w = sizes[master][0]
+        edge = x / dbu + w if orient == "FN" else x / dbu
+        partner_edge = edge + channel if orient == "FN" else edge - channel
+        faced = any(other != name and abs(item[3] - y) < 1 and item[4] != orient and abs(
+            (item[2] / dbu if item[4] == "N" else item[2] / dbu + sizes[item[0]][0]) - partner_edge) < CHANNEL_TOLERANCE
+            for other, item in macros.items())
+        if not faced:
+            unfaced.append(name)
+    check.item("macro pairs", not unfaced, f"pin edges without a facing macro: {unfaced[:4]}" if unfaced
+               else f"every pin edge faces another across {channel:g} um")
+
+    # ROUTING LAYERS
+    top = settings["MAX_ROUTING_LAYER"]
+    high_wires = [wire for wire in design["wires"] if LAYER_LEVEL[wire[1]] > 7]
+    high_pins = [name for name, pin in design["pins"].items()
+                 if not pin["special"] and pin["layer"] and LAYER_LEVEL.get(pin["layer"], 99) > 7]
+    check.item("routing layers", LAYER_LEVEL.get(top, 99) <= 7 and not high_wires and not high_pins,
+               f"MAX_ROUTING_LAYER {top}, {len(high_wires)} signal wires and {len(high_pins)} pins above M7")
+
+    # SCAN CHAINS
+    chains = []
+    with open(arguments.chains) as handle:
+        for line in handle:
+            match = re.match(r"chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)", line)
+            if match:
+                chains.append({"index": int(match.group(1)), "clock": match.group(2), "length": int(match.group(3)),
+                               "in": match.group(4), "out": match.group(5), "flops": []})
+            elif line.startswith("  ") and chains:
+                chains[-1]["flops"].append(line.strip())
+            elif line.strip():
+                print(f"FAIL  chain report: unread line {line.strip()[:60]}")
+                return 1
+    count = int(settings["SCAN_CHAINS"])
+    check.item("chain count", len(chains) == count and sorted(c["index"] for c in chains) == list(range(count)),
+               f"{len(chains)} chains, SCAN_CHAINS {count}")
+
+    pin_net = {}
+    net_pins = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            net_pins[net].append((inst, pin))
+    for name, pin in design["pins"].items():
+        pin_net[("PIN", name)] = pin["net"]
+
+    def through_repeaters(net):
+        reached = {net}
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            for inst, pin in net_pins.get(current, []):
+                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV)x", design["components"][inst][0]):
+                    output = pin_net.get((inst, "Y"))
+                    if output and output not in reached:
+                        reached.add(output)
+                        frontier.append(output)
+        return reached
+
+    def driver(net):
+        for inst, pin in net_pins[net]:
+            if inst != "PIN" and pin in ("Y", "GCLK", "QN", "Q"):
+                return inst, pin
+        return None
+
+    def clock_of(inst):
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for owner, pin in net_pins[net] if owner == "PIN"]
+            if ports:
+                return ports[0]
+            source = driver(net)
+            if source is None:
+                return None
+            master = design["components"][source[0]][0]
+            net = pin_net.get((source[0], "CLK" if master.startswith("ICG") else "A"))
+        return None
+
+    sync = settings["SCAN_SYNC_PATTERN"]
+    broken = []
+    mixed = []
+    sync_ends = []
+    reset_stages = []
+    for chain in chains:
+        flops = chain["flops"]
+        if len(flops) != chain["length"] or not flops:
+            broken.append(f"chain {chain['index']} lists {len(flops)} of {chain['length']}")
+            continue
+        net = pin_net.get(("PIN", chain["in"]))
+        for flop in flops:
+            if flop not in design["components"] or not design["components"][flop][0].startswith("SDF"):
+                broken.append(f"{flop} is no scan flop")
+                break
+            if net is None or pin_net.get((flop, "SI")) not in through_repeaters(net):
+                broken.append(f"chain {chain['index']} breaks at {flop}/SI")
+                break
+            net = pin_net.get((flop, "QN"))
+        else:
+            if net is None or pin_net.get(("PIN", chain["out"])) not in through_repeaters(net):
+                broken.append(f"chain {chain['index']} does not reach {chain['out']}")
+        clocks = {clock_of(flop) for flop in flops}
+        if clocks != {chain["clock"]}:
+            mixed.append(f"chain {chain['index']} clocks {sorted(map(str, clocks))}")
+        if fnmatch.fnmatchcase(flops[-1], sync):
+            sync_ends.append(f"chain {chain['index']} ends on {flops[-1]}")
+        for flop in flops:
+            if fnmatch.fnmatchcase(flop, sync) and any(owner == "PIN" for owner, _ in
+                                                       net_pins.get(pin_net.get((flop, "D")), [])):
+                reset_stages.append(flop)
+    check.item("chain connections", not broken, f"{broken[:3]}" if broken else
+               f"every chain traced in the DEF from scan_in through SI, QN and repeaters to scan_out "
+               f"({sum(c['length'] for c in chains)} flops)")
+    check.item("chain clocks", not mixed, f"{mixed[:3]}" if mixed else
+               "each chain's flops share one clock port: " +
+               ", ".join(f"{clock} {sum(1 for c in chains if c['clock'] == clock)}"
+                         for clock in sorted({c['clock'] for c in chains})))
+    check.item("chain ends", not sync_ends, f"{sync_ends[:3]}" if sync_ends else
+               "no chain ends on a synchronizer's first stage")
+    check.item("reset synchronizers", not reset_stages, f"on chains: {reset_stages[:3]}" if reset_stages else
+               "no reset synchronizer's first stage on a chain")
+
+    print(f"{check.misses} misses")
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
