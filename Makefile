@@ -8,13 +8,13 @@ export TMPDIR ?= /tmp
 
 PYTHON ?= python3
 
-.PHONY: help cases model-test bench signoff-function ci
+.PHONY: help cases model-test bench signoff-function layout-check-fault ci
 
 help:
 	@echo "make cases             regenerate tests/cases from the reference model"
 	@echo "make model-test        self-tests of the reference model"
 	@echo "make bench             every testbench run in Verilator"
-	@echo "make signoff-function  signoff lock, design and bench"
+	@echo "make signoff-function  signoff lock, design, bench and mutants"
 	@echo "make synth             gatesyn netlist in build/synth"
 	@echo "make place             floorplan to global placement in build/flow"
 	@echo "make ci                what CI runs"
@@ -32,7 +32,17 @@ bench:
 
 # SIGN-OFF GROUPS
 signoff-function:
-	signoff run signoff/lanai_dbf.toml --only lock,design,bench --out build/signoff-function
+	signoff run signoff/lanai_dbf.toml --only lock,design,bench,mutants --out build/signoff-function -j 4
+
+# FAULT FOR THE FLOORPLAN CHECK
+# The check must fail on a placed design with one macro rotated.
+layout-check-fault:
+	mkdir -p build/layout-fault
+	$(PYTHON) scripts/layout_fault.py $(LAYOUT_RESULTS)/3_place.def build/layout-fault/rotated.def
+	if $(PYTHON_EXE) scripts/check_layout.py --def build/layout-fault/rotated.def \
+	    --config flow/config.mk --chains $(LAYOUT_REPORTS)/scan_chains.txt; then \
+	  echo "check_layout.py passed a rotated macro"; exit 1; \
+	fi
 
 # CI
 ci:

@@ -21,8 +21,8 @@ set_load 10 [all_outputs]
 set_load 20 [get_ports sse_*]
 
 # CLOCK ARRIVAL
-# Port budgets count from the mean clock arrival at the registers. Before the clock tree the
-# helper gives plain -clock words, and after it a reference pin near the mean.
+# Port budgets count from the mean clock arrival at the registers. Before the clock tree
+# at_mean_arrival gives plain -clock words, and after it a reference pin near the mean.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -32,14 +32,17 @@ set fab_outside [at_mean_arrival fab_clk]
 
 # CLOCK DOMAIN CROSSINGS
 # Signals cross between the domains only as levels through two-flop synchronizers (requests,
-# acknowledges, core ready and each domain's reset) and as held data that stays still until the
-# other side answers. Every path between the clocks is bounded by one core_clk period of data
-# delay, so the held data settles before the synchronized level can take it, and has no hold
-# check.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# acknowledges, core ready and each domain's synchronized reset) and as held data that stays
+# still until the other side answers. Every path from a register of one clock to a register of
+# the other is bounded by one core_clk period of data delay, so the held data settles before the
+# synchronized level can take it, and has no hold check. Ports are left out because in shift
+# mode the reset pins are clocked inputs that reach both domains as ordinary port paths.
+set fab_registers [all_registers -clock fab_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 709 -ignore_clock_latency -from $fab_registers -to $core_registers
 # Asynchronous crossing into core_clk, no hold relation between the clocks.
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $fab_registers -to $core_registers
 # Status and acknowledge into fab_clk, with the same bound as the other direction.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 709 -ignore_clock_latency -from $core_registers -to $fab_registers
 # Asynchronous crossing into fab_clk, no hold relation between the clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from $core_registers -to $fab_registers

@@ -24,6 +24,9 @@ export OUTLINE_ASPECT = 2
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.45
 export MACRO_CHANNEL = 15
+# A pair of line macros brings 1,046 nets to its channel's mouth. A 15 um channel holds 721
+# tracks on M3, M5 and M7 after the router's 0.25 cut, so the line pairs get a channel of their own.
+export LINE_MACRO_CHANNEL = 24
 export MACRO_ROW_END_GAP = 20
 export LOGIC_BAND_MIN = 20
 # Ceiling for the placed L; growth past it means repair, scan or clones have outgrown the outline.
@@ -48,6 +51,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Module regions along the band are a trial, off unless LAYOUT_REGIONS=1.
 export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(LAYOUT_REGIONS)),$(LANAI_ROOT)/flow/regions.tcl)
+export PRE_DETAIL_PLACE_TCL = $(if $(filter 1,$(LAYOUT_REGIONS)),$(LANAI_ROOT)/flow/regions_adopt.tcl)
+# Buffers that timing-driven placement keeps belong to no region and are held out of every
+# fence, so with regions the netlist is left to the repair after placement.
+ifeq ($(LAYOUT_REGIONS),1)
+export GPL_KEEP_OVERFLOW = 0
+endif
 export POST_GLOBAL_PLACE_TCL = $(LANAI_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LANAI_ROOT)/flow/clone.tcl
 export SCAN_CHAINS = 16

@@ -35,6 +35,7 @@ set notch_width $::env(NOTCH_WIDTH_FRACTION)
 set notch_height $::env(NOTCH_HEIGHT_FRACTION)
 set aspect $::env(OUTLINE_ASPECT)
 set channel $::env(MACRO_CHANNEL)
+set line_channel $::env(LINE_MACRO_CHANNEL)
 set l_area [expr {($cell_area + $macro_area) / $utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]
 set height [expr {sqrt($box_area / $aspect)}]
@@ -42,9 +43,9 @@ set width [expr {$aspect * $height}]
 
 # MACRO ROWS MUST FIT
 # Row A and the lower arm hold facing pairs of line macros, row B pairs of tile macros.
-set row_a [expr {3 * (2 * $line_width + $channel)}]
+set row_a [expr {3 * (2 * $line_width + $line_channel)}]
 set row_b [expr {5 * (2 * $tile_width + $channel)}]
-set row_lower [expr {2 * (2 * $line_width + $channel)}]
+set row_lower [expr {2 * (2 * $line_width + $line_channel)}]
 set end_gap $::env(MACRO_ROW_END_GAP)
 set band $::env(LOGIC_BAND_MIN)
 set scale 1.0

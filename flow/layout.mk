@@ -26,9 +26,10 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 LAYPNR = taskset -c $(LAYOUT_CPUS) laypnr -threads $(LAYOUT_THREADS) -exit
 LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
-.PHONY: place layout-netlist layout-place layout-reports layout-picture layout-check
+.PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
+  early-placed
 
-place: layout-place layout-reports layout-picture layout-check
+place: layout-place layout-reports layout-picture layout-map layout-check
 
 # The netlist and SDC are copied in as the flow's synthesis results. make -o keeps the
 # flow from rebuilding them, so a changed input removes 1_synth.odb by hand.
@@ -48,6 +49,9 @@ layout-reports:
 	cd $(LAYOUT_REPORTS) && LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_REPORTS=$(LAYOUT_REPORTS) \
 	  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
 	  $(LAYPNR) $(LAYOUT_ROOT)/flow/reports.tcl 2>&1 | tee $(LAYOUT_REPORTS)/placement.log
+	awk '/^Total/ && /%/ { total = $$NF } END { if (total == "") exit 1; \
+	  print "global_route_overflow_tracks", total }' $(LAYOUT_REPORTS)/placement.log \
+	  >> $(LAYOUT_REPORTS)/placement_summary.txt
 
 layout-picture:
 	cd $(LAYOUT_REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_RESULTS=$(LAYOUT_RESULTS) \
@@ -55,7 +59,24 @@ layout-picture:
 	  taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/picture.tcl \
 	  > $(LAYOUT_REPORTS)/picture.log 2>&1
 
+# Cells by unit, the broadcast registers' reach and a picture with the congested gcells.
+LAYOUT_LEFS := $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef \
+  fakeram_256x128.lef)
+
+layout-map:
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/placement_map.py --def $(LAYOUT_RESULTS)/3_place.def \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --congestion $(LAYOUT_REPORTS)/placement_congestion.rpt \
+	  --out $(LAYOUT_REPORTS)/placement > $(LAYOUT_REPORTS)/placement_map.log
+
 layout-check:
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_layout.py \
 	  --def $(LAYOUT_RESULTS)/3_place.def --config $(LAYOUT_ROOT)/flow/config.mk \
-	  --chains $(LAYOUT_REPORTS)/scan_chains.txt
+	  --chains $(LAYOUT_REPORTS)/scan_chains.txt \
+	  $(if $(LINE_MACRO_CHANNEL),--setting LINE_MACRO_CHANNEL=$(LINE_MACRO_CHANNEL))
+
+# SIGN-OFF OF THE PLACED DESIGN
+# signoff takes a DEF for --early, which reports.tcl writes next to the database.
+early-placed:
+	signoff run $(LAYOUT_ROOT)/signoff/lanai_dbf.toml --early $(LAYOUT_RESULTS)/3_place.def \
+	  --out $(LAYOUT_ROOT)/build/early-placed -j 4

@@ -4,10 +4,8 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set notch_x [[odb::dbDoubleProperty_find $block notch_x] getValue]
-set channel $::env(MACRO_CHANNEL)
 
 # MACROS BY MASTER
-# Each row takes its macros in dictionary order of the instance path, west to east.
 set line_macros {}
 set tile_macros {}
 foreach inst [$block getInsts] {
@@ -18,6 +16,65 @@ foreach inst [$block getInsts] {
 }
 set line_macros [lsort -dictionary $line_macros]
 set tile_macros [lsort -dictionary $tile_macros]
+
+# MACROS BY WRITE BUS
+# Macros that share a write-data bus (lines 0, 2 and 4 take one) are kept next to each other,
+# so that a facing pair shares its bus across the channel and no bus net runs over more than
+# two macros, where M6 is the only horizontal layer. Groups keep the order of their first macro.
+proc macros_by_bus { names } {
+  set block [ord::get_db_block]
+  set group [dict create]
+  foreach name $names {
+    dict set group $name $name
+  }
+  foreach first $names {
+    set nets {}
+    foreach iterm [[$block findInst $first] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend nets [$net getName]
+      }
+    }
+    foreach second $names {
+      if { $second eq $first } {
+        continue
+      }
+      set shared 0
+      foreach iterm [[$block findInst $second] getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getName] in $nets } {
+          incr shared
+        }
+      }
+      if { $shared >= 32 } {
+        set old [dict get $group $second]
+        set new [dict get $group $first]
+        dict for {name leader} $group {
+          if { $leader eq $old } {
+            dict set group $name $new
+          }
+        }
+      }
+    }
+  }
+  set ordered {}
+  foreach name $names {
+    set leader [dict get $group $name]
+    if { $name in $ordered } {
+      continue
+    }
+    foreach other $names {
+      if { [dict get $group $other] eq $leader } {
+        lappend ordered $other
+      }
+    }
+  }
+  return $ordered
+}
+set line_macros [macros_by_bus $line_macros]
+set tile_macros [macros_by_bus $tile_macros]
+puts "macros: line order [string map {\\ {} .u_ram.u_macro {}} $line_macros]"
+puts "macros: tile order [string map {\\ {} .u_ram.u_macro {}} $tile_macros]"
 if { [llength $line_macros] != 10 || [llength $tile_macros] != 10 } {
   utl::error FLW 902 "macros: expected 10 line and 10 tile macros, found\
     [llength $line_macros] and [llength $tile_macros]"
@@ -25,14 +82,14 @@ if { [llength $line_macros] != 10 || [llength $tile_macros] != 10 } {
 
 # FACING PAIRS
 # Pins lie on the west edge in R0; the west macro of a pair is mirrored (MY) to face east.
-proc macros_place_pairs { names x y } {
+proc macros_place_pairs { names x y channel } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach {west east} $names {
     set master [[$block findInst $west] getMaster]
     set macro_width [expr {double([$master getWidth]) / $dbu}]
     place_macro -macro_name $west -location [list $x $y] -orientation MY
-    set x [expr {$x + $macro_width + $::env(MACRO_CHANNEL)}]
+    set x [expr {$x + $macro_width + $channel}]
     place_macro -macro_name $east -location [list $x $y] -orientation R0
     set x [expr {$x + $macro_width}]
   }
@@ -40,9 +97,10 @@ proc macros_place_pairs { names x y } {
 }
 
 set macro_height [expr {double([[[$block findInst [lindex $line_macros 0]] getMaster] getHeight]) / $dbu}]
-set row_a_end [macros_place_pairs [lrange $line_macros 0 5] 0 [expr {$height - $macro_height}]]
-set row_b_end [macros_place_pairs $tile_macros 0 0]
-set lower_end [macros_place_pairs [lrange $line_macros 6 9] $notch_x 0]
+set row_a_end [macros_place_pairs [lrange $line_macros 0 5] 0 [expr {$height - $macro_height}] \
+  $::env(LINE_MACRO_CHANNEL)]
+set row_b_end [macros_place_pairs $tile_macros 0 0 $::env(MACRO_CHANNEL)]
+set lower_end [macros_place_pairs [lrange $line_macros 6 9] $notch_x 0 $::env(LINE_MACRO_CHANNEL)]
 puts [format "macros: row A ends at x %.3f, row B at %.3f, lower arm at %.3f of %.3f" \
   $row_a_end $row_b_end $lower_end $width]
 

@@ -5,16 +5,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# pdngen takes the lowest strap layer over the rails as the one that must cross them, so a
-# horizontal M8 in this grid fails its channel check (PDN-0179). M8 is added by pdn_straps.tcl.
+# M5 straps collect the rails and M8 straps take them up to M9. A stack from every rail straight
+# to M9 would block M4 and M6 on every row under each M9 strap and wall in the band for
+# horizontal wires. Here stacks through M6 and M7 stand only where M5 meets M8. The cut pitch
+# spaces their V6 cuts for the deck's 45 nm rule, which pdngen's default arrays break.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.168 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.96 -pitch 11.34 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9}
 
 # MACRO GRID
+# The macros' M4 supply stripes lie 0.384 um apart. A stack from each to M9 would wall off M6,
+# the only horizontal layer over a macro, so M5 straps collect the stripes and M8 straps take
+# them up to M9.
 define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram_256x128} -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.168 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid macros -layer M8 -width 0.96 -spacing 0.96 -pitch 12.0 -offset 2.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M8 M9}

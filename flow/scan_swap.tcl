@@ -60,3 +60,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "scan: [$inst getName] ([$master getName]) has no scan twin"
   }
 }
+
+# CONSTRAINTS AGAIN
+# The timer drops every exception that names a destroyed flop, which took the clock-crossing
+# bounds off 28,000 registers. The synthesis SDC names cells by path, so it binds to the new flops.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

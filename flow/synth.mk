@@ -9,6 +9,7 @@ SYNTH_SDC := constraints/lanai_dbf_func.sdc
 # LIBRARIES
 # Slow corner only. LVT comes first and sets the units, SLVT follows for late paths, and the
 # macros' typical views come last.
+export FLOW_HOME ?= /opt/orfs/flow
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 cell_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(NLDM)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
@@ -38,16 +39,18 @@ $(SYNTH_DIR)/lanai_dbf.v: flow/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
 	cp $(SDC_FILES) $(SYNTH_DIR)/
 
 # EQUIVALENCE
-# Proves NETLIST against the RTL with the stages of the synthesis run that made it.
-NETLIST ?= $(SYNTH_DIR)/lanai_dbf.v
+# Proves EQCHECK_NETLIST against the RTL with the stages of the synthesis run that made it.
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/lanai_dbf.v
 EQCHECK_DIR := $(SYNTH_WORK)/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 
 eqcheck:
-	flow/eqcheck/make_job.py $(EQCHECK_DIR) $(NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
+	flow/eqcheck/make_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
 	    $$(cat $(RTL_COPY)/files.txt)
 	cd $$(realpath $(EQCHECK_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
 
 # EARLY SIGN-OFF
-early: $(SYNTH_DIR)/lanai_dbf.v
-	signoff run signoff/lanai_dbf.toml --early $< --out $(EARLY_DIR) -j 4
+# Judges the netlist as it stands, even where the RTL has moved on since.
+early:
+	test -f $(SYNTH_DIR)/lanai_dbf.v
+	signoff run signoff/lanai_dbf.toml --early $(SYNTH_DIR)/lanai_dbf.v --out $(EARLY_DIR) -j 4

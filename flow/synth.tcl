@@ -1,5 +1,4 @@
 # Usage: gatesyn flow/synth.tcl OUT_DIR STAGES_DIR SDC RTL_FILES..
-# LIBERTY_FILES names the libraries in the order of reading.
 lassign $argv out_dir stages_dir sdc_file
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -7,7 +6,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
 
 # LIBRARIES
-# SLVT is offered for late paths, and its leakage price keeps it off the rest.
+# LIBERTY_FILES comes from flow/synth.mk in reading order. SLVT is offered for late paths, and
+# its leakage price keeps it off the rest.
 foreach file $::env(LIBERTY_FILES) {
     read_liberty $file
 }
@@ -38,6 +38,11 @@ set_keep_hierarchy -all -across
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Port budgets count from the mean clock arrival at the registers, not from the clock port, so
+# the clocks are taken as arriving at once. gatesyn would otherwise add its estimate of the tree
+# to every input budget and take it off every output budget.
+set_clock_latency 0 [all_clocks]
 
 # An instantiated clock gate whose enable is constant would be dropped without this.
 set clock_gates [get_cells -hierarchical -quiet *u_icg]
@@ -83,3 +88,8 @@ foreach unit [lsort [dict keys $counts]] {
 puts $report [format "%-32s %8d %8d" total $total $slvt_total]
 puts $report [format "slvt share %.1f%%" [expr {100.0 * $slvt_total / $total}]]
 close $report
+
+set slvt_limit 0.25
+if {$slvt_total > $slvt_limit * $total} {
+    error "SLVT cells are [format %.1f%% [expr {100.0 * $slvt_total / $total}]] of all, over [expr {100 * $slvt_limit}]%"
+}

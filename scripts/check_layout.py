@@ -138,6 +138,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.txt of scan_stitch.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
+    parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting given on make's command line, over config.mk's")
     arguments = parser.parse_args()
 
     for path in (arguments.def_path, arguments.config, arguments.chains):
@@ -145,6 +147,9 @@ def main():
             print(f"FAIL  input: {path} is missing")
             return 1
     settings = read_config(arguments.config)
+    for setting in arguments.setting:
+        name, _, value = setting.partition("=")
+        settings[name] = value
     lef = os.path.join(arguments.platform, "lef")
     sizes = read_sizes([os.path.join(lef, name) for name in os.listdir(lef)
                         if re.match(r"(asap7sc7p5t_28_\w+_1x_\d+a|fakeram\w*)\.lef$", name)])
@@ -206,12 +211,31 @@ def main():
                if design["wires"] else "no signal wire in the design yet, so none in the notch")
 
     # UTILIZATION ON THE L
+    # Where the macro rows need a larger outline than the area does, the floor falls away, and
+    # the die must instead be no wider than the rows need.
     utilization = (cell_area + macro_area) / l_area
     floor = float(settings["CORE_UTILIZATION"]) / 100 - 0.01
     ceiling = float(settings["L_UTILIZATION_LIMIT"])
+    line_width, macro_height = sizes["fakeram7_256x256"]
+    tile_width = sizes["fakeram_256x128"][0]
+    channel = float(settings["MACRO_CHANNEL"])
+    line_channel = float(settings["LINE_MACRO_CHANNEL"])
+    end_gap = float(settings["MACRO_ROW_END_GAP"])
+    band = float(settings["LOGIC_BAND_MIN"])
+    notch_fraction_x = float(settings["NOTCH_WIDTH_FRACTION"])
+    notch_fraction_y = float(settings["NOTCH_HEIGHT_FRACTION"])
+    rows_width = max(
+        (max(3 * (2 * line_width + line_channel), 5 * (2 * tile_width + channel)) + end_gap) / (1 - notch_fraction_x),
+        (2 * (2 * line_width + line_channel) + end_gap) / notch_fraction_x,
+        aspect * (2 * macro_height + band),
+        aspect * (macro_height + band) / (1 - notch_fraction_y))
+    set_by_rows = rows_width - 0.01 <= width <= rows_width + site_width + 0.01
+    if set_by_rows:
+        floor = 0.0
     check.item("utilization", floor <= utilization <= ceiling,
                f"{utilization:.3f} of the L (cells {cell_area:.1f} um2, macros {macro_area:.1f} um2), "
-               f"allowed {floor:.2f} to {ceiling:.2f}")
+               f"allowed {floor:.2f} to {ceiling:.2f}"
+               + (f", the macro rows set the width ({rows_width:.3f} um)" if set_by_rows else ""))
 
     # PIN SIDES
     sides = {}
@@ -243,9 +267,9 @@ def main():
     check.item("macro orientation", not turned and len(macros) == 20,
                f"{len(macros)} macros, not N or FN: {turned[:4]}" if turned or len(macros) != 20
                else "20 macros, each N or mirrored in x only (FN)")
-    channel = float(settings["MACRO_CHANNEL"])
     unfaced = []
     for name, (master, status, x, y, orient) in macros.items():
+        channel = float(settings["LINE_MACRO_CHANNEL" if master == "fakeram7_256x256" else "MACRO_CHANNEL"])
         w = sizes[master][0]
         edge = x / dbu + w if orient == "FN" else x / dbu
         partner_edge = edge + channel if orient == "FN" else edge - channel
@@ -255,7 +279,8 @@ def main():
         if not faced:
             unfaced.append(name)
     check.item("macro pairs", not unfaced, f"pin edges without a facing macro: {unfaced[:4]}" if unfaced
-               else f"every pin edge faces another across {channel:g} um")
+               else f"every pin edge faces another across {settings['MACRO_CHANNEL']} um (tile pairs) "
+               f"or {settings['LINE_MACRO_CHANNEL']} um (line pairs)")
 
     # ROUTING LAYERS
     top = settings["MAX_ROUTING_LAYER"]

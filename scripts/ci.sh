@@ -27,7 +27,8 @@ step signoff-function make signoff-function
 step synth make synth
 step eqcheck make eqcheck
 step place make place
-step check-layout make check-layout
+step layout-check make layout-check
+step layout-check-fault make layout-check-fault
 step early make early
 
 for name in "${failures[@]}"; do

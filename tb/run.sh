@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh [PLUSARGS ...]   e.g. tb/run.sh "+test=stalls +seed=2"
 # With no arguments every plusargs entry of design.json is run. RTL_FILES, if set, replaces the
-# RTL file list of design.json.
+# RTL file list of design.json, and BENCH_BUILD the build folder.
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench/run
+build=${BENCH_BUILD:-build/bench/run}
 mkdir -p "$build"
 
 read_design() {

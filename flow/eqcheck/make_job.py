@@ -10,6 +10,7 @@ from pathlib import Path
 
 TOP = "lanai_dbf"
 TEMPLATE = Path(__file__).with_name("job.yaml.in")
+OPEN_VALUES = {"x", "undriven", "full_case", "parallel_case"}
 
 
 def drop_scan_out(text):
@@ -48,11 +49,20 @@ def main():
 
     # scan_out is tied low in the RTL and carries the chains after layout, so neither design
     # compares it.
+    findings = run_dir / "findings.txt"
     command = ["tools/synthesize", "ref", "--top", TOP, "--remove-port", "scan_out",
-               "-o", str(inputs / "reference.v")]
+               "-o", str(inputs / "reference.v"), "--findings", str(findings)]
     for library in libraries:
         command += ["--lib", library]
     subprocess.run(command + args.rtl, check=True)
+
+    # Where the RTL leaves a value open (x, a read past an end, full_case), the netlist may hold
+    # any value there, so the golden's x must count as don't-care or the proof stays open.
+    open_values = [line for line in findings.read_text().splitlines()
+                   if line.split(" ", 1)[0] in OPEN_VALUES]
+    for line in open_values:
+        print(f"make_job.py: the RTL leaves a value open: {line}")
+    golden_x = "dont_care" if open_values else "free"
 
     netlist = Path(args.netlist).read_text()
     (inputs / "netlist.v").write_text(drop_scan_out(netlist))
@@ -61,6 +71,7 @@ def main():
     job = TEMPLATE.read_text()
     job = job.replace("@LIBERTY@", ", ".join(f"'{library}'" for library in libraries))
     job = job.replace("@BUDGET@", str(args.budget_s))
+    job = job.replace("@GOLDEN_X@", golden_x)
     (run_dir / "job.yaml").write_text(job)
 
 

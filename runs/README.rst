@@ -1,0 +1,20 @@
+Runs
+====
+
+One row a run that decided something. Times are at SS, 709 ps, with 5% OCV and the 21 ps setup
+uncertainty. Records of the runs are in this folder.
+
+=====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
+run                    commit      stage reached  WNS ps    TNS ns    hold  overflow   DRC  cells      record
+=====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
+synthesis, COPIES 6    191f90a+    synthesis      not kept  n/a       n/a   n/a        n/a  157,690    synthesis.rst
+synthesis, COPIES 3    5fe4fcd     synthesis      -2        n/a       n/a   n/a        n/a  104,085    synthesis.rst
+place run 4, COPIES 6  191f90a+    placement      -418.8    -248.6    n/a   33,041     n/a  198,052    placement.rst
+place run 6, COPIES 6  191f90a+    placement      -293.2    -205.0    n/a   28,865     n/a  198,052    placement.rst
+place c3, COPIES 3     5fe4fcd+    placement      -447.1    -177.2    n/a   10,109     n/a  118,421    placement.rst
+mutants, first try     191f90a     mutants        n/a       n/a       n/a   n/a        n/a  n/a        netlist-simulation.rst
+=====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
+
+Synthesis WNS is gatesyn's layout estimate (FLOW-040). Hold is not analysed before the clock
+tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
+which netlist was used.
