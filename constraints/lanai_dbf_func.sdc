@@ -33,11 +33,22 @@ set_output_delay {*}$fab_outside -max 1250 $bus_outputs
 set_output_delay {*}$fab_outside -min 0 $bus_outputs
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+# The layout flow stitches the fab_clk registers into the last chain, so scan_in[15] and
+# scan_out[15] are timed on fab_clk and the other chains on core_clk.
+set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                            scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                            scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$core_outside -max 280 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 280 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                             scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_outside -max 280 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay {*}$fab_outside -max 280 [get_ports {scan_in[15]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fab_outside -max 280 [get_ports {scan_out[15]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # Both resets are asserted asynchronously at the ports and enter the block only through reset

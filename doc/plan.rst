@@ -199,6 +199,39 @@ Packing:
 * Macro read data leave 240 ps after the clock (218 ps typical with the 10% derate of a
   typical-only view), so every macro output is registered before any logic.
 
+Implementation notes
+--------------------
+
+These points depart from, or add to, the first plan. Each is held by the testbench runs.
+
+* Line-buffer reads. The ten line macros stand in row A and in the lower arm, far apart, so a
+  flat 10-to-1 select of their registered outputs cannot meet one cycle (it missed by 447 ps at
+  placement). Each facing pair of macros selects its read macro with a 2-to-1 select into its
+  own chain register, and words move one pair a cycle towards pair 0, with one extra stage
+  between the lower arm and row A. The two macros of a pair face each other across one 15 um
+  channel, so the select adds one gate to the 240 ps clock-to-output. This is the only place
+  where a macro output meets logic before a register. Staging writes to the border macros move
+  to cycles 12 and 13 of the slot, by which time every word has reached pair 0.
+* Borders. The staged top border and the source rows above the CTU are split over the two
+  border macros by row, rows -4 and -3 in the source border macro and rows -2 and -1 in the
+  reconstructed one, because a step needs window rows 0 and 3 (CTU rows -4 and -1) in one
+  cycle. Columns 60 to 63 are packed two rows a border word, paired as the steps pair rows.
+* Transpose. The two units of a pair share one buffer. The first unit is written by rows and
+  read by columns; the second is written by columns into the columns that the first unit's
+  horizontal step of the same index reads in that cycle, and read by rows. This holds only for
+  the exact cycle table above, so assertions in ``lanai_copy`` check that a vertical step
+  overwrites only lines already read. It saved about 960 flops a copy.
+* Selects. The window broadcasts the next cycle's step control (``ahead_`` signals), and a copy
+  registers its line and plane selects from them, so no bus control bit reaches a datapath
+  register through logic.
+* Registers. An AHB write has one wait state, so the field range check ends in a register (see
+  the interface's Responses).
+
+Sizes. The unit estimates of the first plan were low, because storage dominates and ASAP7 has no
+flip-flop with an enable. At the first synthesis a copy with its sums was about 20,000 cells,
+and ``COPIES`` was set to 3, the count nearest 80,000 cells within 3 to 8 (runs, First synthesis
+and the copy count).
+
 Floorplan
 ---------
 

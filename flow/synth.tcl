@@ -44,6 +44,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # to every input budget and take it off every output budget.
 set_clock_latency 0 [all_clocks]
 
+# Late derate 5% over the layout's. Placed adders ran 25 to 30% slower than the estimate, and
+# without this margin synthesis gives the estimate's spare time back as smaller logic.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # An instantiated clock gate whose enable is constant would be dropped without this.
 set clock_gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $clock_gates]} {
