@@ -25,7 +25,8 @@ export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.45
 export MACRO_CHANNEL = 15
 # A pair of line macros brings 1,046 nets to its channel's mouth. A 15 um channel holds 721
-# tracks on M3, M5 and M7 after the router's 0.25 cut, so the line pairs get a channel of their own.
+# tracks on M3, M5 and M7 after the router's 0.25 cut, so the line pairs get a channel of their
+# own. It widens the rows past what the area asks for, so the rows set the outline.
 export LINE_MACRO_CHANNEL = 24
 export MACRO_ROW_END_GAP = 20
 export LOGIC_BAND_MIN = 20
@@ -49,7 +50,8 @@ export POST_PDN_TCL = $(LANAI_ROOT)/flow/pdn_straps.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Module regions along the band are a trial, off unless LAYOUT_REGIONS=1.
+# Regions in the plan's order along the band cost far more wire and slack than they save,
+# so they stay off unless LAYOUT_REGIONS=1.
 export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(LAYOUT_REGIONS)),$(LANAI_ROOT)/flow/regions.tcl)
 export PRE_DETAIL_PLACE_TCL = $(if $(filter 1,$(LAYOUT_REGIONS)),$(LANAI_ROOT)/flow/regions_adopt.tcl)
 # Buffers that timing-driven placement keeps belong to no region and are held out of every

@@ -83,9 +83,12 @@ set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
 set width_dbu [expr {round($width * $dbu)}]
 set height_dbu [expr {round($height * $dbu)}]
+# The row under the notch's lower edge stops at the notch too. pdngen draws the rail on that
+# edge only as far as the row above it reaches, so cells of the lower arm in that row would have
+# no ground.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] <= $notch_y_dbu } {
+  if { [$box yMax] < $notch_y_dbu } {
     continue
   }
   set name [$row getName]

@@ -15,6 +15,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.168 -pitch 12.0 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.96 -pitch 11.34 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+# The rails of the west arm end at the notch up to 11 um past the last strap of the pitch, so
+# one more pair of M5 straps stands just west of the notch.
+set notch_x [[odb::dbDoubleProperty_find [ord::get_db_block] notch_x] getValue]
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.168 -pitch 12.0 \
+  -offset [expr {$notch_x - 1.6}] -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}

@@ -179,7 +179,12 @@ foreach chain $chains {
   set out_net [odb::dbNet_create $block "scan_out_net_$index"]
   [$buffer findITerm Y] connect $out_net
   $bterm connect $out_net
-  $buffer setLocation {*}[scan_location [lindex $order end]]
+  # Halfway to the pin, so that the last flop and the buffer each drive half the distance.
+  lassign [scan_location [lindex $order end]] flop_x flop_y
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setLocation [expr {($flop_x + $pin_x) / 2}] [expr {($flop_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
 
   puts $report "chain $index clock $port length [llength $order] in scan_in\[$index\] out scan_out\[$index\]"
