@@ -61,6 +61,7 @@ export GPL_KEEP_OVERFLOW = 0
 endif
 export POST_GLOBAL_PLACE_TCL = $(LANAI_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LANAI_ROOT)/flow/clone.tcl
+export POST_DETAIL_PLACE_TCL = $(LANAI_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS = 16
 export SCAN_SYNC_PATTERN = *first_stage*
 export SCAN_BUFFER = BUFx4_ASAP7_75t_L
