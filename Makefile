@@ -3,10 +3,16 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export TMPDIR ?= /tmp
 
+# TOOL LOCATIONS
+# As installed on the build machine, for shells that do not set them.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 -include flow/synth.mk
 -include flow/layout.mk
 
-PYTHON ?= python3
+PYTHON ?= /usr/bin/python3
 
 .PHONY: help cases model-test bench signoff-function layout-check-fault ci
 

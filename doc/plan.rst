@@ -250,23 +250,36 @@ Macros stand 84 um tall with all pins on one 84 um edge on M4, in rows of facing
 a channel:
 
 * Channel width: a facing pair of line-buffer macros brings 2 x 523 signal pins to one channel,
-  and each of those nets runs along the channel to its mouth. A 15 um channel holds about 415
-  M3, 310 M5 and 235 M7 tracks, about 960 in all, which is close to the demand. Narrower
-  channels get no taps either.
-* Row A, north edge of the west arm: six line-buffer macros as three facing pairs, 3 x (2 x
-  33.25 + 15) = 244.5 um, channels open to the south.
+  and each of those nets runs along the channel to its mouth. A 15 um channel holds about 720
+  routing tracks across its width, short of the 1,046 nets, and the first placement overflowed
+  at every line channel's mouth (29,371 tracks). Line channels are therefore 24 um, and hold
+  rows of standard cells with their taps. Tile channels stay at 15 um (2 x 267 pins) and hold
+  no cells.
+* Row A, north edge of the west arm: six line-buffer macros as three facing pairs, channels open
+  to the south.
 * Row B, south edge of the west arm: ten tile and border macros as five facing pairs, 5 x (2 x
-  16.72 + 15) = 242.2 um, channels open to the north. The gap of about 39 um at its east end
-  takes the ``dbk_`` pins.
-* Lower arm, south edge: four line-buffer macros as two facing pairs, 163 um of its 188 um. The
-  gap at the east end takes the ``sse_`` output stage and pins.
-* The logic band between the rows is 235 - 2 x 84 = 67 um tall in the west arm and 129 - 84 =
-  45 um in the lower arm. It follows the data: input stage at the west pins, window assembler
-  and front end at the inner corner of the L, copies along the band on both sides with slot 0
-  next to the ``dbk_`` gap, sums out at the east end. The register file sits at the east end of
-  row A next to the north pins.
-* Macros are mirrored in x only, never rotated. The grid is straps on M8 and M9 over the L, with
-  via stacks to the M1 rails and to the macros' M4 supply pins. Signals stay on M1 to M7.
+  16.72 + 15) = 242.2 um, channels open to the north. The gap at its east end takes the
+  ``dbk_`` pins.
+* Lower arm, south edge: four line-buffer macros as two facing pairs. The gap at the east end
+  takes the ``sse_`` output stage and pins.
+* Line macros that share a write bus are placed next to each other (macros 0, 2, 4, 6, 8 and
+  1, 3, 5, 7, 9), so no bus net crosses more than two macros.
+* With 24 um channels the lower arm needs 2 x (2 x 33.25 + 24) + 20 = 201 um, more than the
+  190 um that 62% utilization gives it, so the macro rows set the outline. At the current
+  netlist the box is 502.5 x 251.4 um and utilization on the L is 0.574 at placement, below the
+  specification's 62% start (listed as open).
+* The logic band between the rows follows the data: input stage at the west pins, window
+  assembler and front end towards the inner corner, copies along the band with slot 0 in the
+  ``dbk_`` gap, sums near their copies, register file at the east end of row A next to the
+  north pins. Placement regions that enforce this order were tried and cost more than they
+  gave: the window assembler drives all twenty macros, and fencing it at the corner drew every
+  macro net along the band (overflow 28,410 tracks against 758). The default flow places
+  without regions and lands close to this order.
+* Macros are mirrored in x only, never rotated.
+* Grid: M1 and M2 rails, M5 straps (12 um pitch over the core, 6 um over the macros), M8 and
+  M9 straps over the L, joined by via stacks where the straps cross. An earlier grid with a via
+  stack to M9 at every rail and macro supply stripe walled off M6 every 6 um and caused most of
+  the remaining overflow. Signals stay on M1 to M7.
 
 Clocks, resets and test
 -----------------------

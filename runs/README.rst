@@ -11,10 +11,12 @@ synthesis, COPIES 6    191f90a+    synthesis      not kept  n/a       n/a   n/a 
 synthesis, COPIES 3    5fe4fcd     synthesis      -2        n/a       n/a   n/a        n/a  104,085    synthesis.rst
 place run 4, COPIES 6  191f90a+    placement      -418.8    -248.6    n/a   33,041     n/a  198,052    placement.rst
 place run 6, COPIES 6  191f90a+    placement      -293.2    -205.0    n/a   28,865     n/a  198,052    placement.rst
-place c3, COPIES 3     5fe4fcd+    placement      -447.1    -177.2    n/a   10,109     n/a  118,421    placement.rst
+place c3, COPIES 3     5fe4fcd+    placement      -447.1    -177.2    n/a   29,371     n/a  118,421    placement.rst
 mutants, first try     191f90a     mutants        n/a       n/a       n/a   n/a        n/a  n/a        netlist-simulation.rst
+place lead-derate      3dddb88+    placement      -160.6    -7.8      n/a   2,101      n/a  105,136    placement-timing.rst
+place lead-repair2     892da4b+    placement      +21.7     0         n/a   1,078      n/a  110,442    placement-timing.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
-Synthesis WNS is gatesyn's layout estimate (FLOW-040). Hold is not analysed before the clock
+Synthesis WNS is gatesyn's layout estimate (FLOW-040). Overflow is the global router's total in tracks. Hold is not analysed before the clock
 tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
 which netlist was used.

@@ -22,7 +22,7 @@ figure                  value
 WNS core_clk            -447.1 ps
 TNS                     -177.2 ns
 WNS fab_clk             +398.3 ps
-global-route overflow   10,109 gcells
+global-route overflow   29,371 tracks (the congestion report stops listing at 10,000 gcells)
 utilization on the L    0.658
 cells after placement   118,421
 floorplan checks        18 of 18

@@ -29,7 +29,7 @@ step eqcheck make eqcheck
 step place make place
 step layout-check make layout-check
 step layout-check-fault make layout-check-fault
-step early make early
+step early-placed make early-placed
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -8,20 +8,31 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Placed layout](runs/placement.png)
 
-The block is **not signed off**. The RTL, model and testbench are complete at full size and the
-layout flow reaches placement; clock tree, routing and the full sign-off are the next work.
+The block is **not signed off**. The RTL, reference model and testbench are complete at full
+size, and the layout flow reaches placement with timing met there. The clock trees, routing,
+GDS and the full sign-off have not been run yet.
 
 ## Targets and results
 
+Figures name the run that made them; runs/README.rst holds the table of runs and their records.
+
 | target | limit | result | run |
 |---|---|---|---|
-| bit-exact deblocking and sums | every case | 10 of 10 bench runs pass | see runs/README.rst |
-| throughput | 1,024 cycles a CTU | 678 (bench_ctu_cycles) | see runs/README.rst |
-| sum latency | 12 cycles | 6 at COPIES 3 (bench_sse_latency) | see runs/README.rst |
-| window latency | 32 cycles | 29 by the cycle table, asserted in RTL | plan, cycle table |
-| COPIES | nearest 80,000 cells, 3 to 8 | 3 (104,085 cells at commit 5fe4fcd) | runs/synthesis.rst |
-| setup at placement, SS | -35 ps, about 5% of the period | open | runs/README.rst |
-| everything after placement | sign-off | not run | |
+| bit-exact deblocking and sums | every case | 10 of 10 testbench runs pass | signoff --only lock,design,bench,coverage,mutants, commit fe00fbe |
+| throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | same |
+| sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | same |
+| window latency | 32 cycles | 29, by the cycle table, asserted in the RTL | plan, Filter copy interface |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 100% lines and 99.7% branches (testbench run of 00:20); 27 of 30 and 18 of 20 mutants | same |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (104,085 cells) | runs/synthesis.rst, commit 5fe4fcd |
+| setup, SS, 709 ps, 5% OCV | no negative slack | +21.7 ps at placement after setup repair, -150.4 before | variant lead-repair2 |
+| stage balance, filter and sums | within 100 ps | 92 ps at placement | lead-repair2 |
+| broadcast clones | at most 24 loads, one copy | 413 clones, at most 15 loads | lead-repair2 |
+| SLVT share | 25% of cells | 7.8% at placement | lead-repair2 |
+| constraints by mode | limits of the specification | signoff --early passes lock, placement, exceptions, constrained, sdc | placed DEF of lead-derate |
+| outline, pins, notch, macros, chains | plan, Floorplan | scripts/check_layout.py: 0 misses | lead-repair2 |
+| starting utilization | 62% | 58.2% on the L (the macro rows set the outline) | open, signoff/pending |
+| static IR drop | 3% per rail | not run by sign-off; 5.0% by our own first analysis | open |
+| hold, clock trees, routing, DRC, LVS, power | sign-off | not run | open |
 
 ## Using it
 
@@ -34,9 +45,10 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the model's self-tests, `signoff run --only lock,design,bench`, synthesis, equivalence
-of the netlist with the RTL, the layout flow to placement with the floorplan and scan checks,
-and `signoff run --early`, and ends with a line `N passed, N failed`.
+It runs the model's self-tests, `signoff run --only lock,design,bench,mutants`, synthesis,
+equivalence of the netlist with the RTL, the layout flow to placement with the floorplan and scan
+checks (and a fault that the floorplan check must catch), and `signoff run --early` on the placed
+design, and ends with a line `N passed, N failed`.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make help`.
