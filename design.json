@@ -64,7 +64,9 @@
       "+test=config",
       "+test=resets",
       "+test=reset_timing +verilator+rand+reset+2",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=overwrite +skew +stall +stall_streams=6 +seed=2",
+      "+test=stalls +case=pic_3x3 +seed=3 +stall_streams=2"
     ]
   },
   "spec": "doc/interface.rst",
