@@ -68,7 +68,7 @@ R-4     serious   The asynchronously asserted reset gated     Reset assertion is
                   ``rec_ready`` and cleared valid outputs at  the ready and valid registers are cleared   synchronized reset on); the
                   an arbitrary time, inside the setup window  by that reset with the logic behind them.   reset crossing in sign-off
                   of running neighbours.
-R-5     serious   "Next picture start" differed between the   The configuration is sampled at a           ``config`` (pictures back to
+R-5     serious   "Next picture start" differed between the   The configuration is sampled at a           ``config`` and ``overwrite`` (pictures back to
                   input stage and the front end while two     picture's first accepted item and carried   back with different offsets,
                   pictures overlapped, so the last CTU of a   with the tile buffer.                       not drained)
                   picture could run with the next one's

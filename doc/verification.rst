@@ -56,27 +56,43 @@ run                                   what it adds
                                       start state
 ``+test=ahb``                         reset values, every ERROR case, the write wait state cycle by
                                       cycle, IDLE and BUSY, back-to-back write and read
+``+test=overwrite +skew +stall ...``  four pictures with stalls on src and edge; once a picture has
+                                      started, the core is handed settings that no picture uses,
+                                      and the picture must still leave with its own
+``+test=stalls +case=pic_3x3 ...``    stalls on the source stream alone, while the reconstructed
+                                      stream runs ahead
 ====================================  ================================================================
 
-Results (``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of commit fe00fbe
-and the testbench before it):
+Results:
 
-* Ten of ten runs pass. ``bench_ctu_cycles`` 679, ``bench_sse_latency`` 6.
-* Coverage: lines 100% (1,659), branches 99.7% (639 of 641). The two branches not reached are
-  the idle arms of simulation-only checks in ``lanai_input`` and ``lanai_window``.
-* Mutants: 27 of 30 caught over all modules (bar 26) and 19 of 20 in control logic (bar 14).
+* Twelve of twelve runs pass in about 9 s together (``tb/run.sh``), ``bench_ctu_cycles`` 679 and
+  ``bench_sse_latency`` 6 (sign-off run on commit fe00fbe with ten runs, and CI on later commits).
+* Coverage: lines 100%, branches 99.7% (``--only coverage`` during the work on the ten runs).
+  The two branches not reached are the idle arms of simulation-only checks in ``lanai_input``
+  and ``lanai_window``.
+* Mutants with twelve runs (CI run on commit 2bc6e82): 27 of 30 caught over all modules (bar 26)
+  and 19 of 20 in control logic (bar 14). A draw on the same RTL during the work gave 26 of 30,
+  on the bar, so a change of the draw can tip it.
 
-Surviving mutants, each probed by recording every output port in every cycle over all runs and
-extra stall runs, with no difference found:
+Surviving mutants. Each was probed by recording every output port in every cycle over all runs
+and extra stall, skew and random-start runs, with no difference found, unless said otherwise:
 
-* a bit of slot 0's chroma adder carry group held at 1 in ``lanai_sse``;
-* slot 0's beat-queue valid held at 1 in ``lanai_copy``;
-* an inverted fetch condition in ``lanai_input``'s skid buffer;
-* a window buffer flag that moves ``rec_ready`` by one cycle at picture changes. The interface
-  lets the block hold ready low at any time, so no test that keeps to it can fail this one.
+* a window buffer flag (``lanai_window``) that moves ``src_ready`` by one or two cycles around
+  picture changes. The interface lets the block hold ready low at any time, so no test that keeps
+  to it can fail this one;
+* slot 0's beat-queue valid held at 1 (``lanai_copy``);
+* a carry group of slot 0's chroma adder held at 1 (``lanai_sse``);
+* an inverted fetch condition of a skid buffer's pending tag (``lanai_input``);
+* in one draw, the strong filter's lower clip bound (``lanai_luma_filter``), which may be unreachable, since
+  the strong filter's result is a rounded average of samples that are never negative. This is an
+  argument, not a proof.
 
 An earlier survivor, bit 34 of the luma sum held at 0, cannot be caught: a CTU's luma sum is at
-most 5,184 x 1023^2, below 2^33.
+most 5,184 x 1023^2, below 2^33. The input stage's CTU record mutant, which survived the
+all-stream stalls, is caught by stalls on the source stream alone.
+
+Limit of the testbench: it allows about 3,000 core cycles a CTU, so a sender slower than about
+one item every 5.5 cycles would fail it. No run comes near that.
 
 Not checked by the testbench: the window latency (the first tile read is internal; the RTL
 asserts the cycle table instead), exact processing cycles per CTU, the ``PICTURES`` count

@@ -15,6 +15,7 @@ place c3, COPIES 3     5fe4fcd+    placement      -447.1    -177.2    n/a   29,3
 mutants, first try     191f90a     mutants        n/a       n/a       n/a   n/a        n/a  n/a        netlist-simulation.rst
 place lead-derate      3dddb88+    placement      -160.6    -7.8      n/a   2,101      n/a  105,136    placement-timing.rst
 place lead-repair2     892da4b+    placement      +21.7     0         n/a   1,078      n/a  110,442    placement-timing.rst
+CI, place              2bc6e82     placement      +12.2     0         n/a   1,460      n/a  104,631    placement-timing.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is gatesyn's layout estimate (FLOW-040). Overflow is the global router's total in tracks. Hold is not analysed before the clock

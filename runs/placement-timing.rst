@@ -53,3 +53,14 @@ after repair                 +21.7       0          1,078       110,442
 After repair the stages read filter +113.9, +21.7, +23.3, +82.6 and sums +62.0, +47.2, +26.5,
 +87.1 ps, a spread of 92 ps against the 100 ps limit. fab_clk has +539 ps. These are placement
 figures with estimated wires and an ideal clock; hold, the clock tree and routing are not run.
+
+The CI run on commit 2bc6e82 (luma filter and sums with their plain adders, twelve testbench
+runs) placed the design from a clean checkout: WNS -80.1 ps before the repair and +12.2 ps after,
+TNS 0, overflow 1,460 tracks, 104,631 cells, utilization 0.576 on the L. Stages after repair:
+filter +50.4, +12.2, +15.1, +76.9 and sums +18.7, +13.1, +17.8, +24.5 ps, a spread of 65 ps.
+
+A first look past placement, on variant lead-repair2 and not part of the flow yet: the stock
+clock tree gave core_clk a latency of 367 to 382 ps with 15 ps of skew, and global routing left
+an overflow of about 1,450 tracks. Output ports then missed by up to 265 ps (``sse_valid``),
+because the constraints were not read again after the tree, so the port budgets did not yet
+count from the mean clock arrival.

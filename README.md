@@ -18,20 +18,22 @@ Figures name the run that made them; runs/README.rst holds the table of runs and
 
 | target | limit | result | run |
 |---|---|---|---|
-| bit-exact deblocking and sums | every case | 10 of 10 testbench runs pass | signoff --only lock,design,bench,coverage,mutants, commit fe00fbe |
+| bit-exact deblocking and sums | every case | 12 of 12 testbench runs pass | CI run on commit 2bc6e82 |
 | throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | same |
 | sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | same |
 | window latency | 32 cycles | 29, by the cycle table, asserted in the RTL | plan, Filter copy interface |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 100% lines and 99.7% branches (testbench run of 00:20); 27 of 30 and 18 of 20 mutants | same |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (104,085 cells) | runs/synthesis.rst, commit 5fe4fcd |
-| setup, SS, 709 ps, 5% OCV | no negative slack | +21.7 ps at placement after setup repair, -150.4 before | variant lead-repair2 |
-| stage balance, filter and sums | within 100 ps | 92 ps at placement | lead-repair2 |
-| broadcast clones | at most 24 loads, one copy | 413 clones, at most 15 loads | lead-repair2 |
-| SLVT share | 25% of cells | 7.8% at placement | lead-repair2 |
-| constraints by mode | limits of the specification | signoff --early passes lock, placement, exceptions, constrained, sdc | placed DEF of lead-derate |
-| outline, pins, notch, macros, chains | plan, Floorplan | scripts/check_layout.py: 0 misses | lead-repair2 |
-| starting utilization | 62% | 58.2% on the L (the macro rows set the outline) | open, signoff/pending |
-| static IR drop | 3% per rail | not run by sign-off; 5.0% by our own first analysis | open |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run on 2bc6e82 |
+| coverage | 90% of lines and branches | 100% and 99.7% (not yet in CI) | doc/verification.rst |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (90,910 cells in synthesis) | CI run on 2bc6e82; runs/synthesis.rst |
+| equivalence, netlist to RTL | proved | eqcheck: equivalent | CI run on 2bc6e82 |
+| setup, SS, 709 ps, 5% OCV | no negative slack | +12.2 ps at placement after setup repair, -80.1 before | CI run on 2bc6e82 |
+| stage balance, filter and sums | within 100 ps | 65 ps at placement (filter +50, +12, +15, +77; sums +19, +13, +18, +25) | same |
+| broadcast clones | at most 24 loads, one copy | 141 clones, at most 16 loads | same |
+| SLVT share | 25% of cells | 1.6% in synthesis, 8.2% at placement | same |
+| constraints by mode | the specification's limits | signoff --early on the placed DEF | CI run on 2bc6e82 |
+| outline, pins, notch, macros, chains | plan, Floorplan | scripts/check_layout.py: 0 misses | same |
+| starting utilization | 62% | 57.6% on the L (the macro rows set the outline) | open, signoff/pending |
+| static IR drop | 3% per rail | not run by sign-off; 5.0% by our own first analysis | open, signoff/pending |
 | hold, clock trees, routing, DRC, LVS, power | sign-off | not run | open |
 
 ## Using it
