@@ -10,6 +10,8 @@ import struct
 import sys
 import zlib
 
+from check_layout import read_sizes
+
 UNIT_COLOURS = {
     'input': (230, 159, 0),
     'window': (86, 180, 233),
@@ -54,20 +56,6 @@ def unit_of(name):
         if name.startswith(prefix):
             return unit
     return 'glue'
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == 'MACRO':
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == 'SIZE':
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):
@@ -326,7 +314,7 @@ def main():
     for path in [args.def_path] + args.lef + ([args.congestion] if args.congestion else []):
         if not os.path.isfile(path):
             fail(f'{path} is missing')
-    sizes = read_lef_sizes(args.lef)
+    sizes = read_sizes(args.lef)
     die, components, nets, blockages = read_def(args.def_path)
     units, points = unit_table(components, sizes)
     summary, families = broadcast_table(components, nets)
