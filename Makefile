@@ -14,7 +14,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 PYTHON ?= /usr/bin/python3
 
-.PHONY: help cases model-test bench signoff-function layout-check-fault ci
+.PHONY: help cases model-test bench signoff-function layout-check-fault ci four-state four-state-fault
 
 help:
 	@echo "make cases             regenerate tests/cases from the reference model"
@@ -35,6 +35,17 @@ model-test:
 # SIMULATION
 bench:
 	bash tb/run.sh
+
+# FOUR-STATE RESET SIMULATION
+# No control output may be unknown after a reset, on the RTL and on each netlist given.
+FOUR_STATE_NETLISTS ?= build/synth/lanai_dbf.v
+
+four-state:
+	tools/four_state $(FOUR_STATE_NETLISTS)
+
+# The check must fail on a copy of the RTL with one ready register left without reset.
+four-state-fault:
+	tools/four_state --fault
 
 # SIGN-OFF GROUPS
 signoff-function:
