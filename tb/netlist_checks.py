@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+"""Usage: netlist_checks.py cells KIT_FOLDER MODEL_FOLDER OUT_FOLDER
+       netlist_checks.py chains CHAINS NETLIST OUT.svh
+       netlist_checks.py list-fault swap|short CHAINS OUT
+       netlist_checks.py netlist-fault bypass|no-read|no-beat NETLIST CHAINS OUT.v
+"""
+
+import glob
+import os
+import re
+import sys
+
+CHAIN_COUNT = 16
+CLOCKS = ("core_clk", "fab_clk")
+HEADER = re.compile(r"chain (\d+) clock (\S+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]$")
+FLOP = re.compile(r"  (\S+)$")
+SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\w+)\s*\(")
+
+
+class CheckError(Exception):
+    pass
+
+
+# CELL MODELS
+# The kit's Verilog holds the R flavour of each cell only. The netlist also places L and SL
+# cells, which differ in threshold voltage alone, so copies under those names are written for
+# the simulator. Modules of the project's own models are left out.
+MODULE = re.compile(r"^module\s+(\w+)", re.M)
+
+
+def write_cells(kit, models, out):
+    own = set()
+    for path in sorted(glob.glob(os.path.join(models, "*.v"))):
+        with open(path) as handle:
+            own.update(MODULE.findall(handle.read()))
+    sources = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*_RVT_*.v"))) + [os.path.join(kit, "empty.v")]
+    for flavour in ("L", "SL"):
+        kept = 0
+        parts = []
+        for path in sources:
+            with open(path) as handle:
+                text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", handle.read())
+            for chunk in re.split(r"(?=^module\s)", text, flags=re.M):
+                name = MODULE.match(chunk)
+                if name and name.group(1) in own:
+                    chunk = chunk[chunk.index("endmodule") + len("endmodule"):]
+                elif name:
+                    kept += 1
+                parts.append(chunk)
+        if kept < 200:
+            raise CheckError(f"{kit}: only {kept} cells found")
+        with open(os.path.join(out, f"cells_{flavour}.v"), "w") as handle:
+            handle.write("".join(parts))
+    return sources
+
+
+# CHAIN LIST
+def read_chains(path):
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            header = HEADER.match(line)
+            flop = FLOP.match(line)
+            if header:
+                index, clock, length, scan_in, scan_out = header.groups()
+                if not int(index) == int(scan_in) == int(scan_out) == len(chains):
+                    raise CheckError(f"{path}:{number}: chain {index} out of order or on other ports")
+                if clock not in CLOCKS:
+                    raise CheckError(f"{path}:{number}: clock {clock} is not a clock port")
+                chains.append({"clock": clock, "length": int(length), "flops": []})
+            elif flop and chains:
+                chains[-1]["flops"].append(flop.group(1))
+            else:
+                raise CheckError(f"{path}:{number}: line not understood: {line!r}")
+    if len(chains) != CHAIN_COUNT:
+        raise CheckError(f"{path}: {len(chains)} chains, the block has {CHAIN_COUNT}")
+    seen = set()
+    for index, chain in enumerate(chains):
+        if len(chain["flops"]) != chain["length"]:
+            raise CheckError(f"{path}: chain {index} lists {len(chain['flops'])} flops under length "
+                             f"{chain['length']}")
+        for name in chain["flops"]:
+            if name in seen:
+                raise CheckError(f"{path}: {name} stands on two chains or twice on one")
+            seen.add(name)
+    return chains
+
+
+def write_chains(chains, out):
+    with open(out, "w") as handle:
+        for index, chain in enumerate(chains):
+            handle.write(f"chain {index} clock {chain['clock']} length {len(chain['flops'])} "
+                         f"in scan_in[{index}] out scan_out[{index}]\n")
+            for name in chain["flops"]:
+                handle.write(f"  {name}\n")
+
+
+def netlist_name(name):
+    # The database escapes brackets and other special characters with a backslash.
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def scan_flops(text):
+    return {match.group(2).lstrip("\\") for match in map(SCAN_FLOP.match, text.splitlines()) if match}
+
+
+# INCLUDE OF THE SCAN TESTBENCH
+def write_include(chains, netlist, out):
+    with open(netlist) as handle:
+        flops = scan_flops(handle.read())
+    if not flops:
+        raise CheckError(f"{netlist}: no scan flop found")
+    missing = [name for chain in chains for name in chain["flops"] if netlist_name(name) not in flops]
+    if missing:
+        raise CheckError(f"{len(missing)} listed flops are not scan flops of {netlist}, first {missing[0]}")
+
+    # Register clones share D and SI with their register and stay off the chains.
+    listed = sum(len(chain["flops"]) for chain in chains)
+    longest = max(chain["length"] for chain in chains)
+    lines = [
+        "// generated by tb/netlist_checks.py from the flow's scan chain list, do not edit",
+        f"localparam int CHAINS = {CHAIN_COUNT};",
+        f"localparam int LONGEST = {longest};",
+        "localparam int LISTED_LENGTH [CHAINS] = '{%s};" % ", ".join(str(c["length"]) for c in chains),
+        "localparam bit LISTED_FAB [CHAINS] = '{%s};"
+        % ", ".join("1'b1" if c["clock"] == "fab_clk" else "1'b0" for c in chains),
+        "wire flop_state [CHAINS][LONGEST];",
+    ]
+    for index, chain in enumerate(chains):
+        for position, name in enumerate(chain["flops"]):
+            lines.append(f"assign flop_state[{index}][{position}] = dut.\\{netlist_name(name)} .QN;")
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"{out}: {CHAIN_COUNT} chains, {listed} flops, longest {longest}, "
+          f"{len(flops) - listed} scan flops of the netlist off the list")
+
+
+# FAULTY COPIES
+def list_fault(kind, chains):
+    if kind == "swap":
+        # Two chains of the same length, so only the flops' order can tell them apart.
+        chains[3]["flops"], chains[4]["flops"] = chains[4]["flops"], chains[3]["flops"]
+    elif kind == "short":
+        # The last flop of chain 14 moves to the end of chain 13, so the list still names every
+        # flop once and both lengths are one off.
+        chains[13]["flops"].append(chains[14]["flops"].pop())
+    else:
+        raise CheckError(f"unknown fault {kind}")
+    return chains
+
+
+def instance_span(text, name):
+    start = text.find(f"\\{name} ")
+    if start < 0:
+        start = text.find(f" {name} ")
+    if start < 0:
+        raise CheckError(f"instance {name} not found")
+    end = text.find(");", start)
+    return start, end
+
+
+def replace_once(text, pattern, replacement, what):
+    result, count = re.subn(pattern, lambda match: replacement, text)
+    if count != 1:
+        raise CheckError(f"{what}: {count} matches where one was expected")
+    return result
+
+
+def netlist_fault(kind, text, chains):
+    if kind == "bypass":
+        # The flop after position 800 of chain 7 takes that flop's scan input, so the chain
+        # loses one stage and the polarity at scan_out turns over.
+        skipped = netlist_name(chains[7]["flops"][799])
+        follower = netlist_name(chains[7]["flops"][800])
+        start, end = instance_span(text, skipped)
+        scan_input = re.search(r"\.SI\(([^()]*)\)", text[start:end])
+        if not scan_input:
+            raise CheckError(f"{skipped} has no scan input")
+        start, end = instance_span(text, follower)
+        block = replace_once(text[start:end], r"\.SI\([^()]*\)", f".SI({scan_input.group(1)})",
+                             f"scan input of {follower}")
+        return text[:start] + block + text[end:]
+    if kind == "no-read":
+        # Every 256x128 macro loses its enable, so the window reads nothing from them.
+        pattern = re.compile(r"(fakeram_256x128\s+\\\S+\s+\(.*?\.ce_in\()([^()]*)(\))", re.S)
+        result, count = pattern.subn(r"\g<1>1'b0\g<3>", text)
+        if count != 10:
+            raise CheckError(f"{count} enables of 256x128 macros found, the block has 10")
+        return result
+    if kind == "no-beat":
+        # dbk_valid is driven either through a cell pin or by an assign.
+        if re.search(r"\n\s*assign dbk_valid = ", text):
+            text = replace_once(text, r"\n\s*assign dbk_valid = [^;]*;", "\n", "assign of dbk_valid")
+        else:
+            text = replace_once(text, r"\(\s*dbk_valid\s*\)", "(dbk_valid_cut)", "driver of dbk_valid")
+        return replace_once(text, r"\nendmodule", "\n assign dbk_valid = 1'b0;\nendmodule", "end of the top")
+    raise CheckError(f"unknown fault {kind}")
+
+
+def main(arguments):
+    try:
+        if len(arguments) == 5 and arguments[1] == "cells":
+            for path in write_cells(arguments[2], arguments[3], arguments[4]):
+                print(path)
+        elif len(arguments) == 5 and arguments[1] == "chains":
+            write_include(read_chains(arguments[2]), arguments[3], arguments[4])
+        elif len(arguments) == 5 and arguments[1] == "list-fault":
+            write_chains(list_fault(arguments[2], read_chains(arguments[3])), arguments[4])
+        elif len(arguments) == 6 and arguments[1] == "netlist-fault":
+            with open(arguments[3]) as handle:
+                text = handle.read()
+            text = netlist_fault(arguments[2], text, read_chains(arguments[4]))
+            with open(arguments[5], "w") as handle:
+                handle.write(text)
+        else:
+            print(__doc__.strip(), file=sys.stderr)
+            return 2
+    except (CheckError, OSError) as error:
+        print(f"netlist_checks.py: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
