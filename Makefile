@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
--include flow/synth.mk
+-include tools/synth.mk
 -include flow/layout.mk
 
 PYTHON ?= /usr/bin/python3

@@ -35,8 +35,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("stages")
     parser.add_argument("budget_s", type=int)
-    parser.add_argument("rtl", nargs="+")
+    parser.add_argument("rtl", nargs="*")
+    parser.add_argument("--golden", help="a netlist proved against the RTL, in place of the RTL")
     args = parser.parse_args()
+    if not args.golden and not args.rtl:
+        sys.exit("make_job.py: give the RTL or --golden")
     libraries = os.environ["LIBERTY_FILES"].split()
     if not Path(args.netlist).is_file():
         sys.exit(f"make_job.py: no netlist {args.netlist}")
@@ -47,31 +50,49 @@ def main():
     inputs = run_dir / "in"
     inputs.mkdir(parents=True)
 
-    # scan_out is tied low in the RTL and carries the chains after layout, so neither design
-    # compares it.
-    findings = run_dir / "findings.txt"
-    command = ["tools/synthesize", "ref", "--top", TOP, "--remove-port", "scan_out",
-               "-o", str(inputs / "reference.v"), "--findings", str(findings)]
-    for library in libraries:
-        command += ["--lib", library]
-    subprocess.run(command + args.rtl, check=True)
+    if args.golden:
+        # A netlist against the netlist it was laid out from: registers keep their names, and
+        # the layout's clones are copies, which mode settled allows.
+        if not Path(args.golden).is_file():
+            sys.exit(f"make_job.py: no golden netlist {args.golden}")
+        (inputs / "golden.v").write_text(drop_scan_out(Path(args.golden).read_text()))
+        golden = "'in/golden.v'"
+        candidate = "'in/netlist.v'"
+        golden_x = "free"
+        mode = "settled"
+        hints = "[]"
+    else:
+        # scan_out is tied low in the RTL and carries the chains after layout, so neither design
+        # compares it.
+        findings = run_dir / "findings.txt"
+        command = ["tools/synthesize", "ref", "--top", TOP, "--remove-port", "scan_out",
+                   "-o", str(inputs / "reference.v"), "--findings", str(findings)]
+        for library in libraries:
+            command += ["--lib", library]
+        subprocess.run(command + args.rtl, check=True)
 
-    # Where the RTL leaves a value open (x, a read past an end, full_case), the netlist may hold
-    # any value there, so the golden's x must count as don't-care or the proof stays open.
-    open_values = [line for line in findings.read_text().splitlines()
-                   if line.split(" ", 1)[0] in OPEN_VALUES]
-    for line in open_values:
-        print(f"make_job.py: the RTL leaves a value open: {line}")
-    golden_x = "dont_care" if open_values else "free"
+        # Where the RTL leaves a value open (x, a read past an end, full_case), the netlist may hold
+        # any value there, so the golden's x must count as don't-care or the proof stays open.
+        open_values = [line for line in findings.read_text().splitlines()
+                       if line.split(" ", 1)[0] in OPEN_VALUES]
+        for line in open_values:
+            print(f"make_job.py: the RTL leaves a value open: {line}")
+        golden_x = "dont_care" if open_values else "free"
+        golden = "['in/reference.v', 'in/reference.v.boxes']"
+        candidate = "['in/netlist.v', 'in/reference.v.boxes']"
+        mode = "replace"
+        hints = "['in/stages']"
+        shutil.copytree(args.stages, inputs / "stages")
 
     netlist = Path(args.netlist).read_text()
     (inputs / "netlist.v").write_text(drop_scan_out(netlist))
-    shutil.copytree(args.stages, inputs / "stages")
 
     job = TEMPLATE.read_text()
     job = job.replace("@LIBERTY@", ", ".join(f"'{library}'" for library in libraries))
     job = job.replace("@BUDGET@", str(args.budget_s))
     job = job.replace("@GOLDEN_X@", golden_x)
+    job = job.replace("@GOLDEN@", golden).replace("@CANDIDATE@", candidate)
+    job = job.replace("@MODE@", mode).replace("@HINTS@", hints)
     (run_dir / "job.yaml").write_text(job)
 
 

@@ -1,4 +1,4 @@
-# Usage: gatesyn flow/synth.tcl OUT_DIR STAGES_DIR SDC RTL_FILES..
+# Usage: gatesyn tools/synth.tcl OUT_DIR STAGES_DIR SDC RTL_FILES..
 lassign $argv out_dir stages_dir sdc_file
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
 
 # LIBRARIES
-# LIBERTY_FILES comes from flow/synth.mk in reading order. SLVT is offered for late paths, and
+# LIBERTY_FILES comes from tools/synth.mk in reading order. SLVT is offered for late paths, and
 # its leakage price keeps it off the rest.
 foreach file $::env(LIBERTY_FILES) {
     read_liberty $file

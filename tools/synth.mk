@@ -19,7 +19,7 @@ cell_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) \
                         $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
 
-.PHONY: synth eqcheck early
+.PHONY: synth eqcheck eqcheck-final early
 
 # SYNTHESIS
 # The run reads a copy of the RTL, which the equivalence check reads again, so that both see the
@@ -28,12 +28,12 @@ RTL_COPY := $(SYNTH_WORK)/rtl
 
 synth: $(SYNTH_DIR)/lanai_dbf.v
 
-$(SYNTH_DIR)/lanai_dbf.v: flow/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
+$(SYNTH_DIR)/lanai_dbf.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) design.json
 	rm -rf $(SYNTH_DIR) $(SYNTH_WORK)/stages $(RTL_COPY)
 	mkdir -p $(SYNTH_DIR) $(SYNTH_WORK)/stages $(RTL_COPY)
 	cp --parents $(RTL_FILES) $(RTL_COPY)/
 	echo $(addprefix $(RTL_COPY)/,$(RTL_FILES)) > $(RTL_COPY)/files.txt
-	tools/synthesize flow/synth.tcl $(SYNTH_DIR) $(SYNTH_WORK)/stages $(SYNTH_SDC) \
+	tools/synthesize tools/synth.tcl $(SYNTH_DIR) $(SYNTH_WORK)/stages $(SYNTH_SDC) \
 	    $$(cat $(RTL_COPY)/files.txt) 2> $(SYNTH_DIR)/synth.log
 	grep -h 'FLOW-04[0-9]' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/estimate_notes.txt
 	cp $(SDC_FILES) $(SYNTH_DIR)/
@@ -44,10 +44,29 @@ EQCHECK_NETLIST ?= $(SYNTH_DIR)/lanai_dbf.v
 EQCHECK_DIR := $(SYNTH_WORK)/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 
+# Repair after placement may pick RVT cells too, so the check reads every Vt.
+eqcheck: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
+                                $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
+
 eqcheck:
-	flow/eqcheck/make_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
+	tools/eqcheck/make_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
 	    $$(cat $(RTL_COPY)/files.txt)
 	cd $$(realpath $(EQCHECK_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
+
+# EQUIVALENCE OF THE LAID-OUT NETLIST
+# The final netlist is proved against the netlist that the layout started from, which eqcheck
+# proves against the RTL, so the two proofs together take the final netlist back to the RTL.
+EQCHECK_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
+EQCHECK_FINAL_DIR := $(SYNTH_WORK)/eqcheck-final
+
+eqcheck-final: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
+                                      $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
+
+eqcheck-final:
+	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR) $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
+	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN)
+	cd $$(realpath $(EQCHECK_FINAL_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
 
 # EARLY SIGN-OFF
 # Judges the netlist as it stands, even where the RTL has moved on since.
