@@ -14,15 +14,19 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 PYTHON ?= /usr/bin/python3
 
-.PHONY: help cases model-test bench signoff-function layout-check-fault ci four-state four-state-fault
+.PHONY: help cases model-test bench signoff-function layout-check-fault layout-check-routed \
+  layout-check-routed-fault ci four-state four-state-fault netlist-checks netlist-checks-fault \
+  signoff-routed signoff
 
 help:
 	@echo "make cases             regenerate tests/cases from the reference model"
 	@echo "make model-test        self-tests of the reference model"
 	@echo "make bench             every testbench run in Verilator"
-	@echo "make signoff-function  signoff lock, design, bench and mutants"
-	@echo "make synth             gatesyn netlist in build/synth"
-	@echo "make place             floorplan to global placement in build/flow"
+	@echo "make signoff-function  signoff lock, design, bench, mutants and coverage"
+	@echo "make synth             synthesized netlist in build/synth"
+	@echo "make place             floorplan to detailed placement in build/flow"
+	@echo "make layout-final      clock tree, routing, ECO and GDS in build/flow"
+	@echo "make signoff           rebuild to GDS, full sign-off and the project's own checks"
 	@echo "make ci                what CI runs"
 
 # MODEL AND CASES
@@ -47,18 +51,47 @@ four-state:
 four-state-fault:
 	tools/four_state --fault
 
+# SCAN SHIFT AND WINDOW LATENCY ON THE LAID-OUT NETLIST
+netlist-checks:
+	tools/netlist_checks $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_REPORTS)/scan_chains.txt
+
+# Each check must fail on faulty chain lists, a cut chain, a lowered limit and dead strobes.
+netlist-checks-fault:
+	tools/netlist_checks --fault $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_REPORTS)/scan_chains.txt
+
 # SIGN-OFF GROUPS
 signoff-function:
-	signoff run signoff/lanai_dbf.toml --only lock,design,bench,mutants --out build/signoff-function -j 4
+	signoff run signoff/lanai_dbf.toml --only lock,design,bench,mutants,coverage --out build/signoff-function -j 4
 
-# FAULT FOR THE FLOORPLAN CHECK
-# The check must fail on a placed design with one macro rotated.
+# The routed design's constraints, macros, grid, routes, antennas and slack, as CI runs them.
+signoff-routed:
+	signoff run signoff/lanai_dbf.toml --only constrained,sdc,exceptions,macros,grid,routing,antenna,slack \
+	  --out build/signoff-routed -j 4
+
+# FULL SIGN-OFF
+# Rebuilds the design from synthesis to GDS, runs the sign-off command in full and then the
+# project's own checks on the same layout. SIGNOFF_ARGS may add --record.
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
+
+# FAULTS FOR THE FLOORPLAN CHECK
+# The check must fail on a placed design with one macro rotated, and on a routed design with
+# one wire moved into the notch.
 layout-check-fault:
 	mkdir -p build/layout-fault
 	$(PYTHON) scripts/layout_fault.py $(LAYOUT_RESULTS)/3_place.def build/layout-fault/rotated.def
-	if $(PYTHON_EXE) scripts/check_layout.py --def build/layout-fault/rotated.def \
-	    --config flow/config.mk --chains $(LAYOUT_REPORTS)/scan_chains.txt; then \
+	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/rotated.def; then \
 	  echo "check_layout.py passed a rotated macro"; exit 1; \
+	fi
+
+layout-check-routed:
+	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def
+
+layout-check-routed-fault:
+	mkdir -p build/layout-fault
+	$(PYTHON) scripts/layout_fault.py --wire $(LAYOUT_RESULTS)/6_final.def build/layout-fault/notch_wire.def
+	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/notch_wire.def; then \
+	  echo "check_layout.py passed a wire in the notch"; exit 1; \
 	fi
 
 # CI

@@ -66,8 +66,7 @@
       "+test=reset_timing +verilator+rand+reset+2",
       "+test=ahb",
       "+test=overwrite +skew +stall +stall_streams=6 +seed=2",
-      "+test=stalls +case=pic_3x3 +seed=3 +stall_streams=2",
-      "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=stalls +case=pic_3x3 +seed=3 +stall_streams=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,7 +13,7 @@ proc clone_leaf_loads { net parity trees_name } {
       continue
     }
     set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV)x[0-9p]+_ASAP7} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch] } {
+    if { [regexp {^(BUF|INV)x[0-9p]+f?_ASAP7} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch] } {
       lappend trees $inst
       set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
       set leaves [concat $leaves [clone_leaf_loads [[$inst findITerm Y] getNet] $next trees]]
@@ -99,8 +99,8 @@ foreach register $registers {
   }
 
   # Scan inputs stay with the register itself, so the chains keep their order.
-  # A register whose loads lie in one copy within the limit, or whose placed slack is above
-  # the margin, keeps its loads.
+  # A register whose loads lie in one copy within the limit keeps them. Every other one is
+  # cloned, whatever its slack, so that no register drives two copies.
   set copies [llength [lsearch -all -inline -not [dict keys $groups] ""]]
   set spread [expr {$copies > 1}]
   dict for {copy members} $groups {
@@ -109,7 +109,7 @@ foreach register $registers {
     }
   }
   set before [clone_worst_slack [list $output]]
-  if { !$spread || ($before ne "-" && $before > $::env(CLONE_SLACK_MARGIN)) } {
+  if { !$spread } {
     puts $report [format "%-64s %-10s %-64s %5d %8s" [$register getName] kept [$register getName] \
       [llength $leaves] $before]
     incr kept

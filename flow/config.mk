@@ -6,7 +6,7 @@ export DESIGN_NAME = lanai_dbf
 export DESIGN_NICKNAME = lanai_dbf
 export VERILOG_FILES = $(sort $(wildcard $(LANAI_ROOT)/rtl/*.sv))
 export SYNTH_NETLIST_FILES ?= $(LANAI_ROOT)/build/synth/lanai_dbf.v
-export SDC_FILE ?= $(LANAI_ROOT)/constraints/lanai_dbf_func.sdc
+export SDC_FILE ?= $(LANAI_ROOT)/constraints/lanai_dbf_flow.sdc
 
 # LIBRARIES
 # The netlist may use every Vt, so every Vt is loaded; the first gives taps, ties and fillers.
@@ -14,6 +14,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# Every step times and repairs at SS and FF. The macros have a typical view only, which serves
+# both corners.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # CORE_UTILIZATION starts the stock floorplan, which floorplan.tcl then replaces with the L.
@@ -70,8 +75,28 @@ export CLONE_PATTERN = *.broadcast_*
 export CLONE_COPY_PATTERN = ^g_slot\[[0-9]+\]
 export CLONE_MAX_LOADS = 24
 export CLONE_INVERTER = INVx2_ASAP7_75t_L
-export CLONE_SLACK_MARGIN = 70
+
+# CLOCK TREE
+# Trees for core_clk and fab_clk grow from their north pins. The slew aim is the sign-off limit
+# at the clock pins (60 ps), taken at SS, and the skew limit keeps the port registers near the
+# mean arrival. The memory macros are sinks of the register tree like any flop, and the
+# constraints are read again once the tree stands.
+export PRE_CTS_TCL = $(LANAI_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(LANAI_ROOT)/flow/cts_repair.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+# Buffer removal during setup repair would take out the hold buffers of the step before.
+export SKIP_BUFFER_REMOVAL = 1
+export LANAI_SDC := $(SDC_FILE)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The last setup and hold misses are mended on the routed database by a scripted ECO, which
+# keeps the database as the router left it beside its result.
+export POST_DETAIL_ROUTE_TCL = $(LANAI_ROOT)/flow/route_eco.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(LANAI_ROOT)/flow/final_rc.tcl

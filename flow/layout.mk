@@ -9,7 +9,7 @@ LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # NETLIST AND CONSTRAINTS
 # Either may be given on the command line, e.g. a netlist of the stand-in RTL.
 NETLIST ?= $(LAYOUT_ROOT)/build/synth/lanai_dbf.v
-SDC ?= $(LAYOUT_ROOT)/constraints/lanai_dbf_func.sdc
+SDC ?= $(LAYOUT_ROOT)/constraints/lanai_dbf_flow.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on make's command line.
 # DFFHQx4 has no scan twin.
@@ -18,16 +18,16 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
   WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) \
-  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_ROOT)/tools/layout NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-LAYPNR = taskset -c $(LAYOUT_CPUS) laypnr -threads $(LAYOUT_THREADS) -exit
+LAYOUT_TOOL = taskset -c $(LAYOUT_CPUS) $(LAYOUT_ROOT)/tools/layout -threads $(LAYOUT_THREADS) -exit
 LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
 .PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
-  early-placed
+  early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault
 
 place: layout-place layout-reports layout-picture layout-map layout-check
 
@@ -45,10 +45,20 @@ layout-netlist:
 layout-place: layout-netlist
 	taskset -c $(LAYOUT_CPUS) $(ORFS) place
 
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+layout-cts: layout-place
+	taskset -c $(LAYOUT_CPUS) $(ORFS) cts
+
+layout-route: layout-cts
+	taskset -c $(LAYOUT_CPUS) $(ORFS) route
+
+layout-final: layout-route
+	taskset -c $(LAYOUT_CPUS) $(ORFS) finish
+
 layout-reports:
 	cd $(LAYOUT_REPORTS) && LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_REPORTS=$(LAYOUT_REPORTS) \
 	  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
-	  $(LAYPNR) $(LAYOUT_ROOT)/flow/reports.tcl 2>&1 | tee $(LAYOUT_REPORTS)/placement.log
+	  $(LAYOUT_TOOL) $(LAYOUT_ROOT)/flow/reports.tcl 2>&1 | tee $(LAYOUT_REPORTS)/placement.log
 	awk '/^Total/ && /%/ { total = $$NF } END { if (total == "") exit 1; \
 	  print "global_route_overflow_tracks", total }' $(LAYOUT_REPORTS)/placement.log \
 	  >> $(LAYOUT_REPORTS)/placement_summary.txt
@@ -69,11 +79,55 @@ layout-map:
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) --congestion $(LAYOUT_REPORTS)/placement_congestion.rpt \
 	  --out $(LAYOUT_REPORTS)/placement > $(LAYOUT_REPORTS)/placement_map.log
 
+# The same check serves the placed and the routed DEF, and the faulty copies of each.
+LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+
 layout-check:
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_layout.py \
-	  --def $(LAYOUT_RESULTS)/3_place.def --config $(LAYOUT_ROOT)/flow/config.mk \
+	  --def $(LAYOUT_CHECK_DEF) --config $(LAYOUT_ROOT)/flow/config.mk \
 	  --chains $(LAYOUT_REPORTS)/scan_chains.txt \
 	  $(if $(LINE_MACRO_CHANNEL),--setting LINE_MACRO_CHANNEL=$(LINE_MACRO_CHANNEL))
+
+# OWN SIGN-OFF REPORTS
+# SLVT share, clone loads and reach, pipeline stage balance and the clock arrival at the port
+# registers, from one timing session per corner on the routed design, then the checker over
+# both reports.
+REPORTS_DATABASE ?= $(LAYOUT_RESULTS)/6_final.odb
+REPORTS_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+REPORTS_DIR ?= $(LAYOUT_REPORTS)/signoff_reports
+REPORTS_CHECK = $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py \
+  --slow $(REPORTS_DIR)/slow.txt --fast $(REPORTS_DIR)/fast.txt
+
+signoff-reports:
+	mkdir -p $(REPORTS_DIR)
+	for corner in slow fast; do \
+	  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+	  REPORTS_DATABASE=$(REPORTS_DATABASE) REPORTS_SPEF=$(REPORTS_SPEF) \
+	  REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_func.sdc REPORTS_CORNER=$$corner \
+	  REPORTS_OUT=$(REPORTS_DIR)/$$corner.txt \
+	  taskset -c $(LAYOUT_CPUS) $(LAYOUT_ROOT)/tools/layout -threads $(LAYOUT_THREADS) \
+	    -exit $(LAYOUT_ROOT)/flow/signoff_reports.tcl > $(REPORTS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	$(REPORTS_CHECK) | tee $(REPORTS_DIR)/check.txt; exit $${PIPESTATUS[0]}
+
+# Each item must fail on a limit lowered under the design's figure or on a doctored report.
+signoff-reports-fault:
+	mkdir -p $(REPORTS_DIR)/fault
+	$(REPORTS_CHECK) --slvt-share 0.01 | grep '^FAIL  SLVT share'
+	$(REPORTS_CHECK) --max-loads 1 | grep '^FAIL  broadcast loads'
+	sed -E '0,/^broadcast (\S+) clone ([0-9]+) .*/s//broadcast \1 clone \2 copy0=1 copy1=1/' \
+	  $(REPORTS_DIR)/slow.txt > $(REPORTS_DIR)/fault/reach.txt
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/fault/reach.txt \
+	  --fast $(REPORTS_DIR)/fast.txt | grep -E '^INFO  clone \S+ reaches 2 copies: copy0=1 copy1=1$$'
+	$(REPORTS_CHECK) --stage-spread 0 | grep '^FAIL  stage balance'
+	grep -v '^stage sum_stage4 ' $(REPORTS_DIR)/slow.txt > $(REPORTS_DIR)/fault/stage.txt
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/fault/stage.txt \
+	  --fast $(REPORTS_DIR)/fast.txt | grep "^FAIL  stage balance: missing \['sum_stage4'\]"
+	$(REPORTS_CHECK) --arrival-ps 0 | grep '^FAIL  port registers slow core_clk'
+	$(REPORTS_CHECK) --arrival-ps 0 | grep '^FAIL  port registers fast fab_clk'
+	head -n 100 $(REPORTS_DIR)/fast.txt > $(REPORTS_DIR)/fault/cut.txt
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/slow.txt \
+	  --fast $(REPORTS_DIR)/fault/cut.txt | grep '^FAIL  fast report'
 
 # SIGN-OFF OF THE PLACED DESIGN
 # signoff takes a DEF for --early, which reports.tcl writes next to the database.

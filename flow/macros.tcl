@@ -17,62 +17,11 @@ foreach inst [$block getInsts] {
 set line_macros [lsort -dictionary $line_macros]
 set tile_macros [lsort -dictionary $tile_macros]
 
-# MACROS BY WRITE BUS
-# Macros that share a write-data bus (lines 0, 2 and 4 take one) are kept next to each other,
-# so that a facing pair shares its bus across the channel and no bus net runs over more than
-# two macros, where M6 is the only horizontal layer. Groups keep the order of their first macro.
-proc macros_by_bus { names } {
-  set block [ord::get_db_block]
-  set group [dict create]
-  foreach name $names {
-    dict set group $name $name
-  }
-  foreach first $names {
-    set nets {}
-    foreach iterm [[$block findInst $first] getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-        lappend nets [$net getName]
-      }
-    }
-    foreach second $names {
-      if { $second eq $first } {
-        continue
-      }
-      set shared 0
-      foreach iterm [[$block findInst $second] getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getName] in $nets } {
-          incr shared
-        }
-      }
-      if { $shared >= 32 } {
-        set old [dict get $group $second]
-        set new [dict get $group $first]
-        dict for {name leader} $group {
-          if { $leader eq $old } {
-            dict set group $name $new
-          }
-        }
-      }
-    }
-  }
-  set ordered {}
-  foreach name $names {
-    set leader [dict get $group $name]
-    if { $name in $ordered } {
-      continue
-    }
-    foreach other $names {
-      if { [dict get $group $other] eq $leader } {
-        lappend ordered $other
-      }
-    }
-  }
-  return $ordered
-}
-set line_macros [macros_by_bus $line_macros]
-set tile_macros [macros_by_bus $tile_macros]
+# MACROS BY READ PAIR
+# Line macros 2k and 2k+1 feed the same register of the window's read chain, so they face each
+# other across a channel: pairs 0 to 2 in the upper row from the west, pairs 3 and 4 in the lower
+# arm from the notch, in the chain's order. The two write-data buses (even and odd lines) then
+# reach every pair, and are registered at the window, a full cycle from the macros.
 puts "macros: line order [string map {\\ {} .u_ram.u_macro {}} $line_macros]"
 puts "macros: tile order [string map {\\ {} .u_ram.u_macro {}} $tile_macros]"
 if { [llength $line_macros] != 10 || [llength $tile_macros] != 10 } {

@@ -39,35 +39,9 @@ foreach clock {core_clk fab_clk} {
 }
 
 # PIPELINE STAGES
-# Registers named stageN_ inside the copies' filters and the sums are grouped by unit and
-# stage, each with its worst setup slack at D.
-set stages [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if { ![regexp {^g_slot\[[0-9]+\]\.(u_copy|u_sse)\..*stage([0-9]+)_} $name -> unit number] } {
-    continue
-  }
-  if { ![[$inst getMaster] isSequential] } {
-    continue
-  }
-  set key [expr {$unit eq "u_sse" ? "sum" : "filter"}]_stage$number
-  set slack [get_property [sta::db_to_sta_pin [$inst findITerm D]] slack_max]
-  if { ![dict exists $stages $key] } {
-    dict set stages $key [list 0 0 INF]
-  }
-  lassign [dict get $stages $key] count failing worst
-  incr count
-  if { $slack ne "INF" && $slack < 0 } {
-    incr failing
-  }
-  if { $slack ne "INF" && ($worst eq "INF" || $slack < $worst) } {
-    set worst $slack
-  }
-  dict set stages $key [list $count $failing $worst]
-}
-if { [dict size $stages] == 0 } {
-  utl::error FLW 940 "reports: no stageN_ register found in the copies or the sums"
-}
+source [file join [file dirname [info script]] stage_groups.tcl]
+set stages [pipeline_stages $block]
+
 set table [open $reports/placement_stages.txt w]
 puts $table [format "%-16s %10s %10s %12s" stage registers failing worst_ps]
 foreach key [lsort -dictionary [dict keys $stages]] {

@@ -218,6 +218,19 @@ foreach chain $chains {
     lappend loads [list {*}[scan_location $inst] [$inst findITerm SE]]
   }
 }
+# The clock gates' test enables and any other reader of scan_en join the tree too, so that no
+# load is left on the port's own net.
+set root [scan_port_net scan_en]
+set chained [dict create]
+foreach item $loads {
+  dict set chained [lindex $item 2] 1
+}
+foreach iterm [$root getITerms] {
+  if { [$iterm isInputSignal] && ![dict exists $chained $iterm] } {
+    lappend loads [list {*}[scan_location [$iterm getInst]] $iterm]
+  }
+}
+
 set level 0
 set buffers 0
 while { [llength $loads] > $fanout } {
@@ -239,7 +252,6 @@ while { [llength $loads] > $fanout } {
   set loads $next
   incr level
 }
-set root [scan_port_net scan_en]
 foreach item $loads {
   [lindex $item 2] connect $root
 }

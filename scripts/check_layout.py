@@ -12,6 +12,7 @@ from collections import defaultdict
 LAYER_LEVEL = {f"M{n}": n for n in range(1, 10)}
 RAIL_HALF_WIDTH = 0.009  # the last full row's rail on the notch's lower edge
 CHANNEL_TOLERANCE = 0.1  # place_macro may move a macro onto the track grid
+PHYSICAL_ONLY = ("FILLER", "DECAP")  # fillers of the routed design, left out of utilization
 
 
 class Check:
@@ -105,9 +106,23 @@ def read_def(path):
                 words = text.split()
                 name = words[1]
                 design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0])
-                for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)((?:\s*\([^)]*\)\s*\S*)+)", text):
-                    design["wires"].append((name, layer))
+                # Each ROUTED or NEW part is one wire; a RECT patch holds offsets, not corners.
+                for part in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+                    match = re.match(r"\s*(M\d)\b(.*)", part)
+                    if match:
+                        points = re.sub(r"RECT\s*\([^)]*\)", "", match.group(2))
+                        design["wires"].append((name, match.group(1), wire_points(points)))
     return design
+
+
+def wire_points(points):
+    """The corner points of a routed wire, with '*' taken from the point before."""
+    corners = []
+    previous = (0, 0)
+    for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
+        previous = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+        corners.append(previous)
+    return corners
 
 
 def segments(layer, width, points):
@@ -188,7 +203,7 @@ def main():
             inside.append(name)
         if master.startswith("fakeram"):
             macro_area += w * h
-        else:
+        elif not master.startswith(PHYSICAL_ONLY):
             cell_area += w * h
     check.item("masters", not unknown, f"no LEF size for {sorted(unknown)[:5]}" if unknown else "every master has a LEF size")
     check.item("notch cells", not inside, f"{len(inside)} components in or unplaced, first {inside[:3]}" if inside
@@ -207,8 +222,12 @@ def main():
                if overlap(shape[1:], notch)[0] > 0 and overlap(shape[1:], notch)[1] > tolerance]
     check.item("notch grid", not grid_in, f"{len(grid_in)} supply shapes in the notch, first {grid_in[:2]}" if grid_in
                else f"none of {len(design['special'])} supply shapes reaches into the notch past {RAIL_HALF_WIDTH} um")
-    check.item("notch wires", not design["wires"], f"{len(design['wires'])} routed signal wires, not judged by place"
-               if design["wires"] else "no signal wire in the design yet, so none in the notch")
+    # The notch holds a corner of the die, so a wire that crosses it has a corner inside it.
+    wires_in = sorted({name for name, layer, corners in design["wires"]
+                       if any(notch[0] < x < notch[2] and notch[1] < y < notch[3] for x, y in corners)})
+    check.item("notch wires", not wires_in,
+               f"{len(wires_in)} nets routed into the notch, first {wires_in[:3]}" if wires_in
+               else f"none of {len(design['wires'])} routed signal wires reaches into the notch")
 
     # UTILIZATION ON THE L
     # Where the macro rows need a larger outline than the area does, the floor falls away, and
@@ -322,7 +341,7 @@ def main():
         while frontier:
             current = frontier.pop()
             for inst, pin in net_pins.get(current, []):
-                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV)x", design["components"][inst][0]):
+                if inst != "PIN" and pin == "A" and re.match(r"(BUFx|INVx|CKINVDCx|HB\d)", design["components"][inst][0]):
                     output = pin_net.get((inst, "Y"))
                     if output and output not in reached:
                         reached.add(output)

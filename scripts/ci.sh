@@ -25,11 +25,16 @@ step() {
 step model-test make model-test
 step signoff-function make signoff-function
 step synth make synth
+step four-state make four-state
 step eqcheck make eqcheck
 step place make place
 step layout-check make layout-check
 step layout-check-fault make layout-check-fault
 step early-placed make early-placed
+step route make layout-final
+step layout-check-routed make layout-check-routed
+step layout-check-routed-fault make layout-check-routed-fault
+step signoff-routed make signoff-routed
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,10 +1,13 @@
 include = "signoff/lanai_dbf.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/lanai_dbf.v"
-def = "build/flow/results/asap7/lanai_dbf/base/6_final.def"
-gds = "build/flow/results/asap7/lanai_dbf/base/6_final.gds"
+def = "build/flow/results/asap7/lanai_dbf/$variant/6_final.def"
+gds = "build/flow/results/asap7/lanai_dbf/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

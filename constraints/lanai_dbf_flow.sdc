@@ -1,0 +1,14 @@
+# LAYOUT FLOW
+# The functional constraints with scan_en left free, so that placement and repair also see the
+# scan enable tree's slew and the hold of the shift paths, which functional mode holds still.
+set scan_enable_free 1
+source [file join [file dirname [info script]] lanai_dbf_func.sdc]
+
+# SCAN ENABLE
+# scan_en only changes between shift and capture, at the 100 MHz shift clock. It reaches
+# registers of both clocks, so its core_clk budget goes, and its paths are bounded by one
+# core_clk period from the pin.
+unset_input_delay -clock core_clk [get_ports scan_en]
+set_max_delay 709 -ignore_clock_latency -from [get_ports scan_en]
+# Held still around every capture edge, no hold relation to either clock.
+set_false_path -hold -from [get_ports scan_en]

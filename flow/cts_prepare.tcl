@@ -1,0 +1,4 @@
+# CLOCK WIRE ESTIMATE
+# The tree is routed on M4 and above, so its wires are estimated with M4's
+# resistance and not the platform's average, which is about three times higher.
+set_wire_rc -clock -layer M4

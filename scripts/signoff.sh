@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Each step is one line of the summary; a failed step does not stop the ones after it, except
+# that nothing runs on a layout that was not built.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-steps
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" >"build/signoff-steps/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (build/signoff-steps/$name.log)"
+    tail -n 30 "build/signoff-steps/$name.log"
+  fi
+}
+
+step synth make synth
+step layout make layout-final
+if [ ${#failures[@]} -eq 0 ]; then
+  step signoff signoff run signoff/lanai_dbf.toml --out build/signoff -j 4 "$@"
+  step four-state make four-state FOUR_STATE_NETLISTS="build/synth/lanai_dbf.v build/flow/results/asap7/lanai_dbf/base/6_final.odb"
+  step four-state-fault make four-state-fault
+  step netlist-checks make netlist-checks
+  step netlist-checks-fault make netlist-checks-fault
+  step signoff-reports make signoff-reports
+  step signoff-reports-fault make signoff-reports-fault
+  step layout-check-routed make layout-check-routed
+  step layout-check-routed-fault make layout-check-routed-fault
+fi
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
