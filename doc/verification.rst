@@ -4,7 +4,9 @@ Lanai-DBF verification
 The block is verified against a reference model of the specification and by a self-checking
 top-level testbench written from the interface document alone, without reading the RTL. The
 sign-off command runs the testbench on the RTL, and later on the synthesized and final netlists,
-and scores it by coverage and mutants.
+and scores it by coverage and mutants. Checks of our own cover what these do not: the outputs
+after reset in a four-state simulator, scan shift and window latency on the laid-out netlist, and
+four layout limits read from the routed design in a timing session.
 
 Reference model
 ---------------
@@ -66,10 +68,12 @@ run                                   what it adds
 Results:
 
 * Twelve of twelve runs pass in about 9 s together (``tb/run.sh``), ``bench_ctu_cycles`` 679 and
-  ``bench_sse_latency`` 6 (sign-off run on commit fe00fbe with ten runs, and CI on later commits).
+  ``bench_sse_latency`` 6 (sign-off run on commit fe00fbe with ten runs, and CI on later commits
+  up to 2bc6e82).
 * Coverage: lines 100%, branches 99.7% (``--only coverage`` during the work on the ten runs).
   The two branches not reached are the idle arms of simulation-only checks in ``lanai_input``
-  and ``lanai_window``.
+  and ``lanai_window``. CI now runs coverage with the function group, but the figures above are
+  still those of the ten runs.
 * Mutants with twelve runs (CI run on commit 2bc6e82): 27 of 30 caught over all modules (bar 26)
   and 19 of 20 in control logic (bar 14). A draw on the same RTL during the work gave 26 of 30,
   on the bar, so a change of the draw can tip it.
@@ -83,9 +87,9 @@ and extra stall, skew and random-start runs, with no difference found, unless sa
 * slot 0's beat-queue valid held at 1 (``lanai_copy``);
 * a carry group of slot 0's chroma adder held at 1 (``lanai_sse``);
 * an inverted fetch condition of a skid buffer's pending tag (``lanai_input``);
-* in one draw, the strong filter's lower clip bound (``lanai_luma_filter``), which may be unreachable, since
-  the strong filter's result is a rounded average of samples that are never negative. This is an
-  argument, not a proof.
+* in one draw, the strong filter's lower clip bound (``lanai_luma_filter``), which may be
+  unreachable, since the strong filter's result is a rounded average of samples that are never
+  negative. This is an argument, not a proof.
 
 An earlier survivor, bit 34 of the luma sum held at 0, cannot be caught: a CTU's luma sum is at
 most 5,184 x 1023^2, below 2^33. The input stage's CTU record mutant, which survived the
@@ -94,7 +98,263 @@ all-stream stalls, is caught by stalls on the source stream alone.
 Limit of the testbench: it allows about 3,000 core cycles a CTU, so a sender slower than about
 one item every 5.5 cycles would fail it. No run comes near that.
 
-Not checked by the testbench: the window latency (the first tile read is internal; the RTL
-asserts the cycle table instead), exact processing cycles per CTU, the ``PICTURES`` count
-wrapping at 65,536, scan shift (to be simulated on the final netlist), and throughput under
-stalls.
+Not checked by the testbench: exact processing cycles per CTU, the ``PICTURES`` count wrapping at
+65,536, and throughput under stalls. The window latency is measured around it on the netlist
+(below), and the RTL asserts the cycle table as well.
+
+Four-state reset simulation
+---------------------------
+
+The interface defines the control outputs in and after each reset, so they must be known then
+whatever the power-up state. ``tb/four_state_tb.sv`` checks this in a four-state simulator, in
+which every register and cell starts unknown and nothing is initialised. It instantiates
+``lanai_dbf`` by name, so the same testbench runs on the RTL and on netlists (``make four-state``).
+CI runs it on the RTL and the synthesized netlist, and ``make signoff`` adds the final netlist.
+
+The streams are idle with data 0, the scan inputs are 0 and the bus is idle. Both resets are
+asserted together from time 0, then ``core_rst_n`` alone, then ``fab_rst_n`` alone, each for the
+interface's minimum length and no longer, and 120 ``fab_clk`` cycles are watched after each
+release. After the first release we read ``ID``, write ``PICTURE`` and read it back. After the
+``fab_rst_n`` pulse we read ``PICTURE`` (reset value) and ``STATUS`` (``CORE_READY`` 1,
+``UPDATE_PENDING`` 0). Every design runs twice: with ``ahb_hready`` from a decoder with a default
+slave, which is high outside the block's data phases and in the bus reset, and with
+``+bus=direct``, where ``ahb_hready`` is wired to ``ahb_hreadyout`` as in the main testbench.
+
+==============================================  ===============================================
+outputs                                         checked
+==============================================  ===============================================
+``rec_ready``, ``src_ready``, ``edge_ready``    every falling ``core_clk`` edge
+``dbk_valid``, ``sse_valid``                    every falling ``core_clk`` edge (only seen low)
+``ahb_hreadyout``, ``ahb_hresp``                every falling ``fab_clk`` edge, and OKAY on
+                                                every transfer
+``ahb_hrdata``                                  known and correct in the cycle that completes a
+                                                read
+``dbk_data``, ``sse_data``, ``scan_out``        not checked
+==============================================  ===============================================
+
+Checking starts three edges of each clock after time 0, since the synchronized resets take two to
+three cycles to arrive, and does not pause during the later resets. The first X or Z of an output
+in each phase is an error naming the output, clock, cycle and phase, and the run ends in
+``FOUR-STATE FAIL``. A layout database is first written out as Verilog by the router. The kit's
+cell models are RVT only, so LVT and SLVT cells are renamed to their RVT twins, which have the
+same function. Cell timing is ignored.
+
+The RTL and two netlists (synthesized, and placed in the base layout run) took about 10 s
+together with both bus models, and the fault run under a second. ``make four-state-fault``
+removes the reset of ``ready_reg`` in a copy of ``lanai_input`` and must fail naming
+``rec_ready``. It did, with ``rec_ready`` unknown from core cycle 3 to 34, two cycles after the
+release. The script also failed, as it must, on a missing netlist, a missing simulator, a missing
+RTL file, an unknown option and a copy in which the reset line was not found.
+
+Before the change to ``lanai_regs`` described under Findings, the RTL and both netlists passed
+with the decoded bus and failed with the direct one. The RTL with the change passes with both.
+No netlist with the change has been run yet.
+
+Not covered besides the points under Open weaknesses: power-up before the first reset (synthesis
+warns of an unknown ``edge_ready`` there), ``scan_mode`` at 1, and metastability, because the
+synchronizers are plain flops in simulation. Only one phase relation of the clocks and one release
+offset (113 ps) are run, and the data inputs are driven 0, not X. The netlists take the clock gate
+model of ``tb/models``, not the kit's, and the fault is made in the RTL only.
+
+Scan shift on the netlist
+-------------------------
+
+``tb/scan_shift_tb.sv`` shifts every chain of the laid-out netlist and compares it with the chain
+list that the flow writes (``scan_chains.txt``). ``tools/netlist_checks`` runs it with the window
+latency check below (``make netlist-checks``, on the final database), and ``tb/netlist_checks.py``
+writes the chain include and renamed copies of the kit's models for the LVT and SLVT cells into
+the build folder.
+
+The netlist is in shift mode from time 0 (``scan_mode`` and ``scan_en`` at 1, resets high, other
+inputs 0, both clocks at 10 ns) with every flop unknown. Each chain gets its own sequence, a one at
+a place of its own in the first 32 bits followed by a 32-bit LFSR seeded per chain. The chains
+shift for 2 x 1,704 + 64 cycles with both clocks, then 16 with ``core_clk`` alone and 16 with
+``fab_clk`` alone. ``scan_in`` is driven and ``scan_out`` sampled while both clocks are low. A
+chain fails when:
+
+* its measured length differs from the list. The length is the smallest delay d for which every
+  sample from the d-th on equals the bit driven d edges earlier, over at least 64 bits;
+* its polarity is wrong. Every scan flop gives QN and nothing inverts it back before ``scan_out``,
+  so a chain of odd length inverts;
+* a listed flop holds the wrong bit after the last edge. This reads all 25,688 listed flops by
+  hierarchical reference and checks their membership and order, which the length cannot, since
+  chains 0 to 13 all have 1,704 flops;
+* it shifts in the phase of the other clock.
+
+On the placed netlist of the base layout run, and on the routed trial variant cts2 (not made by
+the committed flow) with its own list, all 16 chains pass with the listed lengths (14 x 1,704,
+1,691, and 141 on ``fab_clk``), the expected polarity and no flop mismatch.
+
+Not covered: the 105 register clones of the broadcast step share D and SI with their register and
+are off the list by design, so their values are not checked.
+
+Window latency on the netlist
+-----------------------------
+
+The first tile read of a unit is internal, so ``tb/window_latency_tb.sv`` wraps the main testbench
+and watches the pins of the ten 256x128 macros and ``dbk_``. A unit's latency (interface,
+Throughput and latency) is the cycle of its last beat minus the cycle of its first window read,
+both sampled at the falling edge of ``core_clk``. Counted this way, the plan's cycle table gives 25
+and 29.
+
+Tile reads carry no unit tag, and the same macros serve other work, so the monitor decodes the
+addresses by the tile packing (plan, Memories) and by the border map of ``lanai_window``. The input
+stage fetches the same packed border words but never two in consecutive cycles, so only a pair
+counts as a window read. A unit's first read is the earliest read of its position within the 48
+cycles up to its last beat, and units are counted in port order at 8 beats each. The runs are
+``+test=workload``, ``+test=pictures`` and ``+test=stalls +seed=1`` from a random start state, on
+the netlist or with ``--rtl`` on the RTL.
+
+A run fails when the worst unit exceeds the limit (``+latency_limit``, 32 by default), when there
+is no read or no beat at all, a unit without a read in its 48 cycles, an unfinished unit or a unit
+count other than the plan's, on an unknown enable, write enable, address or ``dbk_valid`` while
+measuring, on a beat with unknown data, on a core reset after the first beat, and when the
+testbench itself fails or gives no result.
+
+=======  ==========================  ====================================================
+cycles   units of ``workload``       which
+=======  ==========================  ====================================================
+23       17                          first unit of a pair in the picture's top unit row
+25       272                         first unit of a pair, and ninth units
+27       16                          second unit of a pair in the top unit row
+29       256                         second unit of a pair
+=======  ==========================  ====================================================
+
+The figures are the same on the RTL, on the placed netlist of the base run and on the routed
+trial cts2, and the worst is 29 cycles in all three runs. The counts match the plan's schedule
+exactly (for example 256 = 64 unit rows below the top x 4 second units). The RTL in Verilator
+gave the same four values on every other testbench run except the reset runs, which the monitor
+does not support. On the placed base netlist the two checks take about 20 s and the faults
+52 s, and the RTL run takes 2 s.
+
+Faulty inputs of ``make netlist-checks-fault``, each seen to fail on the placed base netlist:
+
+=============================================================  ========================================
+input                                                          result
+=============================================================  ========================================
+chain list with the flop lists of chains 3 and 4 swapped       lengths equal, 847 of 1,704 flops wrong
+                                                               on each, ``SCAN FAIL``
+chain list with the last flop of chain 14 moved to chain 13    measured 1,704 and 1,691 against 1,705
+                                                               and 1,690, ``SCAN FAIL``
+netlist with flop 801 of chain 7 taking flop 800's scan input  measured 1,703 inverted, 440 flops
+                                                               wrong, ``SCAN FAIL``
+latency limit one below the measured figure (28)               29 cycles over the limit of 28,
+                                                               ``LATENCY FAIL``
+chip enables of the ten 256x128 macros tied low                no window read seen, ``LATENCY FAIL``
+``dbk_valid`` tied low                                         no beat seen, ``LATENCY FAIL`` and
+                                                               ``BENCH FAIL``
+=============================================================  ========================================
+
+The script also failed on a missing netlist, a missing simulator and a chain list with a line that
+does not parse. The 120x1 case passed the latency monitor on the RTL (worst 29) but is left out of
+the script to keep it short.
+
+Timing reports on the routed design
+-----------------------------------
+
+Four limits of the specification are not measured by the sign-off command.
+``flow/signoff_reports.tcl`` runs one timing session per corner (slow and fast) on the routed
+database with its SPEF and writes a plain report, and ``scripts/check_reports.py`` judges both
+reports (``make signoff-reports``, run by ``make signoff``). ``flow/stage_groups.tcl`` holds the
+grouping of the pipeline stages, which the placement reports use too.
+
+==================  ========================  ===================================================
+item                limit                     measured
+==================  ========================  ===================================================
+SLVT share          25% of cells              standard cells that hold logic, tie cells and clock
+                                              buffers included
+broadcast loads     24 per register           leaves of each broadcast register and clone through
+                                              every cell that the library marks as buffer or
+                                              inverter, scan inputs included
+broadcast reach     one copy                  leaves other than scan inputs lie in one copy (by
+                                              instance name) or in the shared logic alone
+stage balance       100 ps                    best minus worst setup slack at D over the four
+                                              filter and four sum stages, at the slow corner
+port registers      30 ps from the clock's    midpoint of early and late arrival at the clock pin
+                    mean                      of every register timed from an input or to an
+                                              output, at both corners
+==================  ========================  ===================================================
+
+Taps, fillers, decaps and antenna cells are left out of the SLVT share because they hold no logic
+and the filler step takes them from every Vt. The share with them is printed as well. The arrival
+limit reads "within 5% of the period or 30 ps", and we take the smaller, so that no register
+passes that either reading would fail. The clock's mean is over its rising-edge registers without
+macros and clock gates. A missing section, a line that does not parse, a report without its end
+line, a report of a placed design (estimated parasitics, ideal clocks) without ``--placed`` and an
+error in the timing session all fail the check.
+
+================  ====================================================  ============================
+item              bad input                                             result
+================  ====================================================  ============================
+SLVT share        25,000 RVT logic cells swapped to SLVT (placed base)  32.1%
+broadcast loads   30 copy-1 loads moved onto a copy-0 clone (placed     42 loads, and the clone
+                  base)                                                 reaches copies 0 and 1
+stage balance     sum stage 4 registers renamed (placed base)           ``sum_stage4`` missing
+port registers    ``sse_valid`` register clocked from the               268.8 ps (slow) and
+                  ``core_clk`` port net (a clock-tree trial database)   105.9 ps (fast) from the mean
+================  ====================================================  ============================
+
+``make signoff-reports-fault`` lowers each limit under the design's figure or doctors a report
+(cut short, a stage line removed, a clone given two copies). On cts2 each gave the line it looks
+for, a FAIL line or, for reach, the clone listed with two copies. Each corner takes about 6 s
+there.
+
+======================  =====  =====  =============  ============  ===================================
+run                     SLVT   loads  reach misses   stage spread  port arrival from the mean, slow /
+                                                                   fast
+======================  =====  =====  =============  ============  ===================================
+placed base             8.2%   15     333            64.7 ps       0 (ideal clocks, ``--placed``)
+routed trial cts2       8.5%   15     333            158.7 ps      ``core_clk`` 23.4 / 16.1 ps,
+                                                                   ``fab_clk`` 6.2 / 7.3 ps
+======================  =====  =====  =============  ============  ===================================
+
+On cts2 the stage spread misses because setup is not closed there (``sum_stage2`` at -76.4 ps).
+Not done: no run on the final database of the base layout, and none yet through ``make signoff``
+or CI. The copy of a load is taken from its instance name, and 61 leaves on cts2 whose names carry
+no hierarchy count as shared logic. That can only hide a copy, never add one.
+
+Findings that changed the RTL
+-----------------------------
+
+* The AHB data phase stayed unknown with ``ahb_hready`` wired back. ``data_valid`` and the count
+  of reset cycles in ``lanai_regs`` had no reset. With the decoded bus ``ahb_hready`` is high in
+  reset and clears ``data_valid`` on the first edge. Wired to ``ahb_hreadyout``, which the
+  interface holds low in reset, only the count could clear it, and a two-bit counter that starts
+  unknown stays unknown. ``ahb_hreadyout`` and ``ahb_hresp`` were then X from ``fab_clk`` cycle
+  11 to the end in the RTL, and in the synthesized and placed netlists the X reached the
+  configuration handoff and the three ready outputs from ``core_clk`` cycle 66. In hardware any
+  start value of the count reaches 3 within three reset cycles, well inside the minimum of eight,
+  so this was a failure of the requirement in simulation, not a silicon fault. The count is now a
+  three-bit thermometer that shifts in ones (``reset_run``), known after three reset cycles from
+  any start.
+* The random-start reset run stopped at time 0 on six of eight seeds (1 to 8, in Verilator). The
+  schedule and sum assertions of ``lanai_copy``, ``lanai_sse`` and ``lanai_output`` checked the
+  random state before any reset. They are now armed by the first reset. The reset sweep then
+  passed from the random starts of seeds 2 to 7, run by hand. The sign-off allows twelve runs, so
+  the bench keeps seed 1 and the sign-off's netlist runs add their own random starts.
+
+Open weaknesses
+---------------
+
+* The main testbench compares with ``!=``, so a beat or sum with unknown data passes in a
+  four-state simulator. The placed base netlist with the chip enables of all ten 256x128 macros
+  tied low gave ``BENCH PASS`` there. The sign-off runs the testbench in Verilator, which is
+  two-state, and its results are not affected, but a four-state netlist run of the testbench
+  needs ``!==``. The latency monitor fails on unknown beats.
+* The four-state run drives no stream traffic, so the data outputs and the valids under traffic
+  are not checked for X.
+* Window latency is measured on three runs only, and the attribution of reads rests on the memory
+  address layout of ``lanai_window`` and ``lanai_input``, not on the interface alone. A changed
+  layout shows as a unit without a read or as a latency that is too long, both failures. A figure
+  too short would need a missed window read with a later read of the same words, and the exact
+  match with the plan's schedule is our evidence that this does not happen now.
+* Scan capture (``scan_en`` 0 with ``scan_mode`` 1) is not simulated.
+* No simulation has delays. The routed trial netlist with 831 clock-tree buffers ran correctly,
+  with zero delay.
+* Broadcast reach fails on every run so far: 333 of the 480 broadcast registers drive all three
+  copies (placed base and cts2). The clone step keeps a register whose placed slack is above its
+  margin (70 ps) even when its loads span copies. This is a miss of the design, and the check
+  stays in.
+* The clone step finds repeaters by a name pattern that misses the ``BUFx*f``, ``HB*`` and
+  ``CKINVDC*`` cells, so copies behind such a cell are not seen there. This was found by reading,
+  not by a run.
