@@ -65,3 +65,13 @@ foreach inst [$block getInsts] {
 # The timer drops every exception that names a destroyed flop, which took the clock-crossing
 # bounds off 28,000 registers. The synthesis SDC names cells by path, so it binds to the new flops.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+
+# RESET BYPASS STAYS AS BUILT
+# Each reset's scan bypass is one instantiated cell, so that the raw pin reaches no logic with
+# scan_mode held at 0. Repairs would otherwise be free to rebuild it with the rest of the cone.
+foreach inst [$block getInsts] {
+  if { [string match *u_bypass [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
