@@ -4,7 +4,8 @@ set copy_pattern $::env(CLONE_COPY_PATTERN)
 estimate_parasitics -placement
 
 # Walks the repeater tree under a net and returns its leaf loads with the count of
-# inversions on the way (even or odd); the repeaters go into the list named by trees.
+# inversions on the way (even or odd); the repeaters go into the list named by trees. Placement
+# also uses the large clock inverters (CKINVDC) as repeaters.
 proc clone_leaf_loads { net parity trees_name } {
   upvar 1 $trees_name trees
   set leaves {}
@@ -13,9 +14,9 @@ proc clone_leaf_loads { net parity trees_name } {
       continue
     }
     set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV)x[0-9p]+f?_ASAP7} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch] } {
+    if { [regexp {^(BUF|INV|CKINVDC)x[0-9p]+f?_ASAP7} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch] } {
       lappend trees $inst
-      set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+      set next [expr {$kind eq "BUF" ? $parity : 1 - $parity}]
       set leaves [concat $leaves [clone_leaf_loads [[$inst findITerm Y] getNet] $next trees]]
     } else {
       lappend leaves [list $iterm $parity]

@@ -115,8 +115,8 @@ set clone_pattern [dict get $settings CLONE_PATTERN]
 set copy_pattern [dict get $settings CLONE_COPY_PATTERN]
 
 # Leaves are found through every buffer and inverter that Liberty marks so. A leaf in an instance
-# of copy N counts for copyN, a scan input for the chain, a port for the ports, and any other
-# leaf for the shared logic.
+# of copy N counts for copyN, a scan input or scan_out for the chain, another port for the ports,
+# and any other leaf for the shared logic.
 set repeaters [dict create]
 foreach cell [get_lib_cells */*] {
   if { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
@@ -127,7 +127,7 @@ foreach cell [get_lib_cells */*] {
 proc broadcast_leaves { net copy_pattern repeaters } {
   set leaves {}
   foreach bterm [$net getBTerms] {
-    lappend leaves port
+    lappend leaves [expr {[string match scan_out* [$bterm getName]] ? "scan" : "port"}]
   }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
