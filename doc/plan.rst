@@ -262,8 +262,12 @@ a channel:
   ``dbk_`` pins.
 * Lower arm, south edge: four line-buffer macros as two facing pairs. The gap at the east end
   takes the ``sse_`` output stage and pins.
-* Line macros that share a write bus are placed next to each other (macros 0, 2, 4, 6, 8 and
-  1, 3, 5, 7, 9), so no bus net crosses more than two macros.
+* Line macros face each other by read pair (macros 2k and 2k+1), since both feed the same
+  register of the read chain: pairs 0 to 2 in row A from the west, pairs 3 and 4 in the lower arm
+  from the notch. The even and odd write-data buses then reach every pair from their registers
+  at the window. An earlier order put the macros of one write bus side by side, which split
+  every read pair over both rows, and its routed setup missed by 39 ps on the line macros' reads
+  (runs, Routing).
 * With 24 um channels the lower arm needs 2 x (2 x 33.25 + 24) + 20 = 201 um, more than the
   190 um that 62% utilization gives it, so the macro rows set the outline. At the current
   netlist the box is 502.5 x 251.4 um and utilization on the L is 0.574 at placement, below the
@@ -296,3 +300,29 @@ Clocks, resets and test
 * Full scan with 16 mux-D chains that never mix clock domains, swapped and stitched by location
   in the flow. The reset synchronizers' first stages are left off the chains, and ``scan_mode``
   takes the internal resets from the pins.
+
+Clock trees, routing and closure
+--------------------------------
+
+* Trees. ``core_clk`` and ``fab_clk`` each get one tree from their north pins, with the memory
+  macros as sinks of the register tree. The tree aims at 60 ps of slew at the clock pins at SS
+  (the sign-off limit holds at TT) and a skew limit of 25 ps, so the port registers stay within
+  30 ps of the mean arrival, where the port budgets count from. Clock wires are routed on M4 and
+  above and estimated with M4's resistance.
+* Constraints after the tree. The SDC is read again once the tree stands, so the port delays
+  count from the new mean arrival, before the first repair of the tree step.
+* Repair. Setup after detailed placement, then setup and hold at SS and FF after the tree and
+  after global routing, with a hold margin of 10 ps. Buffer removal is off in these steps, so a
+  setup pass cannot take out the hold buffers of the step before.
+* Layout constraints. The flow reads the functional SDC with ``scan_en`` free and bounded by one
+  ``core_clk`` period from its pin, so the scan enable tree's slew and the shift paths' hold are
+  repaired with the rest. Sign-off reads the two mode SDCs as they are.
+* Routing on M2 to M7 (M1 within cells), then a scripted timing ECO on the routed database
+  (``flow/route_eco.tcl``): setup and hold on extracted wires at both corners, four rounds that
+  each route the changed nets again and are taken back if they make timing worse. The database as
+  the router left it is kept beside the result. Fillers follow, then the GDS merge. The ASAP7
+  platform has no metal fill rules, so no metal fill is added.
+* Broadcast registers. Every register of the window and front end that feeds more than one copy
+  is cloned after placement, one clone a copy of at most 24 loads, so no register drives two
+  copies.
+
