@@ -27,7 +27,8 @@ LAYOUT_TOOL = taskset -c $(LAYOUT_CPUS) $(LAYOUT_ROOT)/tools/layout -threads $(L
 LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
 .PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
-  early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault
+  early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault \
+  layout-picture-routed
 
 place: layout-place layout-reports layout-picture layout-map layout-check
 
@@ -68,6 +69,12 @@ layout-picture:
 	  LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
 	  taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/picture.tcl \
 	  > $(LAYOUT_REPORTS)/picture.log 2>&1
+
+layout-picture-routed:
+	cd $(LAYOUT_REPORTS) && QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 LAYOUT_RESULTS=$(LAYOUT_RESULTS) \
+	  LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	  taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/picture.tcl \
+	  > $(LAYOUT_REPORTS)/picture_routed.log 2>&1
 
 # Cells by unit, the broadcast registers' reach and a picture with the congested gcells.
 LAYOUT_LEFS := $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
