@@ -19,7 +19,7 @@ cell_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) \
                         $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
 
-.PHONY: synth eqcheck eqcheck-final early
+.PHONY: synth equivalence equivalence-final early
 
 # SYNTHESIS
 # The run reads a copy of the RTL, which the equivalence check reads again, so that both see the
@@ -45,10 +45,10 @@ EQCHECK_DIR := $(SYNTH_WORK)/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 
 # Repair after placement may pick RVT cells too, so the check reads every Vt.
-eqcheck: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
+equivalence: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
                                 $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
 
-eqcheck:
+equivalence:
 	tools/eqcheck/make_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
 	    $$(cat $(RTL_COPY)/files.txt)
 	cd $$(realpath $(EQCHECK_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
@@ -60,10 +60,10 @@ EQCHECK_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
 EQCHECK_FINAL_DIR := $(SYNTH_WORK)/eqcheck-final
 
-eqcheck-final: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
+equivalence-final: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
                                       $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
 
-eqcheck-final:
+equivalence-final:
 	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR) $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
 	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN)
 	cd $$(realpath $(EQCHECK_FINAL_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
