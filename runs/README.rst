@@ -18,6 +18,6 @@ place lead-repair2     892da4b+    placement      +21.7     0         n/a   1,07
 CI, place              2bc6e82     placement      +12.2     0         n/a   1,460      n/a  104,631    placement-timing.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
-Synthesis WNS is gatesyn's layout estimate (FLOW-040). Overflow is the global router's total in tracks. Hold is not analysed before the clock
+Synthesis WNS is the synthesis tool's layout estimate. Overflow is the global router's total in tracks. Hold is not analysed before the clock
 tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
 which netlist was used.

@@ -23,5 +23,5 @@ Fix. The write became seven constant slices in a generate loop, each enabled by 
 With that, the netlist of ``lanai_input`` and the whole flattened top pass the pictures run. The
 rule now stands for all RTL: no variable-offset part-select writes.
 
-Not checked yet: whether gatesyn's own netlist had the same fault. Equivalence of the synthesized
+Not checked yet: whether the synthesis tool's own netlist had the same fault. Equivalence of the synthesized
 netlist with the RTL is the check that would show it.

@@ -15,7 +15,7 @@ beat is registered before the broadcast. The window's groups of c3 (``border_wri
 RTL, copies and sums. The copies register their selects from the ``ahead_`` signals and share
 one transpose buffer between the two units of a pair. Decisions and clips are formed so that no
 adder waits for a compare, and the adders of the luma filter and the sums are written as
-carry-save rows with prefix adds, since gatesyn built plain ``+`` as slow ripple adders once it
+carry-save rows with prefix adds, since synthesis built plain ``+`` as slow ripple adders once it
 saw spare time in its estimate. Worst slack per stage (ps):
 
 ==============  ========  ========  ========  ========  =====  =====  =====  =====

@@ -1,7 +1,7 @@
 First placements
 ================
 
-The layout flow (OpenROAD-flow-scripts on laypnr) takes the gatesyn netlist through the
+The layout flow (OpenROAD-flow-scripts on the router of tools/) takes the synthesized netlist through the
 floorplan, macro rows, pins, power grid, taps, scan swap, timing-driven global placement, scan
 stitching, broadcast cloning, repair_design and detailed placement. Figures are at SS with the
 SDC's 5% derates and 21 ps setup uncertainty, wires estimated from placement, before any timing

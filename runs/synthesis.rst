@@ -4,7 +4,7 @@ First synthesis and the copy count
 The plan estimated 77,500 cells at six copies and asked for ``COPIES`` to be set, within 3 to 8,
 to the count nearest 80,000 cells after the first synthesis.
 
-We synthesized the full top at six copies with gatesyn at the slow corner (LVT with SLVT for late
+We synthesized the full top at six copies at the slow corner (LVT with SLVT for late
 paths, registers kept, 709 ps). The flow's log gave 157,690 cells for the top, and standalone runs
 of each unit gave the split below.
 
@@ -26,7 +26,7 @@ window registers every line-buffer output (2,500 flops) as the plan requires. A 
 sums is therefore about 20,000 cells against the plan's 9,000.
 
 At three copies the top is 104,085 cells (27,881 registers, 3.3% SLVT, 56,864 um2 of which
-41,975 um2 are macros), gatesyn on the RTL of commit 5fe4fcd:
+41,975 um2 are macros), synthesis of the RTL of commit 5fe4fcd:
 
 =======================  ======
 instance                 cells

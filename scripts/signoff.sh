@@ -3,25 +3,8 @@
 # that nothing runs on a layout that was not built.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-steps
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  if "$@" >"build/signoff-steps/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name (build/signoff-steps/$name.log)"
-    tail -n 30 "build/signoff-steps/$name.log"
-  fi
-}
+step_logs=build/signoff-steps
+source scripts/steps.sh
 
 step synth make synth
 step layout make layout-final
@@ -35,10 +18,8 @@ if [ ${#failures[@]} -eq 0 ]; then
   step signoff-reports-fault make signoff-reports-fault
   step layout-check-routed make layout-check-routed
   step layout-check-routed-fault make layout-check-routed-fault
+  step equivalence-final make equivalence-final
+  step picture make layout-picture-routed
 fi
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
