@@ -326,3 +326,15 @@ Clock trees, routing and closure
   is cloned after placement, one clone a copy of at most 24 loads, so no register drives two
   copies.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2369f37: ``rtl/`` and the simulation models in ``tb/models`` stay as
+they are there, and later changes to the design go through an ECO on the frozen database. The
+last changes before the freeze came from the four-state reset run (the AHB data phase's reset
+count), from random-start runs (the schedule checks armed by the first reset) and from the
+sign-off's crossings check (each reset's scan bypass as one instantiated cell).
+
+The frozen floorplan's die is 502.524 um by 251.370 um (126,319 um2), with the north-east notch
+from x 301.536 um and y 138.240 um, which leaves 103,582 um2 for the L.
+

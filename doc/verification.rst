@@ -147,8 +147,8 @@ release. The script also failed, as it must, on a missing netlist, a missing sim
 RTL file, an unknown option and a copy in which the reset line was not found.
 
 Before the change to ``lanai_regs`` described under Findings, the RTL and both netlists passed
-with the decoded bus and failed with the direct one. The RTL with the change passes with both.
-No netlist with the change has been run yet.
+with the decoded bus and failed with the direct one. With the change the RTL, the synthesized
+netlist and the final netlist pass with both (``make signoff`` on the frozen RTL, final layout).
 
 Not covered besides the points under Open weaknesses: power-up before the first reset (synthesis
 warns of an unknown ``edge_ready`` there), ``scan_mode`` at 1, and metastability, because the
@@ -183,7 +183,9 @@ chain fails when:
 
 On the placed netlist of the base layout run, and on the routed trial variant cts2 (not made by
 the committed flow) with its own list, all 16 chains pass with the listed lengths (14 x 1,704,
-1,691, and 141 on ``fab_clk``), the expected polarity and no flop mismatch.
+1,691, and 141 on ``fab_clk``), the expected polarity and no flop mismatch. On the final netlist
+(``make signoff`` on the frozen RTL) all 16 chains pass too, with 14 x 1,704, 1,691 and 142 on
+``fab_clk``, and the window latency is again 29 cycles at worst.
 
 Not covered: the 105 register clones of the broadcast step share D and SI with their register and
 are off the list by design, so their values are not checked.
@@ -306,12 +308,17 @@ run                     SLVT   loads  reach misses   stage spread  port arrival 
 placed base             8.2%   15     333            64.7 ps       0 (ideal clocks, ``--placed``)
 routed trial cts2       8.5%   15     333            158.7 ps      ``core_clk`` 23.4 / 16.1 ps,
                                                                    ``fab_clk`` 6.2 / 7.3 ps
+final layout            8.5%   16     0              54.0 ps       ``core_clk`` 21.3 / 17.2 ps,
+                                                                   ``fab_clk`` 9.1 / 7.8 ps
 ======================  =====  =====  =============  ============  ===================================
 
-On cts2 the stage spread misses because setup is not closed there (``sum_stage2`` at -76.4 ps).
-Not done: no run on the final database of the base layout, and none yet through ``make signoff``
-or CI. The copy of a load is taken from its instance name, and 61 leaves on cts2 whose names carry
-no hierarchy count as shared logic. That can only hide a copy, never add one.
+On cts2 the stage spread misses because setup is not closed there (``sum_stage2`` at -76.4 ps),
+and reach misses because the clone step then kept registers with placed slack to spare. Every
+register that feeds more than one copy is now cloned. The final layout's figures come from
+``make signoff`` on the frozen RTL, with 1,104 clones. The copy of a load is taken from its
+instance name. A cell that repair built without a module name is given to the copy that all its
+loads lie in, up to four cells on, and counts as shared logic otherwise; before that rule, five
+clones of the final layout reached a repair gate of their own copy and failed reach.
 
 Findings that changed the RTL
 -----------------------------
@@ -351,10 +358,8 @@ Open weaknesses
 * Scan capture (``scan_en`` 0 with ``scan_mode`` 1) is not simulated.
 * No simulation has delays. The routed trial netlist with 831 clock-tree buffers ran correctly,
   with zero delay.
-* Broadcast reach fails on every run so far: 333 of the 480 broadcast registers drive all three
-  copies (placed base and cts2). The clone step keeps a register whose placed slack is above its
-  margin (70 ps) even when its loads span copies. This is a miss of the design, and the check
-  stays in.
-* The clone step finds repeaters by a name pattern that misses the ``BUFx*f``, ``HB*`` and
-  ``CKINVDC*`` cells, so copies behind such a cell are not seen there. This was found by reading,
-  not by a run.
+* The clone step finds its repeaters by a name pattern: ``BUF``, ``INV`` and ``CKINVDC`` cells,
+  with or without the ``f`` suffix. Broadcast reach failed on the trial layouts (333 of 480
+  registers drove all three copies) until every spread register was cloned and the pattern took
+  in the ``CKINVDC`` cells that placement uses as repeaters. ``HB`` delay cells are barred from
+  the flow, so they are not in the pattern.

@@ -16,8 +16,15 @@ mutants, first try     191f90a     mutants        n/a       n/a       n/a   n/a 
 place lead-derate      3dddb88+    placement      -160.6    -7.8      n/a   2,101      n/a  105,136    placement-timing.rst
 place lead-repair2     892da4b+    placement      +21.7     0         n/a   1,078      n/a  110,442    placement-timing.rst
 CI, place              2bc6e82     placement      +12.2     0         n/a   1,460      n/a  104,631    placement-timing.rst
+route cts2             b8e5e74+    GDS            -80.9     -2.6      fail  1,247      0    n/a        routing.rst
+route r3               b8e5e74+    GDS            -39.4     -4.2      met   2,410      0    130,539    routing.rst
+route r7               4843024     GDS            +7.9      0         met   1,161      0    126,763    routing.rst
+route r9, final        2369f37     GDS            +16.3     0         met   1,287      0    131,410    routing.rst
+route ovf              2369f37+    GDS            +8.2      0         met   228        0    n/a        routing.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
-Synthesis WNS is the synthesis tool's layout estimate. Overflow is the global router's total in tracks. Hold is not analysed before the clock
+Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
+it ran (cts2, r3), else the flow's own after the ECO on extracted wires; "cells" there counts the
+flow's standard cells without fillers. Overflow is the global router's total in tracks. Hold is not analysed before the clock
 tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
 which netlist was used.

@@ -9,7 +9,7 @@ source scripts/steps.sh
 step synth make synth
 step layout make layout-final
 if [ ${#failures[@]} -eq 0 ]; then
-  step signoff signoff run signoff/lanai_dbf.toml --out build/signoff -j 4 "$@"
+  step signoff signoff run signoff/lanai_dbf.toml --out build/signoff-full -j 4 "$@"
   step four-state make four-state FOUR_STATE_NETLISTS="build/synth/lanai_dbf.v build/flow/results/asap7/lanai_dbf/base/6_final.odb"
   step four-state-fault make four-state-fault
   step netlist-checks make netlist-checks
