@@ -21,10 +21,13 @@ route r3               b8e5e74+    GDS            -39.4     -4.2      met   2,41
 route r7               4843024     GDS            +7.9      0         met   1,161      0    126,763    routing.rst
 route r9, final        2369f37     GDS            +16.3     0         met   1,287      0    131,410    routing.rst
 route ovf              2369f37+    GDS            +8.2      0         met   228        0    n/a        routing.rst
+sign-off, final        85afe36     sign-off       +23.5     0         met   1,287      418  122,688    signoff.rst
+route pdn6, trial      85afe36+    GDS            +5.4      0         met   928        n/a  n/a        signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
 it ran (cts2, r3), else the flow's own after the ECO on extracted wires; "cells" there counts the
-flow's standard cells without fillers. Overflow is the global router's total in tracks. Hold is not analysed before the clock
+flow's standard cells without fillers, and for the sign-off its placed cells without fill or taps.
+DRC counts the markers of rules that the sign-off judges. Overflow is the global router's total in tracks. Hold is not analysed before the clock
 tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
 which netlist was used.

@@ -1,0 +1,95 @@
+Sign-off of the final layout
+============================
+
+``make signoff`` rebuilt the frozen RTL (commit 2369f37) from synthesis to GDS in the base
+variant, and ``signoff run signoff/lanai_dbf.toml --record`` judged that layout in full, in both
+modes (``func``, ``shift``) at SS, TT and FF, on the flow of commit 85afe36. The run took 90
+minutes beside a CI run. Its figures are in runs/signoff.csv.
+
+Report
+------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M6.W.2: 418 of 'Max. vertical width of M6 : 640nm' at (218.38, 117.32)
+           in lanai_dbf, (218.00, 172.10) in lanai_dbf, (218.38, 174.02) in lanai_dbf and 415 more;
+           stock blocks have none
+           note: the deck ran on 266 of the die's 1326 windows; --seed draws others
+           note: 113830 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: drc
+
+Not applicable: frozen (nothing frozen yet), antenna (the kit has no antenna rules), rebuilt (no
+view listed), levels (one flat level), faults (none listed), record (written, not compared).
+Notes the run gave: macro paths and power are estimates, since the macros have typical views
+only; the rtl check rests 1,298 of 84,860 compare points on 20,000 random cycles; equiv and rtl
+compare with ``scan_en`` and ``scan_mode`` at 0.
+
+Figures
+-------
+
+=====================================  ==================  ====================================
+figure                                 result              limit
+=====================================  ==================  ====================================
+setup slack, func SS / TT / FF         +23.5 / +152 / +190 ps  0
+setup slack, shift SS                  +537 ps             0
+hold slack, worst (FF, both modes)     +8.6 ps             0
+clock skew / slew at the clock pins    41.5 ps / 41.3 ps   slew 60 ps at TT
+port registers from the mean arrival   22.8 ps at most     5% of the period or 30 ps
+static IR drop                         2.03% (14.2 mV)     3%
+power on the workload                  262 mW              none (macros 169 mW as estimated)
+placed cells, no fill or taps          122,688             none
+synthesized cells                      92,067              1.5 x the planned 80,000
+router violations                      0                   0
+DRC markers, judged rules              418 (M6.W.2)        0
+=====================================  ==================  ====================================
+
+Diagnosis of the DRC miss
+-------------------------
+
+Every marker sits on a stack of the power grid where an M5 strap meets an M8 strap: a scan of
+the deck's window reports against the DEF put all 550 M6.W.2 markers there (the report counts
+418 after merging those that windows share). The M8 straps
+are 0.96 um wide, and pdngen builds the stack's M6 pad and its fill as tall as the M8 strap,
+which breaks the deck's 640 nm limit on the vertical width of M6. The routed signal wires break
+nothing that the sign-off judges. The grid scripts had not been held to the deck before this run.
+
+A trial of the fix (variant pdn6)
+---------------------------------
+
+A trial run made the M8 straps of both grids 0.6 um wide, so that no stack's M6 pad could exceed
+the limit; its tallest M6 shape of the grid was 588 nm by our own scan of the DEF. The flow's own
+timing after the ECO gave +5.4 ps of setup and +5.9 ps of hold, sign-off's slack, electrical,
+grid, LVS, crossings, structure and placement checks passed on it, and so did our own checks. Its DRC run was stopped after 30 of the
+266 windows: those windows held no M6.W.2 marker (the same windows of the run above held 67), but
+two rules that the run above did not show, V7.M7.EN.1 (12 markers) and M3.A.1 (3). Whether
+these rules are judged was not learned, and the trial was not kept. The stack rather than the
+strap is the place to fix: a via array of at most 0.64 um in y between M5 and M8, with the M8
+strap kept as it is. This stays open in signoff/pending.

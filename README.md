@@ -6,74 +6,102 @@ again for every candidate pair of beta and tc offsets to sum the squared error a
 luma and chroma apart. Slot 0 runs the picture's own offsets and is the only slot whose samples
 leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.41 GHz) at SS.
 
-![Placed layout](runs/placement.png)
+![Routed layout: macros, logic band and the clock tree](runs/layout.png)
 
-The block is **not signed off**. The RTL, reference model and testbench are complete at full
-size, and the layout flow reaches placement with timing met there. The clock trees, routing,
-GDS and the full sign-off have not been run yet.
+The block is **not signed off**. The RTL is frozen at commit 2369f37 (plan, RTL freeze), and the layout flow takes it
+from synthesis through placement, clock trees, routing, a timing ECO on the routed database and
+the GDS merge in about six minutes. What the sign-off still finds is listed in signoff/pending.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
+"Final layout" is the layout of the frozen RTL that `make signoff` builds (the same as variant r9
+of runs, Clock trees, routing and the first sign-off).
 
 | target | limit | result | run |
 |---|---|---|---|
-| bit-exact deblocking and sums | every case | 12 of 12 testbench runs pass | CI run on commit 2bc6e82 |
+| bit-exact deblocking and sums | every case | 12 of 12 testbench runs pass | CI run on 85afe36 |
 | throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | same |
 | sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | same |
-| window latency | 32 cycles | 29, by the cycle table, asserted in the RTL | plan, Filter copy interface |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run on 2bc6e82 |
-| coverage | 90% of lines and branches | 100% and 99.7% (not yet in CI) | doc/verification.rst |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (90,910 cells in synthesis) | CI run on 2bc6e82; runs/synthesis.rst |
-| equivalence, netlist to RTL | proved | eqcheck: equivalent | CI run on 2bc6e82 |
-| setup, SS, 709 ps, 5% OCV | no negative slack | +12.2 ps at placement after setup repair, -80.1 before | CI run on 2bc6e82 |
-| stage balance, filter and sums | within 100 ps | 65 ps at placement (filter +50, +12, +15, +77; sums +19, +13, +18, +25) | same |
-| broadcast clones | at most 24 loads, one copy | 141 clones, at most 16 loads | same |
-| SLVT share | 25% of cells | 1.6% in synthesis, 8.2% at placement | same |
-| constraints by mode | the specification's limits | signoff --early on the placed DEF | CI run on 2bc6e82 |
-| outline, pins, notch, macros, chains | plan, Floorplan | scripts/check_layout.py: 0 misses | same |
-| starting utilization | 62% | 57.6% on the L (the macro rows set the outline) | open, signoff/pending |
-| static IR drop | 3% per rail | not run by sign-off; 5.0% by our own first analysis | open, signoff/pending |
-| hold, clock trees, routing, DRC, LVS, power | sign-off | not run | open |
+| window latency | 32 cycles | 29 on the final netlist, over three bench runs | make signoff, final layout |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run on 85afe36 |
+| coverage | 90% of lines and branches | 100% and 99.4% | same |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (92,087 cells in synthesis) | final layout; runs/synthesis.rst |
+| equivalence, synthesized netlist to RTL | proved | equivalent | CI run on 85afe36 |
+| equivalence, final netlist | proved | sign-off's equiv: equal to the synthesized netlist; our own equivalence step is open | sign-off of the final layout; signoff/pending |
+| setup and hold, SS/TT/FF, both modes | no negative slack | met: setup +23.5 ps (func, SS), hold +8.6 ps (FF) | sign-off of the final layout |
+| port registers near the mean arrival | 5% of the period or 30 ps | 22.8 ps at most; clock-pin slew 41.3 ps against 60 | sign-off of the final layout |
+| stage balance, filter and sums | within 100 ps | 54 ps (worst stage slacks +16.2 to +70.2 ps) | make signoff, final layout |
+| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 16 loads, none reaches two copies | same |
+| SLVT share | 25% of cells | 8.5% | same |
+| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | same |
+| starting utilization | 62% | 57.6% on the L at placement (the macro rows set the outline) | open, signoff/pending |
+| static IR drop | 3% per rail | 2.03% (14.2 mV) | sign-off of the final layout |
+| routing | no overflow, no violation | router: 0 violations; global route 1,287 tracks over its 25% reserve (open, signoff/pending) | sign-off of the final layout |
+| DRC and LVS | the kit's deck | LVS passes; DRC: 418 markers of M6.W.2 on the grid's via stacks (open, signoff/pending) | sign-off of the final layout |
+
+The whole sign-off of the final layout ended SIGNOFF FAIL on DRC alone: 418 markers of one rule,
+the vertical width of M6, all on the power grid's via stacks (runs/signoff.rst has the report's
+lines and the diagnosis, runs/signoff.csv its figures). That item now stands in signoff/pending,
+so the same run would end SIGNOFF OPEN.
 
 ## Using it
 
 Required tools, all installed on the build machine: `signoff` (the project's sign-off, the only
-judge of SIGNOFF PASS), gatesyn, laypnr, OpenROAD-flow-scripts with its asap7 platform,
-OpenROAD, eqcheck, Verilator, Yosys, KLayout and Python 3 with numpy and pytest. tools/README.rst
-says how each is called.
+judge of SIGNOFF PASS), the synthesis, place-and-route, simulation and equivalence tools named in
+tools/README.rst, OpenROAD-flow-scripts with its asap7 platform, OpenROAD, Verilator, Yosys,
+KLayout and Python 3 with numpy and pytest.
 
 The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the model's self-tests, `signoff run --only lock,design,bench,mutants`, synthesis,
-equivalence of the netlist with the RTL, the layout flow to placement with the floorplan and scan
-checks (and a fault that the floorplan check must catch), and `signoff run --early` on the placed
-design, and ends with a line `N passed, N failed`.
+It runs the model's self-tests, `signoff run --only lock,design,bench,mutants,coverage`,
+synthesis, the four-state reset simulation on the RTL and the netlist, equivalence of the netlist
+with the RTL, the layout flow to placement with the floorplan and scan checks and a fault that
+they must catch, `signoff run --early` on the placed design, then clock trees, routing, the ECO
+and the GDS, the floorplan checks on the routed design with a fault of their own, and
+`signoff run --only constrained,sdc,exceptions,macros,grid,routing,antenna,slack` on the routed
+design. It ends with a line `N passed, N failed`.
+
+`make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
+then the project's own checks on the same layout (below), and ends with the same kind of line.
+It took 90 minutes beside a CI run, in up to 36 GB, and runs outside CI.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
-testbench run in Verilator), `make synth`, `make place`, `make help`.
+testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
+
+## Checks of our own
+
+The sign-off command covers function, logic, timing, layout and decks. Our own scripts cover
+what it does not measure, each run by `make signoff` together with a fault that it must catch:
+
+| check | script | what it holds |
+|---|---|---|
+| floorplan and scan | scripts/check_layout.py | utilization on the L, notch keep-out for cells, pins, grid and wires, pin sides, macro orientation and pairing, routing layers, chains and their clocks |
+| four-state reset | tools/four_state, tb/four_state_tb.sv | no control output unknown after each reset, on the RTL and the final netlist |
+| scan shift | tools/netlist_checks, tb/scan_shift_tb.sv | every chain of the final netlist shifts at its length and polarity |
+| window latency | tools/netlist_checks, tb/window_latency_tb.sv | at most 32 cycles from a unit's first tile read to its last beat, on the final netlist |
+| routed reports | flow/signoff_reports.tcl, scripts/check_reports.py | SLVT share, clone loads and reach, stage balance, clock arrival at the port registers at SS and FF |
+
+The block is one flat level, so flat timing across a hierarchy does not apply. The equivalence
+checker proves the synthesized netlist equal to the RTL in CI. It does not settle the final
+netlist against the netlist the layout started from (the clones made after placement have no
+partner by name), so that step stays open in signoff/pending; the sign-off command's own
+`equiv` check proves the final netlist equal to the synthesized one.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, `lanai_pkg` holds COPIES |
-| tb/ | self-checking testbench, simulation models of the macros and the clock gate |
+| tb/ | self-checking testbench, four-state, scan shift and latency benches, models of the macros and kit cells |
 | model/ | reference model and case generator |
 | tests/cases/ | generated cases that the testbench replays |
-| constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | synthesis, equivalence and layout scripts |
-| scripts/ | own checks and CI |
+| constraints/ | SDC by mode (`func`, `shift`) and the layout flow's |
+| flow/ | floorplan, grid, placement, scan, clock tree, ECO and report scripts of the layout flow |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
+| scripts/ | own checks, CI and `make signoff` |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | plan (the specification), interface, design review |
+| doc/ | plan (the specification), interface, design review, verification |
 | runs/ | run table and records |
-
-## Checks of our own
-
-The sign-off command covers function, logic, timing, layout and decks. Our own scripts cover
-what it does not measure: scripts/check_layout.py holds the placed design to the floorplan and
-scan targets (utilization on the L, notch keep-out, pin sides, macro orientation and pairing,
-routing layers, chains and their clocks). The block is one flat level, so flat timing across a
-hierarchy does not apply.
