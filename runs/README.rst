@@ -28,6 +28,7 @@ route pdn6, trial      85afe36+    GDS            +5.4      0         met   928 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
 it ran (cts2, r3), else the flow's own after the ECO on extracted wires; "cells" there counts the
 flow's standard cells without fillers, and for the sign-off its placed cells without fill or taps.
-DRC counts the markers of rules that the sign-off judges. Overflow is the global router's total in tracks. Hold is not analysed before the clock
-tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
+DRC is the router's count of violations on the route rows, and on the sign-off row the markers
+of the deck's rules that the sign-off judges. Overflow is the global router's total in tracks.
+Hold is not analysed before the clock tree. A commit with "+" means that commit's RTL with later edits of the working tree; the record says
 which netlist was used.
