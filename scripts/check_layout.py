@@ -9,20 +9,12 @@ import re
 import sys
 from collections import defaultdict
 
+from check_items import Check
+
 LAYER_LEVEL = {f"M{n}": n for n in range(1, 10)}
 RAIL_HALF_WIDTH = 0.009  # the last full row's rail on the notch's lower edge
 CHANNEL_TOLERANCE = 0.1  # place_macro may move a macro onto the track grid
 PHYSICAL_ONLY = ("FILLER", "DECAP")  # fillers of the routed design, left out of utilization
-
-
-class Check:
-    def __init__(self):
-        self.misses = 0
-
-    def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
-        if not ok:
-            self.misses += 1
 
 
 # CONFIGURATION

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_items import Check
+
 SLVT_SHARE = 0.25
 MAX_LOADS = 24
 STAGE_SPREAD_PS = 100.0
@@ -15,16 +17,6 @@ ROUTED_PARASITICS = ("spef", "extracted")
 
 class ReportError(Exception):
     pass
-
-
-class Check:
-    def __init__(self):
-        self.misses = 0
-
-    def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
-        if not ok:
-            self.misses += 1
 
 
 # REPORT FILE
