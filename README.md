@@ -66,7 +66,7 @@ design. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
 then the project's own checks on the same layout (below), and ends with the same kind of line.
-It took 90 minutes beside a CI run, in up to 36 GB, and runs outside CI.
+It took 90 minutes beside a CI run, and runs outside CI.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
