@@ -44,9 +44,11 @@ EQCHECK_NETLIST ?= $(SYNTH_DIR)/lanai_dbf.v
 EQCHECK_DIR := $(SYNTH_WORK)/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 
-# Repair after placement may pick RVT cells too, so the check reads every Vt.
-equivalence: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
-                                $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
+# Repair after placement may pick RVT cells too, so both checks read every Vt.
+EQUIVALENCE_LIBERTY := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
+                       $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
+
+equivalence: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
 
 equivalence:
 	tools/eqcheck/make_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) \
@@ -60,8 +62,7 @@ EQCHECK_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
 EQCHECK_FINAL_DIR := $(SYNTH_WORK)/eqcheck-final
 
-equivalence-final: export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) $(call cell_libs,RVT) \
-                                      $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
+equivalence-final: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
 
 equivalence-final:
 	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR) $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
