@@ -64,17 +64,15 @@ layout-reports:
 	  print "global_route_overflow_tracks", total }' $(LAYOUT_REPORTS)/placement.log \
 	  >> $(LAYOUT_REPORTS)/placement_summary.txt
 
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_REPORTS=$(LAYOUT_REPORTS) \
+  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+  taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/picture.tcl
+
 layout-picture:
-	cd $(LAYOUT_REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_RESULTS=$(LAYOUT_RESULTS) \
-	  LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
-	  taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/picture.tcl \
-	  > $(LAYOUT_REPORTS)/picture.log 2>&1
+	cd $(LAYOUT_REPORTS) && $(PICTURE_RUN) > $(LAYOUT_REPORTS)/picture.log 2>&1
 
 layout-picture-routed:
-	cd $(LAYOUT_REPORTS) && QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 LAYOUT_RESULTS=$(LAYOUT_RESULTS) \
-	  LAYOUT_REPORTS=$(LAYOUT_REPORTS) LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
-	  taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/picture.tcl \
-	  > $(LAYOUT_REPORTS)/picture_routed.log 2>&1
+	cd $(LAYOUT_REPORTS) && PICTURE_ROUTED=1 $(PICTURE_RUN) > $(LAYOUT_REPORTS)/picture_routed.log 2>&1
 
 # Cells by unit, the broadcast registers' reach and a picture with the congested gcells.
 LAYOUT_LEFS := $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
