@@ -11,6 +11,8 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 -include tools/synth.mk
 -include flow/layout.mk
+-include flow/handoff.mk
+-include tb/checks.mk
 
 PYTHON ?= /usr/bin/python3
 
