@@ -13,8 +13,8 @@ place run 4, COPIES 6  191f90a+    placement      -418.8    -248.6    n/a   33,0
 place run 6, COPIES 6  191f90a+    placement      -293.2    -205.0    n/a   28,865     n/a  198,052    placement.rst
 place c3, COPIES 3     5fe4fcd+    placement      -447.1    -177.2    n/a   29,371     n/a  118,421    placement.rst
 mutants, first try     191f90a     mutants        n/a       n/a       n/a   n/a        n/a  n/a        netlist-simulation.rst
-place lead-derate      3dddb88+    placement      -160.6    -7.8      n/a   2,101      n/a  105,136    placement-timing.rst
-place lead-repair2     892da4b+    placement      +21.7     0         n/a   1,078      n/a  110,442    placement-timing.rst
+place synth-derate     3dddb88+    placement      -160.6    -7.8      n/a   2,101      n/a  105,136    placement-timing.rst
+place place-repair     892da4b+    placement      +21.7     0         n/a   1,078      n/a  110,442    placement-timing.rst
 CI, place              2bc6e82     placement      +12.2     0         n/a   1,460      n/a  104,631    placement-timing.rst
 route cts2             b8e5e74+    GDS            -80.9     -2.6      fail  1,247      0    n/a        routing.rst
 route r3               b8e5e74+    GDS            -39.4     -4.2      met   2,410      0    130,539    routing.rst

@@ -33,7 +33,8 @@ Constraints and synthesis. In func mode the ports of the fab_clk scan chain were
 core_clk, so register file paths crossed clocks with 2 ps between edges (-413 ps); they are now
 on fab_clk. The scan swap remade every flop and dropped the crossing exceptions that named them;
 the flow reads the constraints again after the swap. Synthesis takes a late derate 5% over the
-layout's, so it no longer gives the estimate's spare time back as slower logic.
+layout's, so it no longer gives the estimate's spare time back as slower logic (variant
+synth-derate: WNS -160.6 ps, TNS -7.8 ns, before the repair below existed).
 
 Floorplan. Overflow came from 15 um line channels that hold about 720 tracks for 1,046 nets,
 from write-bus nets crossing many macros, and from via stacks to M9 at every rail, which walled
@@ -44,7 +45,7 @@ Repair. Most remaining misses were a weak cell on a long wire. A setup repair af
 placement (``flow/place_repair.tcl``) closes them:
 
 ===========================  ==========  =========  ==========  ==========
-variant lead-repair2         WNS ps      TNS ns     overflow    cells
+variant place-repair         WNS ps      TNS ns     overflow    cells
 ===========================  ==========  =========  ==========  ==========
 before repair                -150.4      -1.6
 after repair                 +21.7       0          1,078       110,442
@@ -59,7 +60,7 @@ runs) placed the design from a clean checkout: WNS -80.1 ps before the repair an
 TNS 0, overflow 1,460 tracks, 104,631 cells, utilization 0.576 on the L. Stages after repair:
 filter +50.4, +12.2, +15.1, +76.9 and sums +18.7, +13.1, +17.8, +24.5 ps, a spread of 65 ps.
 
-A first look past placement, on variant lead-repair2 and not part of the flow yet: the stock
+A first look past placement, on variant place-repair and not part of the flow yet: the stock
 clock tree gave core_clk a latency of 367 to 382 ps with 15 ps of skew, and global routing left
 an overflow of about 1,450 tracks. Output ports then missed by up to 265 ps (``sse_valid``),
 because the constraints were not read again after the tree, so the port budgets did not yet
