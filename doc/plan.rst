@@ -239,12 +239,15 @@ The outline is an L in a 2:1 bounding box, with the north-east corner (40% of th
 of the height) notched for the motion-compensation block's reference-cache macros. The L's area
 is 0.82 of the box, so with a box of 2H by H:
 
-* L area = (cell area + macro area) / 0.62, and H = sqrt(L area / 1.64).
+* L area = (cell area at placement + macro area) / 0.62, and H = sqrt(L area / 1.64).
 * Macro area: 10 x 33.25 x 84 + 10 x 16.72 x 84 = 41,975 um2.
-* With the plan's estimate of 14,000 um2 of cells, the L is 90,280 um2 and the box about
-  469 x 235 um. The west arm is 0.6 of the width (281 um) and the lower arm 0.55 of the height
-  (129 um). The floorplan script derives the outline from the synthesized cell area in the same
-  way.
+* Cell area at placement: scan flops, taps, port buffers, clones and repair add about a fifth
+  to the synthesized area. In the first routed layout of the frozen RTL, 14,452 um2 after
+  synthesis became 17,688 um2 at placement, so the floorplan script takes 1.2 times the
+  synthesized area (``PLACED_CELL_GROWTH``).
+* With the frozen netlist: (1.2 x 14,452 + 41,975) / 0.62 = 95,700 um2 of L, a box of
+  483.1 x 241.7 um (116,737 um2, against the specification's goal of at most 117,000 um2). The
+  west arm is 0.6 of the width (289.9 um) and the lower arm 0.55 of the height (132.8 um).
 
 Macros stand 84 um tall with all pins on one 84 um edge on M4, in rows of facing pairs that share
 a channel:
@@ -255,23 +258,28 @@ a channel:
   at every line channel's mouth (29,371 tracks). Line channels are therefore 24 um, and hold
   rows of standard cells with their taps. Tile channels stay at 15 um (2 x 267 pins) and hold
   no cells.
-* Row A, north edge of the west arm: six line-buffer macros as three facing pairs, channels open
-  to the south.
+* Row A, north edge of the west arm: six line-buffer macros as three facing pairs,
+  3 x (2 x 33.25 + 24) = 271.5 um, channels open to the south. The 18 um left before the notch
+  takes the 124 north pins (``ahb_``, ``scan_``, clocks and resets) on M5 at two tracks, 12 um,
+  with 2 um to the macro and the notch.
 * Row B, south edge of the west arm: ten tile and border macros as five facing pairs, 5 x (2 x
-  16.72 + 15) = 242.2 um, channels open to the north. The gap at its east end takes the
+  16.72 + 15) = 242.2 um, channels open to the north. The 20 um gap after it takes the 121
   ``dbk_`` pins.
-* Lower arm, south edge: four line-buffer macros as two facing pairs. The gap at the east end
-  takes the ``sse_`` output stage and pins.
+* Lower pairs, south edge after that gap: four line-buffer macros as two facing pairs,
+  2 x (2 x 33.25 + 24) = 181 um, from x 262.2 to 443.2 um. The first pair starts under the west
+  arm, 28 um before the notch. The 40 um left at the east end takes the ``sse_`` output stage
+  and its pins. An earlier floorplan started the pairs at the notch, so the south edge needed
+  242.2 + 0.4 of the width for the lower arm's 201 um, and the macro rows set a box of
+  502.5 x 251.4 um (126,319 um2) at 0.576 utilization on the L.
+* Width that the rows need: row A and its pin gap, (271.5 + 18) / 0.6 = 482.5 um, and the south
+  edge, 242.2 + 20 + 181 + 20 = 463.2 um. Both fit in the 483.1 um that the area gives, so the
+  area sets the outline.
 * Line macros face each other by read pair (macros 2k and 2k+1), since both feed the same
-  register of the read chain: pairs 0 to 2 in row A from the west, pairs 3 and 4 in the lower arm
-  from the notch. The even and odd write-data buses then reach every pair from their registers
+  register of the read chain: pairs 0 to 2 in row A from the west, pairs 3 and 4 along the south
+  edge from row B. The even and odd write-data buses then reach every pair from their registers
   at the window. An earlier order put the macros of one write bus side by side, which split
   every read pair over both rows, and its routed setup missed by 39 ps on the line macros' reads
   (runs, Routing).
-* With 24 um channels the lower arm needs 2 x (2 x 33.25 + 24) + 20 = 201 um, more than the
-  190 um that 62% utilization gives it, so the macro rows set the outline. At the current
-  netlist the box is 502.5 x 251.4 um and utilization on the L is 0.574 at placement, below the
-  specification's 62% start (listed as open).
 * The logic band between the rows follows the data: input stage at the west pins, window
   assembler and front end towards the inner corner, copies along the band with slot 0 in the
   ``dbk_`` gap, sums near their copies, register file at the east end of row A next to the
@@ -281,9 +289,21 @@ a channel:
   without regions and lands close to this order.
 * Macros are mirrored in x only, never rotated.
 * Grid: M1 and M2 rails, M5 straps (12 um pitch over the core, 6 um over the macros), M8 and
-  M9 straps over the L, joined by via stacks where the straps cross. An earlier grid with a via
-  stack to M9 at every rail and macro supply stripe walled off M6 every 6 um and caused most of
-  the remaining overflow. Signals stay on M1 to M7.
+  M9 straps over the L, joined by via stacks where the straps cross. Signals stay on M1 to M7.
+* The M5 straps are the grid's local straps. The rails and the M8 straps both run east to west,
+  so they meet only through a layer that runs north to south. A pair of 0.216 um straps 0.168 um
+  apart takes, with its spacing, about 12 of the 250 M5 tracks in each 12 um over the logic (5%)
+  and 12 of 125 over the macros (10%). A stack from every rail instead would stand on every row
+  under each strap above and cut M3 to M7 there: an earlier grid with a stack to M9 at every
+  rail and macro supply stripe walled off M6 every 6 um and caused most of the overflow of that
+  time.
+* The M5 pitch is laid from a pair of straps 1.6 um west of the notch, where the west arm's rails
+  end. A separate pair there once stood within 2 um of the pitch's own pair, and their stacks to
+  every rail cut M2 and M4 so far at the lower arm's mouth that global routing overflowed there
+  by about 1,000 tracks (runs, Closure at the smaller outline).
+* The M5-to-M8 stacks keep to six rows of cuts. The full array under a 0.96 um M8 strap made
+  M6 and M7 pads 0.934 um tall, over the deck's 640 nm limit for an M6 shape in y (418 markers
+  of M6.W.2 at the first whole sign-off). With six rows the pads are 0.454 um.
 
 Clocks, resets and test
 -----------------------
@@ -335,6 +355,8 @@ last changes before the freeze came from the four-state reset run (the AHB data 
 count), from random-start runs (the schedule checks armed by the first reset) and from the
 sign-off's crossings check (each reset's scan bypass as one instantiated cell).
 
-The frozen floorplan's die is 502.524 um by 251.370 um (126,319 um2), with the north-east notch
-from x 301.536 um and y 138.240 um, which leaves 103,582 um2 for the L.
+The frozen floorplan's die is 483.084 um by 241.650 um (116,737 um2), with the north-east notch
+from x 289.872 um and y 132.840 um, which leaves 95,714 um2 for the L. The first floorplan of the
+frozen RTL had 502.524 um by 251.370 um (126,319 um2) before the lower pairs moved under the
+west arm.
 

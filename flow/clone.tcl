@@ -3,9 +3,18 @@ set limit $::env(CLONE_MAX_LOADS)
 set copy_pattern $::env(CLONE_COPY_PATTERN)
 estimate_parasitics -placement
 
+# Repeaters are the cells that Liberty marks as buffers or inverters.
+set ::clone_repeaters [dict create]
+foreach cell [get_lib_cells */*] {
+  if { [get_property $cell is_buffer] } {
+    dict set ::clone_repeaters [get_name $cell] buffer
+  } elseif { [get_property $cell is_inverter] } {
+    dict set ::clone_repeaters [get_name $cell] inverter
+  }
+}
+
 # Walks the repeater tree under a net and returns its leaf loads with the count of
-# inversions on the way (even or odd); the repeaters go into the list named by trees. Placement
-# also uses the large clock inverters (CKINVDC) as repeaters.
+# inversions on the way (even or odd); the repeaters go into the list named by trees.
 proc clone_leaf_loads { net parity trees_name } {
   upvar 1 $trees_name trees
   set leaves {}
@@ -14,10 +23,15 @@ proc clone_leaf_loads { net parity trees_name } {
       continue
     }
     set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV|CKINVDC)x[0-9p]+f?_ASAP7} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch] } {
+    set master [[$inst getMaster] getName]
+    if { [dict exists $::clone_repeaters $master] && ![$inst isDoNotTouch] } {
       lappend trees $inst
-      set next [expr {$kind eq "BUF" ? $parity : 1 - $parity}]
-      set leaves [concat $leaves [clone_leaf_loads [[$inst findITerm Y] getNet] $next trees]]
+      set next [expr {[dict get $::clone_repeaters $master] eq "buffer" ? $parity : 1 - $parity}]
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set leaves [concat $leaves [clone_leaf_loads [$output getNet] $next trees]]
+        }
+      }
     } else {
       lappend leaves [list $iterm $parity]
     }
@@ -126,10 +140,14 @@ foreach register $registers {
     [lindex $leaf 0] disconnect
   }
   foreach repeater $trees {
-    set repeater_net [[$repeater findITerm Y] getNet]
+    set repeater_nets [lmap repeater_pin [$repeater getITerms] {
+      expr {[$repeater_pin isOutputSignal] ? [$repeater_pin getNet] : "NULL"}
+    }]
     odb::dbInst_destroy $repeater
-    if { $repeater_net ne "NULL" } {
-      odb::dbNet_destroy $repeater_net
+    foreach repeater_net $repeater_nets {
+      if { $repeater_net ne "NULL" } {
+        odb::dbNet_destroy $repeater_net
+      }
     }
   }
   set driver $register

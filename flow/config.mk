@@ -28,12 +28,21 @@ export CORE_MARGIN = 0
 export OUTLINE_ASPECT = 2
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.45
+# Scan flops, taps, port buffers, clones and repair add about a fifth to the synthesized cell
+# area by the end of placement (14,452 to 17,688 um2 in the first routed layout of the frozen
+# RTL), and the starting utilization counts at placement.
+export PLACED_CELL_GROWTH = 1.2
 export MACRO_CHANNEL = 15
 # A pair of line macros brings 1,046 nets to its channel's mouth. A 15 um channel holds 721
 # tracks on M3, M5 and M7 after the router's 0.25 cut, so the line pairs get a channel of their
 # own. It widens the rows past what the area asks for, so the rows set the outline.
 export LINE_MACRO_CHANNEL = 24
+# The sum outputs' stage at the east end of the lower arm.
 export MACRO_ROW_END_GAP = 20
+# Pin gaps: 124 north pins and 121 south pins on M5 at two tracks (0.096 um) need 12 um, with
+# 2 um to either macro.
+export NORTH_PIN_GAP = 18
+export SOUTH_PIN_GAP = 20
 export LOGIC_BAND_MIN = 20
 # Ceiling for the placed L; growth past it means repair, scan or clones have outgrown the outline.
 export L_UTILIZATION_LIMIT = 0.75
@@ -94,6 +103,7 @@ export LANAI_SDC := $(SDC_FILE)
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LANAI_ROOT)/flow/fastroute.tcl
 # The last setup and hold misses are mended on the routed database by a scripted ECO, which
 # keeps the database as the router left it beside its result.
 export POST_DETAIL_ROUTE_TCL = $(LANAI_ROOT)/flow/route_eco.tcl

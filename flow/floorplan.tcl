@@ -36,22 +36,27 @@ set notch_height $::env(NOTCH_HEIGHT_FRACTION)
 set aspect $::env(OUTLINE_ASPECT)
 set channel $::env(MACRO_CHANNEL)
 set line_channel $::env(LINE_MACRO_CHANNEL)
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set growth $::env(PLACED_CELL_GROWTH)
+set l_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]
 set height [expr {sqrt($box_area / $aspect)}]
 set width [expr {$aspect * $height}]
 
 # MACRO ROWS MUST FIT
-# Row A and the lower arm hold facing pairs of line macros, row B pairs of tile macros.
+# Row A and the lower arm hold facing pairs of line macros, row B pairs of tile macros. Row A
+# leaves the north pins a gap before the notch. The lower arm's pairs follow row B along the
+# south edge, after the gap for the south pins, and leave the east end to the sum outputs.
 set row_a [expr {3 * (2 * $line_width + $line_channel)}]
 set row_b [expr {5 * (2 * $tile_width + $channel)}]
 set row_lower [expr {2 * (2 * $line_width + $line_channel)}]
+set north_gap $::env(NORTH_PIN_GAP)
+set south_gap $::env(SOUTH_PIN_GAP)
 set end_gap $::env(MACRO_ROW_END_GAP)
 set band $::env(LOGIC_BAND_MIN)
 set scale 1.0
 foreach {need have} [list \
-    [expr {max($row_a, $row_b) + $end_gap}] [expr {(1.0 - $notch_width) * $width}] \
-    [expr {$row_lower + $end_gap}] [expr {$notch_width * $width}] \
+    [expr {$row_a + $north_gap}] [expr {(1.0 - $notch_width) * $width}] \
+    [expr {$row_b + $south_gap + $row_lower + $end_gap}] $width \
     [expr {2 * $macro_height + $band}] $height \
     [expr {$macro_height + $band}] [expr {(1.0 - $notch_height) * $height}]] {
   set scale [expr {max($scale, $need / $have)}]
@@ -66,12 +71,12 @@ set notch_x [expr {round((1.0 - $notch_width) * $width / $site_width) * $site_wi
 set notch_y [expr {round((1.0 - $notch_height) * $height / $row_height) * $row_height}]
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target utilization %.2f" \
-  $cell_area $macro_area $utilization]
+puts [format "floorplan: cells %.1f um2 (%.1f um2 expected at placement), macros %.1f um2,\
+  target utilization %.2f" $cell_area [expr {$cell_area * $growth}] $macro_area $utilization]
 puts [format "floorplan: box %.3f x %.3f um, notch from x %.3f and y %.3f, L area %.1f um2" \
   $width $height $notch_x $notch_y $l_area]
 puts [format "floorplan: macro rows set the size by a factor %.3f, utilization on the L %.3f" \
-  $scale [expr {($cell_area + $macro_area) / $l_area}]]
+  $scale [expr {($cell_area * $growth + $macro_area) / $l_area}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site [$site getName]

@@ -19,8 +19,8 @@ set tile_macros [lsort -dictionary $tile_macros]
 
 # MACROS BY READ PAIR
 # Line macros 2k and 2k+1 feed the same register of the window's read chain, so they face each
-# other across a channel: pairs 0 to 2 in the upper row from the west, pairs 3 and 4 in the lower
-# arm from the notch, in the chain's order. The two write-data buses (even and odd lines) then
+# other across a channel: pairs 0 to 2 in the upper row from the west, pairs 3 and 4 along the
+# south edge after row B and the south pins' gap, in the chain's order. The two write-data buses (even and odd lines) then
 # reach every pair, and are registered at the window, a full cycle from the macros.
 puts "macros: line order [string map {\\ {} .u_ram.u_macro {}} $line_macros]"
 puts "macros: tile order [string map {\\ {} .u_ram.u_macro {}} $tile_macros]"
@@ -49,9 +49,10 @@ set macro_height [expr {double([[[$block findInst [lindex $line_macros 0]] getMa
 set row_a_end [macros_place_pairs [lrange $line_macros 0 5] 0 [expr {$height - $macro_height}] \
   $::env(LINE_MACRO_CHANNEL)]
 set row_b_end [macros_place_pairs $tile_macros 0 0 $::env(MACRO_CHANNEL)]
-set lower_end [macros_place_pairs [lrange $line_macros 6 9] $notch_x 0 $::env(LINE_MACRO_CHANNEL)]
-puts [format "macros: row A ends at x %.3f, row B at %.3f, lower arm at %.3f of %.3f" \
-  $row_a_end $row_b_end $lower_end $width]
+set lower_start [expr {$row_b_end + $::env(SOUTH_PIN_GAP)}]
+set lower_end [macros_place_pairs [lrange $line_macros 6 9] $lower_start 0 $::env(LINE_MACRO_CHANNEL)]
+puts [format "macros: row A ends at x %.3f, row B at %.3f, lower pairs from %.3f to %.3f of %.3f" \
+  $row_a_end $row_b_end $lower_start $lower_end $width]
 
 foreach name [concat $line_macros $tile_macros] {
   set inst [$block findInst $name]

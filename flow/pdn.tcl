@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 straps collect the rails and M8 straps take them up to M9. A stack from every rail straight
 # to M9 would block M4 and M6 on every row under each M9 strap and wall in the band for
 # horizontal wires. Here stacks through M6 and M7 stand only where M5 meets M8. The cut pitch
-# spaces their V6 cuts for the deck's 45 nm rule, which pdngen's default arrays break.
+# spaces their V6 cuts for the deck's 45 nm rule, which pdngen's default arrays break. The
+# deck also caps an M6 shape at 640 nm in y, and a full array under the 0.96 um M8 strap
+# makes the M6 pad as tall as the strap, so the arrays keep to six rows.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -22,7 +24,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.168 -pitch 12.0 \
   -offset [expr {$notch_x - 1.6}] -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9}
 
 # MACRO GRID
@@ -34,5 +36,5 @@ define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram_256x128} -v
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.168 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid macros -layer M8 -width 0.96 -spacing 0.96 -pitch 12.0 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid macros -layers {M8 M9}

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   if { $y_min > 0 } {
     set row_a_end [expr {max($row_a_end, $x_max)}]
     set band_high [expr {min($band_high, $y_min)}]
-  } elseif { $x_min >= $notch_x } {
+  } elseif { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
     set lower_start [expr {min($lower_start, $x_min)}]
   } else {
     set row_b_end [expr {max($row_b_end, $x_max)}]

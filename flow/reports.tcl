@@ -84,8 +84,7 @@ puts $summary [format "l_area_um2 %.1f" $l_area]
 puts $summary [format "utilization_l %.3f" [expr {($cell_area + $tap_area + $macro_area) / $l_area}]]
 
 # CONGESTION
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] fastroute.tcl]
 global_route -allow_congestion -congestion_report_file $reports/placement_congestion.rpt -verbose
 set overflow [exec grep -c violation $reports/placement_congestion.rpt]
 puts $summary "global_route_overflow_gcells $overflow"

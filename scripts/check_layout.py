@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import math
 import os
 import re
@@ -41,6 +42,50 @@ def read_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+# LIBERTY REPEATERS
+# Cells with one input whose one output is that input (a buffer) or its complement (an
+# inverter), with their input and output pins.
+def read_repeaters(paths):
+    repeaters = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pins = {}
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    if cell:
+                        repeaters.update(repeater_kind(cell, pins))
+                    cell, pins, pin = match.group(1), {}, None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match and cell:
+                    pin = match.group(1)
+                    pins[pin] = {}
+                    continue
+                match = re.match(r"\s*(direction|function)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+                if match and cell and pin:
+                    pins[pin][match.group(1)] = match.group(2).replace(" ", "")
+        if cell:
+            repeaters.update(repeater_kind(cell, pins))
+    return repeaters
+
+
+def repeater_kind(cell, pins):
+    inputs = [name for name, pin in pins.items() if pin.get("direction") == "input"]
+    outputs = [pin.get("function", "") for pin in pins.values() if pin.get("direction") == "output"]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return {}
+    output = next(name for name, pin in pins.items() if pin.get("direction") == "output")
+    function = outputs[0].strip("()")
+    if function == inputs[0]:
+        return {cell: ("buffer", inputs[0], output)}
+    if function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+        return {cell: ("inverter", inputs[0], output)}
+    return {}
 
 
 # DEF
@@ -160,6 +205,9 @@ def main():
     lef = os.path.join(arguments.platform, "lef")
     sizes = read_sizes([os.path.join(lef, name) for name in os.listdir(lef)
                         if re.match(r"(asap7sc7p5t_28_\w+_1x_\d+a|fakeram\w*)\.lef$", name)])
+    liberty = os.path.join(arguments.platform, "lib", "NLDM")
+    repeaters = read_repeaters([os.path.join(liberty, name) for name in sorted(os.listdir(liberty))
+                                if re.match(r"asap7sc7p5t_\w+_SS_nldm_\d+\.lib\.gz$", name)])
     design = read_def(arguments.def_path)
     dbu = design["dbu"]
     check = Check()
@@ -232,12 +280,14 @@ def main():
     channel = float(settings["MACRO_CHANNEL"])
     line_channel = float(settings["LINE_MACRO_CHANNEL"])
     end_gap = float(settings["MACRO_ROW_END_GAP"])
+    north_gap = float(settings["NORTH_PIN_GAP"])
+    south_gap = float(settings["SOUTH_PIN_GAP"])
     band = float(settings["LOGIC_BAND_MIN"])
     notch_fraction_x = float(settings["NOTCH_WIDTH_FRACTION"])
     notch_fraction_y = float(settings["NOTCH_HEIGHT_FRACTION"])
     rows_width = max(
-        (max(3 * (2 * line_width + line_channel), 5 * (2 * tile_width + channel)) + end_gap) / (1 - notch_fraction_x),
-        (2 * (2 * line_width + line_channel) + end_gap) / notch_fraction_x,
+        (3 * (2 * line_width + line_channel) + north_gap) / (1 - notch_fraction_x),
+        5 * (2 * tile_width + channel) + south_gap + 2 * (2 * line_width + line_channel) + end_gap,
         aspect * (2 * macro_height + band),
         aspect * (macro_height + band) / (1 - notch_fraction_y))
     set_by_rows = rows_width - 0.01 <= width <= rows_width + site_width + 0.01
@@ -333,8 +383,9 @@ def main():
         while frontier:
             current = frontier.pop()
             for inst, pin in net_pins.get(current, []):
-                if inst != "PIN" and pin == "A" and re.match(r"(BUFx|INVx|CKINVDCx|HB\d)", design["components"][inst][0]):
-                    output = pin_net.get((inst, "Y"))
+                repeater = repeaters.get(design["components"][inst][0]) if inst != "PIN" else None
+                if repeater and pin == repeater[1]:
+                    output = pin_net.get((inst, repeater[2]))
                     if output and output not in reached:
                         reached.add(output)
                         frontier.append(output)
