@@ -1,22 +1,28 @@
 #!/usr/bin/env bash
-# Each step is one test; the last line counts them.
+# Each step is one test; the last line counts them. The layout runs on cores 7 to 14 with eight
+# threads; the function sign-off takes cores 0 to 3 beside it, and the netlist checks 4 to 6.
 set -u
 cd "$(dirname "$0")/.."
 step_logs=build/ci
 source scripts/steps.sh
+layout_threads=8
 
-step model-test make model-test
-step signoff-function make signoff-function
-step synth make synth
-step four-state make four-state
-step equivalence make equivalence
-step place make place
+background model-test taskset -c 0-3 make model-test
+background signoff-function taskset -c 0-3 make signoff-function
+
+step synth taskset -c 4-14 make synth
+background four-state taskset -c 4-6 make four-state
+background equivalence taskset -c 4-6 make equivalence
+
+step place make place LAYOUT_THREADS=$layout_threads
 step layout-check make layout-check
 step layout-check-fault make layout-check-fault
-step early-placed make early-placed
-step route make layout-final
+background early-placed taskset -c 4-6 make early-placed
+
+step route make layout-final LAYOUT_THREADS=$layout_threads
 step layout-check-routed make layout-check-routed
 step layout-check-routed-fault make layout-check-routed-fault
-step signoff-routed make signoff-routed
+join
+step signoff-routed taskset -c 0-14 make signoff-routed
 
 summary
