@@ -297,10 +297,16 @@ a channel:
   under each strap above and cut M3 to M7 there: an earlier grid with a stack to M9 at every
   rail and macro supply stripe walled off M6 every 6 um and caused most of the overflow of that
   time.
-* The M5 pitch is laid from a pair of straps 1.6 um west of the notch, where the west arm's rails
-  end. A separate pair there once stood within 2 um of the pitch's own pair, and their stacks to
-  every rail cut M2 and M4 so far at the lower arm's mouth that global routing overflowed there
-  by about 1,000 tracks (runs, Closure at the smaller outline).
+* One more pair of M5 straps stands 1.6 um west of the notch, because the west arm's rails end
+  there up to 11 um past the last strap of the pitch. Below the notch it stands within 2 um of
+  the pitch's own pair, and their stacks to every rail cut M2 and M4 at the lower arm's mouth:
+  most of the global router's remaining overflow lies in that column (runs, Closure at the
+  smaller outline). A trial that laid the whole pitch from that pair instead moved the overflow
+  to every strap column and tripled it, so it was not kept.
+* Global routing leaves 25% of M2, M3, M5 and M7 to the detailed router, and 10% of M4 and M6.
+  M2 and M3 carry the access to the cells' pins and the rail stacks, M5 and M7 the straps and
+  the macro pins' escape. M4 reaches no cell pin, and M6 is the one horizontal layer over the
+  macros and has no pin at all (``flow/fastroute.tcl``).
 * The M5-to-M8 stacks keep to six rows of cuts. The full array under a 0.96 um M8 strap made
   M6 and M7 pads 0.934 um tall, over the deck's 640 nm limit for an M6 shape in y (418 markers
   of M6.W.2 at the first whole sign-off). With six rows the pads are 0.454 um.

@@ -23,6 +23,9 @@ route r9, final        2369f37     GDS            +16.3     0         met   1,28
 route ovf              2369f37+    GDS            +8.2      0         met   228        0    n/a        routing.rst
 sign-off, final        85afe36     sign-off       +23.5     0         met   1,287      418  122,688    signoff.rst
 route pdn6, trial      85afe36+    GDS            +5.4      0         met   928        n/a  n/a        signoff.rst
+place fp1              46c83a9+    placement      +19.4     0         n/a   1,268      n/a  106,349    closure.rst
+place fp2, trial       46c83a9+    placement      +19.6     0         n/a   3,222      n/a  105,801    closure.rst
+route fp3              573c2e6     GDS            +5.4      0         met   440        0    n/a        closure.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -1,0 +1,52 @@
+Closure at the smaller outline
+==============================
+
+The first routed layout of the frozen RTL had a 502.5 x 251.4 um box (126,319 um2) and 57.6%
+utilization on the L at placement, because the lower arm's two line-macro pairs started at the
+notch and needed 201 um of its 193 um. The specification's goal for the die is at most
+117,000 um2 and its starting utilization 62%.
+
+Outline. The lower pairs now follow row B along the south edge after a 20 um gap for the
+``dbk_`` pins, so the first pair starts 28 um under the west arm and the 40 um left at the east
+end takes the ``sse_`` stage. Row A keeps 18 um before the notch for the north pins. The area
+then sets the box, and the floorplan counts the cells at placement (1.2 times the synthesized
+area, plan, Floorplan). Variant fp1, placed with the earlier reserve of 25% on every layer:
+483.1 x 241.7 um (116,737 um2), 62.7% on the L, WNS +19.4 ps, overflow 1,268 tracks.
+
+Congestion. The report placed 1,030 of those tracks in the gcell columns from x 286.7 to
+290.7 um, horizontal, with capacities of 1 to 6 tracks a gcell edge::
+
+    ('Horizontal', 287.9) 282   ('Horizontal', 288.4) 230
+    ('Horizontal', 289.6) 215   ('Horizontal', 290.1) 172
+
+Two pairs of M5 straps stand there, the pitch's own pair at x 290.0 and the extra pair at
+x 288.3 that serves the west arm's rails at the notch, and their stacks to every rail cut M2 and
+M4. Variant fp2 laid the whole pitch from the extra pair instead, to remove the second pair. Its
+overflow rose to 3,222 tracks, now in every strap column (x 168, 180, 204, 216, 276, 288, 300),
+so that grid was not kept. What sets a strap column's horizontal capacity was not found.
+
+Reserve. The remaining overflow stood almost all on M2, M4 and M6 against a 25% reserve. Variant
+fp3 keeps fp1's grid and states the reserve per layer (``flow/fastroute.tcl``, plan, Floorplan):
+25% on M2, M3, M5 and M7, 10% on M4 and M6, which carry no cell pin.
+
+=========  ========  =========  ============  =====================  ===========
+variant    WNS ps    TNS        utilization   overflow, placement    die um2
+=========  ========  =========  ============  =====================  ===========
+r9 (old)   +16.3     0          0.576         1,560                  126,319
+fp1        +19.4     0          0.627         1,268                  116,737
+fp2        +19.6     0          0.628         3,222                  116,737
+fp3        +22.4     0          0.628         209                    116,737
+=========  ========  =========  ============  =====================  ===========
+
+Placement WNS is the flow's estimate at SS after the placement repair. fp3 routed: the flow's
+final report gives WNS +5.4 ps and TNS 0 at SS after the routed ECO (+44.4 ps setup and -57.0 ps
+hold before it), the router 0 violations, and global routing after the clock tree 440 tracks
+over the stated reserves on 419 gcell edges, every edge with free tracks (listed in
+signoff/pending). The same flow is commit 573c2e6, which CI builds.
+
+Grid stacks. The M5-to-M8 stacks now keep to six rows of cuts. Their M6 and M7 pads measure
+0.454 um in y on the floorplan database (0.934 um before), under the 640 nm limit of M6.W.2. No
+DRC run has judged this layout yet, so the item stays listed.
+
+Not run on this layout: the whole sign-off, DRC, IR drop, the own routed reports and the netlist
+checks.

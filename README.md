@@ -15,35 +15,40 @@ the GDS merge in about six minutes. What the sign-off still finds is listed in s
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Final layout" is the layout of the frozen RTL that `make signoff` builds (the same as variant r9
-of runs, Clock trees, routing and the first sign-off).
+"Final layout" is the layout of the frozen RTL that the flow of commit 573c2e6 builds (variant fp3
+of runs, Closure at the smaller outline): 483.1 x 241.7 um. No whole sign-off has run on it yet.
+"Previous layout" is the first routed layout of the frozen RTL (502.5 x 251.4 um, variant r9),
+whose whole sign-off is in runs, Sign-off of the final layout; its figures stand where the final
+layout has not been measured.
 
 | target | limit | result | run |
 |---|---|---|---|
 | bit-exact deblocking and sums | every case | 12 of 12 testbench runs pass | CI run on 85afe36 |
 | throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | same |
 | sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | same |
-| window latency | 32 cycles | 29 on the final netlist, over three bench runs | make signoff, final layout |
+| window latency | 32 cycles | 29 on the previous layout's netlist, over three bench runs | make signoff, previous layout |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run on 85afe36 |
 | coverage | 90% of lines and branches | 100% and 99.4% | same |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,087 cells in synthesis) | final layout; runs/synthesis.rst |
 | equivalence, synthesized netlist to RTL | proved | equivalent | CI run on 85afe36 |
-| equivalence, final netlist | proved | sign-off's equiv: equal to the synthesized netlist; our own equivalence step is open | sign-off of the final layout; signoff/pending |
-| setup and hold, SS/TT/FF, both modes | no negative slack | met: setup +23.5 ps (func, SS), hold +8.6 ps (FF) | sign-off of the final layout |
-| port registers near the mean arrival | 5% of the period or 30 ps | 22.8 ps at most; clock-pin slew 41.3 ps against 60 | sign-off of the final layout |
-| stage balance, filter and sums | within 100 ps | 54 ps (worst stage slacks +16.2 to +70.2 ps) | make signoff, final layout |
-| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 16 loads, none reaches two copies | same |
-| SLVT share | 25% of cells | 8.5% | same |
-| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | same |
-| starting utilization | 62% | 57.6% on the L at placement (the macro rows set the outline) | open, signoff/pending |
-| static IR drop | 3% per rail | 2.03% (14.2 mV) | sign-off of the final layout |
-| routing | no overflow, no violation | router: 0 violations; global route 1,287 tracks over its 25% reserve (open, signoff/pending) | sign-off of the final layout |
-| DRC and LVS | the kit's deck | LVS passes; DRC: 418 markers of M6.W.2 on the grid's via stacks (open, signoff/pending) | sign-off of the final layout |
+| equivalence, final netlist | proved | sign-off's equiv: equal to the synthesized netlist; our own equivalence step is open | sign-off of the previous layout; signoff/pending |
+| setup and hold, SS/TT/FF, both modes | no negative slack | final layout: flow's report +5.4 ps setup at SS, TNS 0, hold met after the routed ECO; previous layout: setup +23.5 ps (func, SS), hold +8.6 ps (FF) | runs/closure.rst; sign-off of the previous layout |
+| port registers near the mean arrival | 5% of the period or 30 ps | 22.8 ps at most; clock-pin slew 41.3 ps against 60 | sign-off of the previous layout |
+| stage balance, filter and sums | within 100 ps | final layout at placement: 84 ps (+22.4 to +106.2 ps); previous layout routed: 54 ps | runs/closure.rst; make signoff, previous layout |
+| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 16 loads, none reaches two copies | make signoff, previous layout |
+| SLVT share | 25% of cells | 8.5% | make signoff, previous layout |
+| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | CI run on d258f95 |
+| die area | at most 117,000 um2 | 116,737 um2 (483.084 x 241.650 um) | final layout |
+| starting utilization | 62% | 62.8% on the L at placement | final layout, runs/closure.rst |
+| static IR drop | 3% per rail | 2.03% (14.2 mV) on the previous layout; not run on the final one | sign-off of the previous layout |
+| routing | no overflow, no violation | router: 0 violations; global route 440 tracks over the stated reserves (open, signoff/pending) | final layout |
+| DRC and LVS | the kit's deck | previous layout: LVS passes, DRC 418 markers of M6.W.2 on the grid's via stacks; the stacks are now smaller, not yet judged by DRC (open, signoff/pending) | sign-off of the previous layout |
 
-The whole sign-off of the final layout ended SIGNOFF FAIL on DRC alone: 418 markers of one rule,
-the vertical width of M6, all on the power grid's via stacks (runs/signoff.rst has the report's
-lines and the diagnosis, runs/signoff.csv its figures). That item now stands in signoff/pending,
-so the same run would end SIGNOFF OPEN.
+The whole sign-off of the previous layout ended SIGNOFF FAIL on DRC alone: 418 markers of one
+rule, the vertical width of M6, all on the power grid's via stacks (runs/signoff.rst has the
+report's lines and the diagnosis, runs/signoff.csv its figures). The stacks have since been cut
+to six rows of vias and the outline to the goal; the whole sign-off has not yet run on that
+layout.
 
 ## Using it
 
