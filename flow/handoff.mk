@@ -22,8 +22,10 @@ HANDOFF_SDC_FILES := $(addprefix $(LAYOUT_ROOT)/constraints/,lanai_dbf_func.sdc 
 HANDOFF_PROBES ?= rec_data[0] core_clk dbk_data[0] core_clk ahb_hwdata[0] fab_clk ahb_hrdata[0] fab_clk
 HANDOFF_PROBE_LOAD ?= 10
 
-# Runs a script of the layout tool with its log in the work folder; the log's tail shows on failure.
-handoff_run = $(HANDOFF_TOOL) $(LAYOUT_ROOT)/flow/$(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+# Runs a script of the layout tool with its log beside the results; on failure the log's tail
+# shows, with a FAIL line for the step.
+handoff_run = $(HANDOFF_TOOL) $(LAYOUT_ROOT)/flow/$(1) > $(2) 2>&1 || \
+  { tail -n 20 $(2); echo "FAIL  $(3): the layout tool stopped, log $(2)"; exit 1; }
 
 .PHONY: handoff handoff-gds handoff-views handoff-lef handoff-sdc handoff-corners handoff-timing \
   handoff-clones handoff-check handoff-check-lef handoff-check-liberty handoff-check-netlist \
@@ -40,7 +42,7 @@ handoff-gds:
 handoff-views:
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
-	  $(call handoff_run,handoff_views.tcl,$(HANDOFF_WORK)/views.log)
+	  $(call handoff_run,handoff_views.tcl,$(HANDOFF_WORK)/views.log,views)
 
 handoff-lef: handoff-views
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/abstract.lef \
@@ -60,7 +62,7 @@ handoff-corners: handoff-sdc
 	  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 	  HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/sdc/lanai_dbf_func.sdc \
 	  HANDOFF_PROBES="$(HANDOFF_PROBES)" HANDOFF_PROBE_LOAD=$(HANDOFF_PROBE_LOAD) \
-	    $(call handoff_run,handoff_corner.tcl,$(HANDOFF_WORK)/corner_$$corner.log); \
+	    $(call handoff_run,handoff_corner.tcl,$(HANDOFF_WORK)/corner_$$corner.log,corner $$corner); \
 	done
 
 # TIMING REPORTS
@@ -73,7 +75,7 @@ handoff-timing: handoff-corners
 	    HANDOFF_SDC=$(HANDOFF_DIR)/sdc/lanai_dbf_$$mode.sdc HANDOFF_PATHS=$(HANDOFF_PATHS) \
 	    HANDOFF_REPORT=$(HANDOFF_DIR)/timing/$${corner}_$$mode.rpt \
 	    HANDOFF_SUMMARY=$(HANDOFF_WORK)/$${corner}_$$mode.summary \
-	      $(call handoff_run,handoff_timing.tcl,$(HANDOFF_WORK)/timing_$${corner}_$$mode.log); \
+	      $(call handoff_run,handoff_timing.tcl,$(HANDOFF_WORK)/timing_$${corner}_$$mode.log,timing $$corner $$mode); \
 	  done; \
 	done
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_summary.py --out $(HANDOFF_DIR)/timing/summary.txt \
@@ -87,7 +89,7 @@ handoff-clones: handoff-corners
 	REPORTS_DATABASE=$(HANDOFF_DATABASE) REPORTS_SPEF=$(HANDOFF_DIR)/lanai_dbf_ss.spef \
 	REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_func.sdc REPORTS_CORNER=slow \
 	REPORTS_OUT=$(HANDOFF_WORK)/reports_slow.txt \
-	  $(call handoff_run,signoff_reports.tcl,$(HANDOFF_WORK)/reports_slow.log)
+	  $(call handoff_run,signoff_reports.tcl,$(HANDOFF_WORK)/reports_slow.log,clone and stage report)
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_clones.py --report $(HANDOFF_WORK)/reports_slow.txt \
 	  --clone-loads $(HANDOFF_CLONE_LOADS) --out $(HANDOFF_DIR)/clones_stages.txt
 
@@ -104,7 +106,7 @@ handoff-check: handoff-check-lef handoff-check-liberty handoff-check-netlist
 handoff-check-lef:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) HANDOFF_LEF=$(HANDOFF_CHECK_LEF) HANDOFF_DUMP=$(HANDOFF_CHECK_DIR)/lef.txt \
-	  $(call handoff_run,handoff_check_lef.tcl,$(HANDOFF_CHECK_DIR)/lef.log)
+	  $(call handoff_run,handoff_check_lef.tcl,$(HANDOFF_CHECK_DIR)/lef.log,LEF read $(HANDOFF_CHECK_LEF))
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_check_lef.py --dump $(HANDOFF_CHECK_DIR)/lef.txt \
 	  --def $(HANDOFF_DEF) | tee $(HANDOFF_CHECK_DIR)/lef.check; exit $${PIPESTATUS[0]}
 
@@ -116,7 +118,7 @@ handoff-check-liberty:
 	  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/$$corner HANDOFF_LIBERTY=$(HANDOFF_CHECK_LIBERTY)/lanai_dbf_$$corner.lib \
 	  HANDOFF_PROBE_FILE=$(HANDOFF_WORK)/probes_$$corner.txt \
 	  HANDOFF_DERATE_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_common.sdc \
-	    $(call handoff_run,handoff_check_liberty.tcl,$(HANDOFF_CHECK_DIR)/$$corner/liberty.log); \
+	    $(call handoff_run,handoff_check_liberty.tcl,$(HANDOFF_CHECK_DIR)/$$corner/liberty.log,Liberty read $(HANDOFF_CHECK_LIBERTY)/lanai_dbf_$$corner.lib); \
 	  echo "corner $$corner"; \
 	  $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_check_liberty.py --tolerance-ps 3 \
 	    --block $(HANDOFF_WORK)/probes_$$corner.txt --model $(HANDOFF_CHECK_DIR)/$$corner/model_probes.txt \
@@ -129,7 +131,7 @@ handoff-check-netlist:
 	for netlist in lanai_dbf lanai_dbf_physical; do \
 	  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) HANDOFF_NETLIST=$(HANDOFF_CHECK_NETLIST)/$$netlist.v \
 	  HANDOFF_DUMP=$(HANDOFF_CHECK_DIR)/$$netlist.txt \
-	    $(call handoff_run,handoff_check_netlist.tcl,$(HANDOFF_CHECK_DIR)/$$netlist.log); \
+	    $(call handoff_run,handoff_check_netlist.tcl,$(HANDOFF_CHECK_DIR)/$$netlist.log,netlist read $(HANDOFF_CHECK_NETLIST)/$$netlist.v); \
 	done
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_check_netlist.py --manifest $(HANDOFF_WORK)/netlist_counts.txt \
 	  --logic $(HANDOFF_CHECK_DIR)/lanai_dbf.txt --physical $(HANDOFF_CHECK_DIR)/lanai_dbf_physical.txt \
@@ -149,7 +151,7 @@ handoff-check-fault:
 	  $(HANDOFF_FAULT_DIR)/netlist_cell $(HANDOFF_FAULT_DIR)/netlist_cut
 	$(HANDOFF_FAULT) lef-layer $(HANDOFF_DIR)/lanai_dbf.lef $(HANDOFF_FAULT_DIR)/layer.lef
 	$(call handoff_expect_fail,handoff-check-lef,lef_layer,HANDOFF_CHECK_LEF=$(HANDOFF_FAULT_DIR)/layer.lef,^FAIL  signal pins: 1 differ)
-	$(call handoff_expect_fail,handoff-check-lef,lef_missing,HANDOFF_CHECK_LEF=$(HANDOFF_FAULT_DIR)/missing.lef,ERROR \S+\] .*missing.lef)
+	$(call handoff_expect_fail,handoff-check-lef,lef_missing,HANDOFF_CHECK_LEF=$(HANDOFF_FAULT_DIR)/missing.lef,^FAIL  LEF read \S+/missing.lef: the layout tool stopped)
 	$(HANDOFF_FAULT) lef-notch $(HANDOFF_DIR)/lanai_dbf.lef $(HANDOFF_FAULT_DIR)/notch.lef
 	$(call handoff_expect_fail,handoff-check-lef,lef_notch,HANDOFF_CHECK_LEF=$(HANDOFF_FAULT_DIR)/notch.lef,^FAIL  obstructions: .*1 in the notch, first \['M3 )
 	for corner in $(HANDOFF_CORNERS); do \
@@ -159,11 +161,12 @@ handoff-check-fault:
 	    || exit 1; \
 	done
 	$(call handoff_expect_fail,handoff-check-liberty,liberty_shift,HANDOFF_CHECK_LIBERTY=$(HANDOFF_FAULT_DIR)/liberty_shift,^FAIL  dbk_data\[0\] max: .*gap -2[0-9]\.)
-	$(call handoff_expect_fail,handoff-check-liberty,liberty_cut,HANDOFF_CHECK_LIBERTY=$(HANDOFF_FAULT_DIR)/liberty_cut,ERROR STA-[0-9]+\] \S+liberty_cut/)
+	$(call handoff_expect_fail,handoff-check-liberty,liberty_cut,HANDOFF_CHECK_LIBERTY=$(HANDOFF_FAULT_DIR)/liberty_cut,^FAIL  Liberty read \S+/liberty_cut/lanai_dbf_ss.lib: the layout tool stopped)
 	for netlist in lanai_dbf lanai_dbf_physical; do \
 	  $(HANDOFF_FAULT) netlist-cell $(HANDOFF_DIR)/$$netlist.v $(HANDOFF_FAULT_DIR)/netlist_cell/$$netlist.v || exit 1; \
 	  $(HANDOFF_FAULT) cut $(HANDOFF_DIR)/$$netlist.v $(HANDOFF_FAULT_DIR)/netlist_cut/$$netlist.v || exit 1; \
 	done
-	$(call handoff_expect_fail,handoff-check-netlist,netlist_cell,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cell,LEF master \S+_MISSING not found)
-	$(call handoff_expect_fail,handoff-check-netlist,netlist_cut,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cut,syntax error)
+	$(call handoff_expect_fail,handoff-check-netlist,netlist_cell,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cell,^FAIL  netlist read \S+/netlist_cell/lanai_dbf.v: the layout tool stopped)
+	grep -q '_MISSING' $(HANDOFF_FAULT_DIR)/netlist_cell.log
+	$(call handoff_expect_fail,handoff-check-netlist,netlist_cut,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cut,^FAIL  netlist read \S+/netlist_cut/lanai_dbf.v: the layout tool stopped)
 	@echo "handoff-check-fault: every check failed on its damaged views"
