@@ -34,7 +34,10 @@ Testbench
 ``tb/lanai_dbf_tb.sv`` writes the registers of each picture over AHB, waits for
 ``UPDATE_PENDING`` to read 0, streams the case and checks every ``dbk_`` beat and the first
 ``COPIES`` sum beats of each CTU bit-exact, the beat counts, and the sums' timing against the
-last beat. It prints ``FIGURE ctu_cycles`` and ``FIGURE sse_latency``.
+last beat. It prints ``FIGURE ctu_cycles`` and ``FIGURE sse_latency``. Expected values are
+compared with ``!==``, and an unknown control output or ``STATUS`` bit is an error, so an X on a
+beat, a sum or a read fails in a four-state simulator too. The workload run passed that way on the
+final netlist (run record, Workload run on the final netlist in four states).
 
 ====================================  ================================================================
 run                                   what it adds
@@ -343,11 +346,8 @@ Findings that changed the RTL
 Open weaknesses
 ---------------
 
-* The main testbench compares with ``!=``, so a beat or sum with unknown data passes in a
-  four-state simulator. The placed base netlist with the chip enables of all ten 256x128 macros
-  tied low gave ``BENCH PASS`` there. The sign-off runs the testbench in Verilator, which is
-  two-state, and its results are not affected, but a four-state netlist run of the testbench
-  needs ``!==``. The latency monitor fails on unknown beats.
+* Only the workload run of the main testbench has run in four states on the final netlist. The
+  sign-off runs the testbench in Verilator, which is two-state.
 * The four-state run drives no stream traffic, so the data outputs and the valids under traffic
   are not checked for X.
 * Window latency is measured on three runs only, and the attribution of reads rests on the memory

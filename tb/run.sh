@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh [PLUSARGS ...]   e.g. tb/run.sh "+test=stalls +seed=2"
 # With no arguments every plusargs entry of design.json is run. RTL_FILES, if set, replaces the
-# RTL file list of design.json, and BENCH_BUILD the build folder.
+# RTL file list of design.json, BENCH_BUILD the build folder and BENCH_JOBS the build threads.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,7 +27,7 @@ else
 fi
 
 # BUILD
-verilator --binary --timing -j 4 --timescale 1ns/1ps \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module "$top" --Mdir "$build/obj" -o bench \
