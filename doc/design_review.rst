@@ -85,3 +85,32 @@ units, vertical before horizontal edges, the beat format, tile and line-buffer c
 addressing, the 36-bit sums, macro clock-to-output of 240 ps with the derate, port budgets
 against pin positions, the outline and macro rows at 468 x 234 um (also at 3 and 8 copies), and
 throughput against 1,024 cycles.
+
+Findings after the first whole sign-off
+---------------------------------------
+
+These came from the first routed layout of the frozen RTL and its whole sign-off. Rows marked
+open are listed in signoff/pending.
+
+======  ========  ==========================================  ==========================================  ==============================
+id      severity  failing case                                fix or reason for none                      test or run that covers it
+======  ========  ==========================================  ==========================================  ==============================
+S-1     serious   The box was 126,319 um2 against the goal    The lower line pairs follow row B along     runs, Closure at the smaller
+                  of 117,000 um2, at 57.6% utilization,       the south edge and start under the west     outline (fp3: 116,737 um2,
+                  because the lower arm's pairs started at    arm; the area, counted at placement, sets   62.8%); the floorplan check
+                  the notch and needed 201 of its 193 um.     the box.                                    in CI
+S-2     serious   418 markers of M6.W.2: the M5-to-M8 stacks  The stacks keep to six rows of cuts, whose  open: no DRC run on the new
+                  under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout yet
+                  0.934 um tall, over the 640 nm limit.
+S-3     minor     The equivalence checker gave no answer on   none yet; the sign-off's equiv check        open
+                  the final netlist: the clones made after    proves the final netlist equal to the
+                  placement have no partner by name.          synthesized one.
+S-4     minor     Global routing ran 1,287 tracks over a      Reserves stated per layer (10% on M4 and    open: 440 tracks at the
+                  25% reserve on every layer, mostly M6, M4   M6, which reach no cell pin); the rest      stated reserves (runs,
+                  and M2.                                     lies at the notch's two strap pairs.        Closure at the smaller
+                                                                                                          outline)
+S-5     minor     Three scripts decided what a repeater is,   All three read Liberty's buffer and         CI's floorplan and chain
+                  by two name patterns and by Liberty, so     inverter functions.                         checks on d258f95; the clone
+                  the clone step and the chain check could                                                step gives the same 1,104
+                  miss a repeater that timing repair chose.                                               clones
+======  ========  ==========================================  ==========================================  ==============================
