@@ -1,0 +1,289 @@
+Lanai-DBF integration notes
+===========================
+
+Lanai-DBF is one flat ASAP7 macro with an L-shaped outline, 20 SRAM macros inside, two clocks
+(``core_clk`` at 709 ps, ``fab_clk`` at 2.5 ns) and two timing modes (``func`` and ``shift``).
+The north-east corner of its bounding box is left free for the motion-compensation block's
+reference-cache macros. These notes give what the chip needs to place, connect and time it. What
+is seen at the ports is given in the Lanai-DBF interface, and these notes repeat it only where
+integration depends on it.
+
+Unless a line says otherwise, figures come from ``make handoff`` on the final layout (variant fp3)
+at commit b4654ba (runs, Hand-off views). Lines marked **Placeholder** wait for the whole
+sign-off of the final layout, which has not run.
+
+Views
+-----
+
+``make handoff`` writes every view from the final layout into ``build/handoff/``, and ``make
+handoff-check`` reads the LEF, the timing models and the netlists back.
+
+=============================  ======================================================  ==============
+view                           content                                                 checked by
+=============================  ======================================================  ==============
+``lanai_dbf.gds``              merged GDS as the flow writes it                        sign-off
+``lanai_dbf.lef``              abstract of the L, signal pins, M8 and M9 supply pins   handoff-check
+``lanai_dbf_{ss,tt,ff}.lib``   timing model of the functional mode at each corner      handoff-check
+``lanai_dbf.v``                netlist without fill, decap and tap cells               handoff-check
+``lanai_dbf_physical.v``       netlist with them                                       handoff-check
+``lanai_dbf_{ss,tt,ff}.spef``  parasitics extracted in each corner's session           timing runs
+``sdc/``                       ``lanai_dbf_func.sdc``, ``lanai_dbf_shift.sdc`` and     timing runs
+                               the ``lanai_dbf_common.sdc`` that both source
+``timing/``                    worst paths by group at SS and FF in both modes, and
+                               ``summary.txt``
+``clones_stages.txt``          every cloned register with its clones, their copy and
+                               loads, and the worst slack of each filter and sum stage
+=============================  ======================================================  ==============
+
+The mode SDCs are read as sign-off reads them, each on its own with ``lanai_dbf_common.sdc``
+beside it. The common file sources the sign-off's SDC helper (``/opt/signoff/sdc.tcl``) for the
+mean clock arrival, and takes the tree as built only where ``::clock_tree_built`` is 1, as it
+must be for the routed block. The timing models were written from a copy without the
+``set_driving_cell`` line (see Clocks).
+
+Outline and notch
+-----------------
+
+================================  ===========================
+item                              final layout
+================================  ===========================
+bounding box                      483.084 x 241.650 um
+notch (free corner)               x 289.872 to 483.084 um,
+                                  y 132.840 to 241.650 um
+area of the L                     95,713.9 um2
+================================  ===========================
+
+A LEF macro is a rectangle, so ``SIZE`` gives the bounding box and the notch shows only as free
+space. The obstructions cover the L on M1 to M7 and stop at the notch's edges. On M1, M2, M3 and
+M5 they reach 9 to 17 nm past the south and north edges of the die, where the grid's rails and
+straps do. No pin, supply shape or obstruction lies in the notch on any layer, which the LEF
+check holds against the DEF. The top can therefore place cells and route on every layer inside
+the notch, with its own spacing to the notch's edges.
+
+Signal pins
+-----------
+
+Every signal pin is a 0.024 by 0.084 um shape on the die edge, away from the notch's edges.
+
+=====  =====  =====  ===================================================  ====================
+side   layer  pins   ports                                                span along the edge
+=====  =====  =====  ===================================================  ====================
+west   M4     278    ``rec_*``, ``src_*``, ``edge_*``                     y 86.0 to 155.6 um
+south  M5     121    ``dbk_*``                                            x 248.3 to 260.2 um
+east   M4     73     ``sse_*``                                            y 82.3 to 130.8 um
+north  M5     124    ``ahb_*``, clocks, resets, ``scan_*``                x 273.5 to 287.8 um
+=====  =====  =====  ===================================================  ====================
+
+The east pins sit on the lower arm, below the notch, and the north pins on the west arm, west
+of it. The LEF marks the clock pins ``USE SIGNAL`` as the DEF does.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on the block's top straps, the only shapes of the grid that the
+top connects to:
+
+=====  ==========  ========  ======================================================
+layer  direction   width um  straps
+=====  ==========  ========  ======================================================
+M9     vertical    1.6       40 of ``VDD``, 41 of ``VSS``, 12 um apart for each net,
+                             the two nets 6 um apart
+M8     horizontal  0.96      34 rows of ``VDD`` and 35 of ``VSS``, some of them in
+                             pieces
+=====  ==========  ========  ======================================================
+
+The M9 straps over the lower arm stop under the notch. The block's grid joins M8 and M9 to its M5
+straps and M1 and M2 rails through via stacks. The top should drop its own grid onto the M9 straps,
+or onto both layers, along their whole length.
+
+The specification allows 3% of static drop on each rail inside the block. The drop in the top's
+grid comes on top of it.
+
+**Placeholder:** static IR drop of ``VDD`` and of ``VSS`` inside the block, from the whole sign-off
+of the final layout.
+
+**Placeholder:** power of the block on the workload, by rail, from the same sign-off.
+
+The previous layout (502.5 x 251.4 um) read 2.03% (14.2 mV) of static drop (runs, Sign-off of
+the final layout). Its grid has changed since, so that figure does not carry over.
+
+Clocks
+------
+
+Each clock has one tree from its north pin, and the memory macros are sinks of the ``core_clk``
+tree. The port budgets of the SDC count from the mean clock arrival at the block's registers, so
+the top's registers that talk to the block should be clocked at the block's mean arrival.
+
+==========  ======  =========================  ==============  =====================
+clock       corner  register arrival, ps       mean arrival    model's tree delay
+                    (early to late, derated)   ps              min / max, ps
+==========  ======  =========================  ==============  =====================
+core_clk    SS      351.3 to 459.7             403.5           348.8 / 415.8
+core_clk    TT      not timed                  not timed       249.0 / 307.7
+core_clk    FF      191.3 to 266.5             232.5           192.7 / 245.0
+fab_clk     SS      99.1 to 129.7              115.1           71.1 / 95.1
+fab_clk     TT      not timed                  not timed       50.2 / 69.2
+fab_clk     FF      50.2 to 70.2               59.9            37.7 / 54.8
+==========  ======  =========================  ==============  =====================
+
+The arrivals and the mean come from the timing runs with the SDC as sign-off reads it, which
+drives every input, clocks included, with a ``BUFx4_ASAP7_75t_L``. The mean is the reference of
+the port budgets, midway between each register's early and late arrival and averaged over the
+registers. The models were written from a copy of the SDC without that driver, so their tree
+delays (early and late) start at the clock pin itself, and the top's own clock driver takes the
+driver's place.
+
+Note that the insertion delay of ``core_clk`` is 171 ps shorter at FF than at SS. A top tree that
+balances the block's pin against its own registers at one corner will be off by the difference
+in the two trees' scaling at the other, and hold at FF is where the block has least margin.
+
+Using the models:
+
+* Clocks at the top must be propagated. The model carries the block's tree as the clock pin's
+  minimum and maximum tree delay, which the timer adds only to a propagated clock.
+* The model's delay arcs are nominal, and its setup and hold checks already include the block's
+  derates. The top applies the block's cell and net derates (0.95 early, 1.05 late) to the model
+  as to its own cells. With this setup, eight port paths at each corner came within 1 ps of the
+  block's own paths.
+* The output arcs are tables in load and the input checks tables in slew, so the top's own loads
+  and slews are timed as they are, within the tables' range.
+
+Port budgets, from the SDC, with the latest data arrival they allow at the block's pins:
+
+==============================================  ====  =========  ======  ==========  ==========
+ports                                           dir   clock      budget  latest at   latest at
+                                                                 ps      SS, ps      FF, ps
+==============================================  ====  =========  ======  ==========  ==========
+``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     683.5       512.5
+``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     811.5       640.5
+``scan_out[0]`` to ``[14]``                     out   core_clk   280     811.5       640.5
+``dbk_*``                                       out   core_clk   320     771.5       600.5
+``sse_*``                                       out   core_clk   390     701.5       530.5
+``ahb_*``                                       in    fab_clk    1,250   1,365.1     1,309.9
+``ahb_*``                                       out   fab_clk    1,250   1,344.1     1,288.9
+==============================================  ====  =========  ======  ==========  ==========
+
+An input budget is the time after the clock edge, counted at the block's mean arrival, by which
+the data must be at the pin. An output budget is what the block leaves to the outside before the
+next edge, so the block drives an output by ``period - budget - 21 ps`` (the setup uncertainty)
+after the edge at the mean arrival. "Latest at" adds the mean arrival to these, so it counts
+from the edge at the block's clock pin. ``scan_in[15]`` and ``scan_out[15]`` belong to the
+``fab_clk`` chain and are timed on ``fab_clk`` with 280 ps. Every port has a hold budget of
+0 ps. In shift mode every budget is 3,000 ps on a 10 ns clock.
+
+The final layout met every group in our own timing runs (runs, Hand-off views). The narrowest
+margins were +8.3 ps of setup at SS on an output port and +5.1 ps of hold at FF inside the
+core. Flat timing can read hold inside a block a few picoseconds worse than the block alone, so
+the top should time hold into and out of the block flat at FF at least once.
+
+**Placeholder:** setup and hold slack of both modes at SS, TT and FF, clock-pin slew and the
+port registers' distance from the mean arrival, from the whole sign-off of the final layout.
+
+Resets
+------
+
+Both resets are asserted asynchronously and synchronized inside the block for assertion and
+release, two to three cycles after the pin changes (the Lanai-DBF interface, section Resets).
+
+==============  ========  ===================================  ========================
+reset           domain    minimum length, both clocks running  bound from the pin
+==============  ========  ===================================  ========================
+``core_rst_n``  core_clk  32 ``core_clk`` cycles               709 ps, no hold check
+``fab_rst_n``   fab_clk   8 ``fab_clk`` cycles                 2,500 ps, no hold check
+==============  ========  ===================================  ========================
+
+In shift mode the bound is one shift period (10 ns) for both. The models give each reset a
+setup check to its own clock and no hold check.
+
+After a core reset, the senders of the ``rec_``, ``src_`` and ``edge_`` streams must restart at
+the first item of a picture. In the SoC these senders share ``core_rst_n`` with the block. A
+reset of the register file alone leaves the core running on its last configuration.
+
+Register file
+-------------
+
+The register file is an AHB-Lite slave on ``fab_clk``. Its map, responses, wait states and the
+configuration handoff to the core are given in the Lanai-DBF interface, section Registers, with
+its subsections Responses and Configuration handoff. For integration, the bus ports need their
+1,250 ps budgets above, and a write costs one wait state.
+
+Scan
+----
+
+The block has 16 mux-D chains, stitched by location in the flow, and no chain mixes the clocks.
+The reset synchronizers' first stages and the broadcast clones are left off the chains (a clone
+takes its register's scan input and so holds the same value).
+
+========  ==========  ======  ============================  ============================
+chains    clock       length  inputs                        outputs
+========  ==========  ======  ============================  ============================
+0 to 13   core_clk    1,704   ``scan_in[0]`` to ``[13]``    ``scan_out[0]`` to ``[13]``
+14        core_clk    1,691   ``scan_in[14]``               ``scan_out[14]``
+15        fab_clk     142     ``scan_in[15]``               ``scan_out[15]``
+========  ==========  ======  ============================  ============================
+
+The lengths are from the final layout's chain list. ASAP7's scan flop has only an inverted
+output, so the chains invert from stage to stage. The polarity of each chain from pin to pin is
+what the scan shift testbench measures on a netlist, and it has not yet run on the final one.
+
+=========  ===========  =============  ==========================================
+mode       ``scan_en``  ``scan_mode``  clocks
+=========  ===========  =============  ==========================================
+func       0            0              ``core_clk`` 709 ps, ``fab_clk`` 2.5 ns
+shift      1            1              both at 10 ns
+=========  ===========  =============  ==========================================
+
+With ``scan_mode`` at 1 the reset pins drive the internal resets directly. No SDC constrains a
+capture mode (``scan_en`` 0 with ``scan_mode`` 1), so at-speed capture is not timed.
+
+Clock gating
+------------
+
+Six integrated clock gates (``ICGx2_ASAP7_75t_L``) sit inside the block. Each has its test enable
+on ``scan_en``, closes between CTUs and when idle, and is opened by its domain's reset. The top
+drives none of them.
+
+=========================================  ========  ==============================
+instance                                   clock     gates
+=========================================  ========  ==============================
+``g_slot[0..2].u_gate.u_icg``              core_clk  one slot's copy and sums each
+``u_window.u_transpose_gate.u_icg``        core_clk  the source transpose
+``u_edge_param.u_table_gate.u_icg``        core_clk  the front-end tables
+``u_regs.u_clock_gate.u_icg``              fab_clk   the register file
+=========================================  ========  ==============================
+
+What rests on the typical-only SRAM models
+------------------------------------------
+
+The 20 macros (ten ``fakeram7_256x256``, ten ``fakeram_256x128``) have a typical view only. The
+same view is used at SS, TT and FF, with twice the cells' derate on its delays (0.90 early, 1.10
+late) and 10% added to its setup checks. Everything that the macros set is therefore an
+estimate:
+
+* the paths from macro outputs into their read registers and from the write registers into
+  the macros, and the models' minimum period of ``core_clk`` (695.6 ps at SS) where these
+  paths set it;
+* hold into the macros at FF;
+* the macros' share of power and of IR drop (6.0 mW for a line macro and 3.0 mW for a tile macro,
+  as estimated in the specification's limits);
+* the TT and FF models, inside which the macros keep their typical timing.
+
+No port path starts or ends at a macro, in a timing run of the final layout at SS. The macros'
+outputs are registered inside the block, the line macros' through one 2-to-1 select (the Lanai-DBF
+plan, section Implementation notes).
+
+Open items
+----------
+
+* The whole sign-off has not run on the final layout. The placeholder lines above wait for it,
+  and so do DRC and LVS of its GDS, where the previous layout failed one rule on the grid's via
+  stacks (signoff/pending).
+* The models hold the functional mode only. Shift-mode timing at the top must use the block's
+  SDC and its own timing reports.
+* The LEF's obstructions cover M4 and M5 up to the die edge, over the pins' own shapes, as the
+  abstract writer draws them. Only the layout tool has read the LEF so far.
+* The scan shift and window latency testbenches have not run on the final netlist, so the
+  chains' polarity and length are not yet confirmed by simulation there.
+* Our own equivalence run of the final netlist against the netlist the layout started from gives
+  no answer (signoff/pending). The sign-off's equivalence check proved the previous layout's
+  netlist.

@@ -1,0 +1,121 @@
+Hand-off views
+==============
+
+``make handoff`` writes the views that chip integration takes into ``build/handoff/``, and
+``make handoff-check`` reads them back. We ran both, and ``make handoff-check-fault``, on commit
+b4654ba for two layouts of the frozen RTL: the final layout (variant fp3, 483.1 x 241.7 um, runs,
+Closure at the smaller outline) with ``LAYOUT_VARIANT=fp3``, and the previous layout (variant
+base, 502.5 x 251.4 um, the one that ``make signoff`` built). Nothing in the scripts names a
+coordinate, and both layouts went through unchanged. Every step ran in the layout tool's wrapper
+(``tools/layout``) on four threads, each session under 1.5 GB. None needed OpenROAD itself.
+
+============================  ===============  ===============
+target                        final (fp3)      previous (base)
+============================  ===============  ===============
+``make handoff``              74 s             85 s
+``make handoff-check``        1 s              1 s
+``make handoff-check-fault``  4 s              4 s
+============================  ===============  ===============
+
+Views of the final layout
+-------------------------
+
+.. code-block:: text
+
+   build/handoff/lanai_dbf.lef: 596 signal pins, supply pins VDD, VSS on M8 and M9, obstructions
+     on M1 to M7 outside the notch from x 289.872 and y 132.840 um
+   constraints/lanai_dbf_common.sdc:19: removed: set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+   build/handoff/timing/summary.txt: 4 corner and mode runs, 0 failing endpoints
+   build/handoff/clones_stages.txt: 368 registers, 1104 clones, worst 14 loads, 0 reaching beyond
+     their copy; stage spread 74.2 ps against 100 ps
+
+Timing by path group, worst slack in ps (``timing/summary.txt``, functional mode):
+
+==================  ========  =======  ========  =======
+group               SS setup  SS hold  FF setup  FF hold
+==================  ========  =======  ========  =======
+core                +13.4     +13.8    +237.3    +5.1
+fabric              +1702.1   +24.8    +2102.2   +11.3
+ports in            +36.0     +25.1    +215.6    +10.6
+ports out           +8.3      +105.0   +161.2    +38.2
+crossing to core    +418.2    none     +563.1    none
+crossing to fabric  +463.9    none     +585.3    none
+==================  ========  =======  ========  =======
+
+Crossings have no hold check by their constraints. In shift mode every group meets with at least
++434.7 ps of setup, and hold is the same as in functional mode. These are our own sessions on our
+own extraction. The flow's final report gave +5.4 ps of setup at SS on the same layout (runs,
+Closure at the smaller outline), and the sign-off has not run on it.
+
+Filter and sum stages at SS: worst slacks from +13.4 ps (filter stage 2) to +87.6 ps (filter
+stage 1), a spread of 74.2 ps against 100 ps. The previous layout gave 54.0 ps, as ``make
+signoff`` did.
+
+Checks
+------
+
+.. code-block:: text
+
+   PASS  outline: lanai_dbf class BLOCK 483.084 x 241.650 um against the die 483.084 x 241.650 um;
+         notch from x 289.872 and y 132.840 um (DEF)
+   PASS  signal pins: every pin has the DEF's layer, shape and direction, on one outer edge off the notch
+   PASS  supply pins: VDD 286 shapes, VSS 291 shapes, on M8 and M9 only
+   PASS  obstructions: M1 to M7 cover the L (95713.9 um2) and none reaches into the notch
+   corner ss
+   PASS  dbk_data[0] max: output on core_clk (709 ps): block +45.44 ps, model +44.48 ps, gap -0.95 ps against 3 ps
+   PASS  rec_data[0] max: input on core_clk (709 ps): block +852.44 ps, model +852.44 ps, gap -0.00 ps against 3 ps
+   PASS  netlist with physical cells: 297787 instances (175515 fill, decap and tap), database 297787
+         (175515), DEF 297787 components
+   PASS  netlist without physical cells: 122272 instances, 0 of them physical, against 122272 logic
+         cells and macros in the database
+
+Every one of the 24 probe paths (four ports, max and min, three corners) stayed within 1 ps of
+the block. The largest gap was on ``dbk_data[0]`` at SS, where the load of 10 fF falls between
+two points of the model's table.
+
+Faults, each of which failed as it must:
+
+.. code-block:: text
+
+   FAIL  signal pins: 1 differ in shape, layer, direction or side, first: ahb_haddr[0]: LEF [('M6', ...
+   FAIL  LEF read .../fault/missing.lef: the layout tool stopped, log .../fault/lef_missing/lef.log
+   FAIL  obstructions: 1 in the notch, first ['M3 (289.872, -0.017, 483.084, 241.65)']
+   FAIL  dbk_data[0] max: output on core_clk (709 ps): block +45.44 ps, model +23.48 ps, gap -21.95 ps against 3 ps
+   FAIL  Liberty read .../fault/liberty_cut/lanai_dbf_ss.lib: the layout tool stopped, log ...
+   FAIL  netlist read .../fault/netlist_cell/lanai_dbf.v: the layout tool stopped, log ...
+   FAIL  netlist read .../fault/netlist_cut/lanai_dbf.v: the layout tool stopped, log ...
+   handoff-check-fault: every check failed on its damaged views
+
+How the model is to be read
+---------------------------
+
+The first comparison of the model with the block missed by far, because the model and the
+block had been timed in different ways. The model holds the clock tree as its clock pin's
+insertion delay, which the timer adds only to a propagated clock. Its delay arcs are nominal
+while its setup and hold checks already carry the block's derates. With the top's clocks
+propagated and the block's 5% cell and net derates applied to the model, the gaps closed:
+
+=========================================  ====================  ====================
+timing of the model (previous layout, SS)  ``dbk_data[0]`` max   ``dbk_data[0]`` min
+=========================================  ====================  ====================
+ideal clock, no derate                     +505.65 ps            -389.45 ps
+propagated clock, no derate                +28.29 ps             +27.66 ps
+propagated clock, block derates            -0.69 ps              -0.09 ps
+=========================================  ====================  ====================
+
+The Liberty check now sets up its wrapper this way and reads the derates from the block's SDC.
+The integration notes say the same for the top.
+
+What was not checked
+--------------------
+
+* The GDS is copied as the flow wrote it. No check here reads it. DRC and LVS of the final GDS are
+  the sign-off's and have not run.
+* The LEF was read by the layout tool only. No other router or abstract reader has seen it.
+* The timing models hold the functional mode only. ``scan_en`` and ``scan_mode`` have no arc in
+  them, because the functional SDC holds them at 0.
+* The model was compared with the block on eight port paths a corner, not arc by arc.
+* The SPEF files of SS, TT and FF come from one set of extraction rules, since the kit has one.
+  The three files of the previous layout differed in 177 places in the numbering of a few nets'
+  inner nodes. We did not look further.
+* The SDC copies were read by the timing runs. They were not read by any other tool.
