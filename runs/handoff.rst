@@ -119,3 +119,6 @@ What was not checked
   The three files of the previous layout differed in 177 places in the numbering of a few nets'
   inner nodes. We did not look further.
 * The SDC copies were read by the timing runs. They were not read by any other tool.
+* That no port path passes a macro rests on one session by hand on the final layout at SS in
+  functional mode, which found no path from an input to a macro pin, and none from a macro to an
+  output. It is not part of ``make handoff``.
