@@ -48,5 +48,13 @@ Grid stacks. The M5-to-M8 stacks now keep to six rows of cuts. Their M6 and M7 p
 0.454 um in y on the floorplan database (0.934 um before), under the 640 nm limit of M6.W.2. No
 DRC run has judged this layout yet, so the item stays listed.
 
-Not run on this layout: the whole sign-off, DRC, IR drop, the own routed reports and the netlist
-checks.
+Sign-off's slack and electrical checks on fp3 (``signoff run --only slack,electrical``) pass
+all 36 and 13 items::
+
+    setup/func/SS  0.019204 ns, u_window.broadcast_source_data[30]$_DFF_P__clone1_0/QN to g_slot[1].u_sse...
+    hold/func/FF   0.00448 ns, u_window.rec_write_data[75]$_DFF_P_/QN to g_tile[3].u_ram.u_macro/wd_in[75]
+    setup/shift/SS 0.4373 ns
+
+against +23.5 ps setup and +8.6 ps hold on the previous layout. Not run on this layout: the whole
+sign-off, IR drop, the own routed reports and the netlist checks. DRC was started on it and had
+not ended when this was written.

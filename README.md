@@ -32,7 +32,7 @@ layout has not been measured.
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,087 cells in synthesis) | final layout; runs/synthesis.rst |
 | equivalence, synthesized netlist to RTL | proved | equivalent | CI run on 85afe36 |
 | equivalence, final netlist | proved | sign-off's equiv: equal to the synthesized netlist; our own equivalence step is open | sign-off of the previous layout; signoff/pending |
-| setup and hold, SS/TT/FF, both modes | no negative slack | final layout: flow's report +5.4 ps setup at SS, TNS 0, hold met after the routed ECO; previous layout: setup +23.5 ps (func, SS), hold +8.6 ps (FF) | runs/closure.rst; sign-off of the previous layout |
+| setup and hold, SS/TT/FF, both modes | no negative slack | met on the final layout: setup +19.2 ps (func, SS), hold +4.5 ps (FF), shift setup +437 ps | `signoff run --only slack,electrical` on the final layout (runs/closure.rst) |
 | port registers near the mean arrival | 5% of the period or 30 ps | 22.8 ps at most; clock-pin slew 41.3 ps against 60 | sign-off of the previous layout |
 | stage balance, filter and sums | within 100 ps | final layout at placement: 84 ps (+22.4 to +106.2 ps); previous layout routed: 54 ps | runs/closure.rst; make signoff, previous layout |
 | broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 16 loads, none reaches two copies | make signoff, previous layout |
