@@ -172,12 +172,14 @@ from the edge at the block's clock pin. ``scan_in[15]`` and ``scan_out[15]`` bel
 0 ps. In shift mode every budget is 3,000 ps on a 10 ns clock.
 
 The final layout met every group in our own timing runs (runs, Hand-off views). The narrowest
-margins were +8.3 ps of setup at SS on an output port and +5.1 ps of hold at FF inside the
-core. Flat timing can read hold inside a block a few picoseconds worse than the block alone, so
-the top should time hold into and out of the block flat at FF at least once.
+margins there were +8.3 ps of setup at SS on an output port and +5.1 ps of hold at FF inside the
+core. The sign-off's slack check on the same layout passed with +19.2 ps of setup at SS and
++4.5 ps of hold at FF, the latter into a tile macro's write data (runs, Closure at the smaller
+outline). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
+so the top should time hold into and out of the block flat at FF at least once.
 
-**Placeholder:** setup and hold slack of both modes at SS, TT and FF, clock-pin slew and the
-port registers' distance from the mean arrival, from the whole sign-off of the final layout.
+**Placeholder:** clock-pin slew and the port registers' distance from the mean arrival at each
+corner, from the whole sign-off of the final layout.
 
 Resets
 ------
@@ -263,7 +265,7 @@ estimate:
 * the paths from macro outputs into their read registers and from the write registers into
   the macros, and the models' minimum period of ``core_clk`` (695.6 ps at SS) where these
   paths set it;
-* hold into the macros at FF;
+* hold into the macros at FF, where the sign-off found the block's least hold slack;
 * the macros' share of power and of IR drop (6.0 mW for a line macro and 3.0 mW for a tile macro,
   as estimated in the specification's limits);
 * the TT and FF models, inside which the macros keep their typical timing.
