@@ -29,6 +29,7 @@ help:
 	@echo "make place             floorplan to detailed placement in build/flow"
 	@echo "make layout-final      clock tree, routing, ECO and GDS in build/flow"
 	@echo "make signoff           rebuild to GDS, full sign-off and the project's own checks"
+	@echo "make handoff           hand-off views of the layout; handoff-check reads them back"
 	@echo "make ci                what CI runs"
 
 # MODEL AND CASES

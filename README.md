@@ -76,6 +76,15 @@ It took 90 minutes beside a CI run, and runs outside CI.
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
 
+`make handoff` builds the hand-off views of the layout in build/: GDS, a LEF abstract of the L,
+the netlist with and without physical-only cells, SPEF and a timing model at SS, TT and FF (each
+corner in a session of its own), the SDC of each mode, timing reports by path group at SS and FF
+in both modes, and the clone and stage report. `make handoff-check` reads them back as an
+integrator would (LEF against the DEF, each model against the block's own port paths, both
+netlists linked), and `make handoff-check-fault` sees each check fail on damaged views
+(runs/handoff.rst). doc/integration.rst holds the integration notes. The views of the final
+layout are not signed off.
+
 ## Checks of our own
 
 The sign-off command covers function, logic, timing, layout and decks. Our own scripts cover
