@@ -56,18 +56,23 @@ equivalence:
 	cd $$(realpath $(EQCHECK_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
 
 # EQUIVALENCE OF THE LAID-OUT NETLIST
-# The final netlist is proved against the netlist that the layout started from, which eqcheck
-# proves against the RTL, so the two proofs together take the final netlist back to the RTL.
+# Two proofs take the final netlist back to the RTL: the netlist that the layout started from
+# against the RTL, as above, and the final netlist against that one. The second pairs every
+# register by name and each clone with its source, from the layout's clone report.
 EQCHECK_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
-EQCHECK_FINAL_DIR := $(SYNTH_WORK)/eqcheck-final
+EQCHECK_FINAL_CLONES ?= $(LAYOUT_REPORTS)/clone_loads.txt
+EQCHECK_FINAL_DIR ?= $(SYNTH_WORK)/eqcheck-final
 
 equivalence-final: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
 
 equivalence-final:
-	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR) $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
-	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN)
-	cd $$(realpath $(EQCHECK_FINAL_DIR)) && $(CURDIR)/tools/equivalence --config job.yaml
+	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/rtl $(EQCHECK_FINAL_GOLDEN) $(SYNTH_WORK)/stages \
+	    $(EQCHECK_BUDGET_S) $$(cat $(RTL_COPY)/files.txt)
+	cd $$(realpath $(EQCHECK_FINAL_DIR)/rtl) && $(CURDIR)/tools/equivalence --config job.yaml
+	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/layout $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
+	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) --clones $(EQCHECK_FINAL_CLONES)
+	cd $$(realpath $(EQCHECK_FINAL_DIR)/layout) && $(CURDIR)/tools/equivalence --config job.yaml
 
 # EARLY SIGN-OFF
 # Judges the netlist as it stands, even where the RTL has moved on since.

@@ -37,9 +37,12 @@ def main():
     parser.add_argument("budget_s", type=int)
     parser.add_argument("rtl", nargs="*")
     parser.add_argument("--golden", help="a netlist proved against the RTL, in place of the RTL")
+    parser.add_argument("--clones", help="the layout's clone report, with --golden")
     args = parser.parse_args()
     if not args.golden and not args.rtl:
         sys.exit("make_job.py: give the RTL or --golden")
+    if bool(args.golden) != bool(args.clones):
+        sys.exit("make_job.py: --golden and --clones go together")
     libraries = os.environ["LIBERTY_FILES"].split()
     if not Path(args.netlist).is_file():
         sys.exit(f"make_job.py: no netlist {args.netlist}")
@@ -50,17 +53,23 @@ def main():
     inputs = run_dir / "in"
     inputs.mkdir(parents=True)
 
+    settle = ""
     if args.golden:
-        # A netlist against the netlist it was laid out from: registers keep their names, and
-        # the layout's clones are copies, which mode settled allows.
+        # A netlist against the netlist it was laid out from. Each register keeps its name and
+        # each clone is paired with its source, by the map below.
         if not Path(args.golden).is_file():
             sys.exit(f"make_job.py: no golden netlist {args.golden}")
         (inputs / "golden.v").write_text(drop_scan_out(Path(args.golden).read_text()))
         golden = "'in/golden.v'"
         candidate = "'in/netlist.v'"
         golden_x = "free"
-        mode = "settled"
-        hints = "[]"
+        hints = "['in/map']"
+
+        # A clone powers up apart from its source and joins it at the first edge of its clock,
+        # so one edge of each clock passes before outputs count. Under mode settled eqcheck
+        # proved the step of this map but not that the designs reach it from power-up.
+        mode = "replace"
+        settle = "settle_on: each_clock\nsettle_ticks: 1"
     else:
         # scan_out is tied low in the RTL and carries the chains after layout, so neither design
         # compares it.
@@ -86,6 +95,12 @@ def main():
 
     netlist = Path(args.netlist).read_text()
     (inputs / "netlist.v").write_text(drop_scan_out(netlist))
+    if args.golden:
+        command = [str(Path(__file__).with_name("register_map.py")), str(inputs / "golden.v"),
+                   str(inputs / "netlist.v"), args.clones, str(inputs / "map" / "hints.lec")]
+        for library in libraries:
+            command += ["--lib", library]
+        subprocess.run(command, check=True)
 
     job = TEMPLATE.read_text()
     job = job.replace("@LIBERTY@", ", ".join(f"'{library}'" for library in libraries))
@@ -93,6 +108,7 @@ def main():
     job = job.replace("@GOLDEN_X@", golden_x)
     job = job.replace("@GOLDEN@", golden).replace("@CANDIDATE@", candidate)
     job = job.replace("@MODE@", mode).replace("@HINTS@", hints)
+    job = job.replace("@SETTLE@\n", settle + "\n" if settle else "")
     (run_dir / "job.yaml").write_text(job)
 
 
