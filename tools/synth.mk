@@ -19,7 +19,7 @@ cell_libs = $(NLDM)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 export LIBERTY_FILES := $(call cell_libs,LVT) $(call cell_libs,SLVT) \
                         $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x128.lib
 
-.PHONY: synth equivalence equivalence-final early
+.PHONY: synth equivalence equivalence-final equivalence-final-fault early
 
 # SYNTHESIS
 # The run reads a copy of the RTL, which the equivalence check reads again, so that both see the
@@ -64,7 +64,7 @@ EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
 EQCHECK_FINAL_CLONES ?= $(LAYOUT_REPORTS)/clone_loads.txt
 EQCHECK_FINAL_DIR ?= $(SYNTH_WORK)/eqcheck-final
 
-equivalence-final: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
+equivalence-final equivalence-final-fault: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
 
 equivalence-final:
 	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/rtl $(EQCHECK_FINAL_GOLDEN) $(SYNTH_WORK)/stages \
@@ -73,6 +73,23 @@ equivalence-final:
 	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/layout $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
 	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) --clones $(EQCHECK_FINAL_CLONES)
 	cd $$(realpath $(EQCHECK_FINAL_DIR)/layout) && $(CURDIR)/tools/equivalence --config job.yaml
+
+# FAULTS FOR THE LAID-OUT NETLIST
+# The layout proof must find each fault: one clone inverter in front of a register taken out,
+# and one clone's D pin moved to another register's data.
+EQCHECK_FAULTS := inverter data
+
+equivalence-final-fault:
+	for fault in $(EQCHECK_FAULTS); do \
+	  tools/eqcheck/damage.py $$fault $(EQCHECK_FINAL_NETLIST) $(EQCHECK_FINAL_DIR)/damaged/$$fault.v \
+	    --cells $(EQCHECK_FINAL_DIR)/damaged/$$fault.cells || exit 1; \
+	  tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/$$fault $(EQCHECK_FINAL_DIR)/damaged/$$fault.v \
+	    $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) \
+	    --clones $(EQCHECK_FINAL_CLONES) || exit 1; \
+	  (cd $$(realpath $(EQCHECK_FINAL_DIR)/$$fault) && $(CURDIR)/tools/equivalence --config job.yaml); \
+	  tools/eqcheck/judge_fault.py $(EQCHECK_FINAL_DIR)/$$fault/report.json \
+	    $(EQCHECK_FINAL_DIR)/damaged/$$fault.cells $$? || exit 1; \
+	done
 
 # EARLY SIGN-OFF
 # Judges the netlist as it stands, even where the RTL has moved on since.
