@@ -22,6 +22,7 @@ background early-placed taskset -c 4-6 make early-placed
 step route make layout-final LAYOUT_THREADS=$layout_threads
 step layout-check-routed make layout-check-routed
 step layout-check-routed-fault make layout-check-routed-fault
+step equivalence-final make equivalence-final
 join
 step signoff-routed taskset -c 0-14 make signoff-routed
 

@@ -31,7 +31,7 @@ layout has not been measured.
 | coverage | 90% of lines and branches | 100% and 99.4% | same |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,087 cells in synthesis) | final layout; runs/synthesis.rst |
 | equivalence, synthesized netlist to RTL | proved | equivalent | CI run on 85afe36 |
-| equivalence, final netlist | proved | sign-off's equiv: equal to the synthesized netlist; our own equivalence step is open | sign-off of the previous layout; signoff/pending |
+| equivalence, final netlist | proved | equivalent, in two proofs: the netlist the layout starts from against the RTL, then the final netlist against it with each clone paired to its source (one way, after one edge of each clock) | `make equivalence-final` on the final layout, 57 s |
 | setup and hold, SS/TT/FF, both modes | no negative slack | met on the final layout: setup +19.2 ps (func, SS), hold +4.5 ps (FF), shift setup +437 ps | `signoff run --only slack,electrical` on the final layout (runs/closure.rst) |
 | port registers near the mean arrival | 5% of the period or 30 ps | 22.8 ps at most; clock-pin slew 41.3 ps against 60 | sign-off of the previous layout |
 | stage balance, filter and sums | within 100 ps | final layout at placement: 84 ps (+22.4 to +106.2 ps); previous layout routed: 54 ps | runs/closure.rst; make signoff, previous layout |
@@ -65,9 +65,11 @@ It runs the model's self-tests, `signoff run --only lock,design,bench,mutants,co
 synthesis, the four-state reset simulation on the RTL and the netlist, equivalence of the netlist
 with the RTL, the layout flow to placement with the floorplan and scan checks and a fault that
 they must catch, `signoff run --early` on the placed design, then clock trees, routing, the ECO
-and the GDS, the floorplan checks on the routed design with a fault of their own, and
-`signoff run --only constrained,sdc,exceptions,macros,grid,routing,antenna,slack` on the routed
-design. It ends with a line `N passed, N failed`.
+and the GDS, the floorplan checks on the routed design with a fault of their own, equivalence
+of the final netlist, and `signoff run --only
+constrained,sdc,exceptions,macros,grid,routing,antenna,slack` on the routed design. Independent
+steps run side by side on pinned cores (scripts/ci.sh); CI took 43 minutes on d258f95. It ends
+with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
 then the project's own checks on the same layout (below), and ends with the same kind of line.
@@ -99,10 +101,9 @@ what it does not measure, each run by `make signoff` together with a fault that 
 | routed reports | flow/signoff_reports.tcl, scripts/check_reports.py | SLVT share, clone loads and reach, stage balance, clock arrival at the port registers at SS and FF |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The equivalence
-checker proves the synthesized netlist equal to the RTL in CI. It does not settle the final
-netlist against the netlist the layout started from (the clones made after placement have no
-partner by name), so that step stays open in signoff/pending; the sign-off command's own
-`equiv` check proves the final netlist equal to the synthesized one.
+checker proves the synthesized netlist equal to the RTL in CI, and the final netlist equal to
+it, with every clone paired to its source from the clone report (tools/README.rst says what
+that proof leaves out). A single proof of the final netlist against the RTL gave no answer.
 
 ## Layout of the repository
 
