@@ -102,9 +102,10 @@ S-1     serious   The box was 126,319 um2 against the goal    The lower line pai
 S-2     serious   418 markers of M6.W.2: the M5-to-M8 stacks  The stacks keep to six rows of cuts, whose  open: no DRC run on the new
                   under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout yet
                   0.934 um tall, over the 640 nm limit.
-S-3     minor     The equivalence checker gave no answer on   none yet; the sign-off's equiv check        open
-                  the final netlist: the clones made after    proves the final netlist equal to the
-                  placement have no partner by name.          synthesized one.
+S-3     minor     The equivalence checker gave no answer on   Each clone is paired with its source from   ``make equivalence-final``
+                  the final netlist: the clones made after    the clone report, and the proof lets one    in CI, and its fault target
+                  placement have no partner by name.          edge of each clock pass before outputs
+                                                              count.
 S-4     minor     Global routing ran 1,287 tracks over a      Reserves stated per layer (10% on M4 and    open: 440 tracks at the
                   25% reserve on every layer, mostly M6, M4   M6, which reach no cell pin); the rest      stated reserves (runs,
                   and M2.                                     lies at the notch's two strap pairs.        Closure at the smaller
