@@ -99,8 +99,10 @@ S-1     serious   The box was 126,319 um2 against the goal    The lower line pai
                   of 117,000 um2, at 57.6% utilization,       the south edge and start under the west     outline (fp3: 116,737 um2,
                   because the lower arm's pairs started at    arm; the area, counted at placement, sets   62.8%); the floorplan check
                   the notch and needed 201 of its 193 um.     the box.                                    in CI
-S-2     serious   418 markers of M6.W.2: the M5-to-M8 stacks  The stacks keep to six rows of cuts, whose  open: no DRC run on the new
-                  under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout yet
+S-2     serious   418 markers of M6.W.2: the M5-to-M8 stacks  The stacks keep to six rows of cuts, whose  sign-off's DRC on the final
+                  under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout (runs, Closure at the
+                                                                                                          smaller outline), one window
+                                                                                                          draw
                   0.934 um tall, over the 640 nm limit.
 S-3     minor     The equivalence checker gave no answer on   Each clone is paired with its source from   ``make equivalence-final``
                   the final netlist: the clones made after    the clone report, and the proof lets one    in CI, and its fault target

@@ -56,5 +56,15 @@ all 36 and 13 items::
     setup/shift/SS 0.4373 ns
 
 against +23.5 ps setup and +8.6 ps hold on the previous layout. Not run on this layout: the whole
-sign-off, IR drop, the own routed reports and the netlist checks. DRC was started on it and had
-not ended when this was written.
+sign-off, IR drop, LVS, the own routed reports and the netlist checks.
+
+Sign-off's DRC on fp3 (``signoff run --only drc``, default window draw, 41 minutes) passes every
+judged rule; its only failing item was the pending row itself::
+
+    FAIL  drc  3 of 4 items passed, 2447 s
+        fail pending/rule/M6.W.2: nothing fails under the pending row lanai_dbf:drc:rule/M6.W.2: remove the row
+        note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+        note: 106245 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The row was removed. M6.W.2 went from 418 markers to none. A second window draw (--seed) was not
+run.
