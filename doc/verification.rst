@@ -39,14 +39,29 @@ compared with ``!==``, and an unknown control output or ``STATUS`` bit is an err
 beat, a sum or a read fails in a four-state simulator too. The workload run passed that way on the
 final netlist (run record, Workload run on the final netlist in four states).
 
+Slot 0's sums are also worked out by the testbench, from the expected beats and the source that it
+sent, over the samples that the interface's Sums section names, and each must equal its sum beat.
+With ``+far_source`` the pictures run replays the 1x1 picture with every source sample inverted.
+Its sums come to about 2^28 (luma) and 2^25 (chroma) a CTU, against at most 2^21 chroma in the
+cases, so the accumulators' upper carry groups are used. The model's sums do not hold for that
+replay, so only slot 0 is checked by value there.
+
+The pictures run also folds the three ready and two valid outputs into a CRC-32 in every core cycle
+from the first reset on and compares it with ``+signature``. The interface leaves the cycles in
+which ready is low free, so the value is that of the frozen RTL and not a requirement. A change of
+the RTL's timing needs a new value, taken from the run's ``port signature`` line. The value was the
+same in Verilator from zero, all-ones and random start states with four seeds, and in the
+four-state simulator on the synthesized and the final netlist.
+
 ====================================  ================================================================
 run                                   what it adds
 ====================================  ================================================================
 ``+test=workload``                    4x2 picture, every stream offered every cycle, throughput
 ``+test=stalls +seed=1``              3x3 picture with seeded random stalls on each stream
 ``+test=stalls +case=pic_2x2 ...``    the same on 2x2 with another seed
-``+test=pictures``                    1x1, 1x3 and 3x3 back to back (CTU edges and corners with
-                                      QpY changing, a picture one CTU wide)
+``+test=pictures +far_source ...``    1x1, 1x3 and 3x3 back to back (CTU edges and corners with
+                                      QpY changing, a picture one CTU wide), then the 1x1 picture
+                                      on inverted source, and the port signature
 ``+test=wide``                        120x1, the full 7,680-column width
 ``+test=limits``                      QpY -12 and 51, offsets at -6 and +6, chroma offsets at their
                                       ends, no-filter blocks, and QpY out of range (counts only)
@@ -80,17 +95,58 @@ Results:
 * Mutants with twelve runs (CI run on commit 2bc6e82): 27 of 30 caught over all modules (bar 26)
   and 19 of 20 in control logic (bar 14). A draw on the same RTL during the work gave 26 of 30,
   on the bar, so a change of the draw can tip it.
+* Mutants after the answers below (``signoff run --only mutants -j 2`` on commit e652a7e, 980 s):
+  29 of 30 over all modules (96.7%) and 19 of 20 in control logic (95%). The same draw gave 27 of
+  30 and 19 of 20 before. The window flag and carry group mutants are caught by the pictures run,
+  and the beat queue and fetch tag mutants survive.
+* The twelve runs on commit e652a7e took 10.1 s together in ``tb/run.sh``.
 
-Surviving mutants. Each was probed by recording every output port in every cycle over all runs
-and extra stall, skew and random-start runs, with no difference found, unless said otherwise:
+Surviving mutants. Before this round the draw left four survivors, and a fifth survived in one
+draw (below). Each of the four was made again by hand in a copy of the RTL and run through the
+twelve runs with ``RTL_FILES``:
 
-* a window buffer flag (``lanai_window``) that moves ``src_ready`` by one or two cycles around
-  picture changes. The interface lets the block hold ready low at any time, so no test that keeps
-  to it can fail this one;
-* slot 0's beat-queue valid held at 1 (``lanai_copy``);
-* a carry group of slot 0's chroma adder held at 1 (``lanai_sse``);
-* an inverted fetch condition of a skid buffer's pending tag (``lanai_input``);
-* in one draw, the strong filter's lower clip bound (``lanai_luma_filter``), which may be
+=====================================  =========================  ===================================
+mutant                                 answer                     hand-made copy, twelve runs
+=====================================  =========================  ===================================
+``lanai_window``: stage enable of a    port signature of the      pictures run fails (signature
+picture's last CTU held at 1           pictures run               ``e522b09f``), 11 pass
+``lanai_sse``: group generate of bit   slot 0's sums worked out   pictures run fails (chroma
+23 at span 4 of slot 0's chroma        by the testbench, and the  8,604,669 against 42,159,101 on
+adder held at 1                        inverted-source replay     inverted source), 11 pass
+``lanai_copy``: slot 0's               proof, ``make              12 pass, as the proof says they
+``queue_valid[3]`` loaded in reset     formal-copy-reset``        must
+``lanai_input``: the source stream's   fetch tag check, ``make    12 pass
+``pending_tag`` loaded on the          fetch-tags``
+inverted fetch condition
+=====================================  =========================  ===================================
+
+* The window flag makes the last CTU of a picture stage a top border that no CTU reads, since the
+  next picture starts in its top row. Its staging writes take border macro cycles from the input
+  stage, which moves ``src_ready`` around picture changes. The interface lets the block hold ready
+  low at any time, so only the port signature, which pins the frozen RTL's timing, catches it.
+* The carry group mutant forces the carry into bit 24 of the chroma accumulator. With the cases'
+  chroma sums below 2^21 that inverts bit 24 in every cycle, and a CTU takes an even number of
+  cycles, so the sum came out right. On inverted source the sum passes 2^24 within the CTU.
+* The beat queue mutant loads ``queue_valid[3]`` from ``queue_valid[4]`` at a reset edge instead
+  of clearing it. A second reset edge clears it again, while ``queue_valid[2]`` and
+  ``beat_valid`` are held clear. The interface holds the core reset for at least 32 cycles, and
+  the slot clock gate is open during reset. ``tb/formal/copy_reset_miter.sv`` holds the frozen
+  ``lanai_copy`` against the mutated copy. With every reset at least two edges long, the proof
+  (abc pdr) shows that ``beat_valid`` agrees from the first reset edge on, a cover reaches a valid
+  beat, and a cone query shows that ``beat_data`` takes nothing from ``queue_valid``. With
+  one-edge resets allowed the same assertion fails at step 4. The proof covers ``lanai_copy``
+  alone: the two-edge reset rests on the reset synchronizer and the clock gate, which are outside
+  it.
+* The fetch tag mutant loads ``pending_tag`` in every cycle except the one that starts a pending
+  fetch, so at a grant it holds the early tag of the cycle before. The two differ only if the
+  input head moves to another row band while a fetch waits. ``tb/input_fetch_tb.sv`` wraps the
+  main testbench, keeps the tag as the mutant would load it and fails when the two differ at the
+  grant of a pending fetch, on both sample streams. Over the twelve runs and three more stall
+  patterns on one CTU column and on the source stream, 12,048 and 12,160 pending fetches were
+  granted, the longest wait was 7 and 25 cycles, and the early tag never moved during a wait. A
+  copy in which a pending fetch waits while the head can pop failed all 15 runs. This is a check
+  over these runs, not a proof that the mutant is unreachable, and the sign-off does not run it.
+* In one draw, the strong filter's lower clip bound (``lanai_luma_filter``), which may be
   unreachable, since the strong filter's result is a rounded average of samples that are never
   negative. This is an argument, not a proof.
 
@@ -114,25 +170,44 @@ which every register and cell starts unknown and nothing is initialised. It inst
 ``lanai_dbf`` by name, so the same testbench runs on the RTL and on netlists (``make four-state``).
 CI runs it on the RTL and the synthesized netlist, and ``make signoff`` adds the final netlist.
 
-The streams are idle with data 0, the scan inputs are 0 and the bus is idle. Both resets are
-asserted together from time 0, then ``core_rst_n`` alone, then ``fab_rst_n`` alone, each for the
-interface's minimum length and no longer, and 120 ``fab_clk`` cycles are watched after each
-release. After the first release we read ``ID``, write ``PICTURE`` and read it back. After the
-``fab_rst_n`` pulse we read ``PICTURE`` (reset value) and ``STATUS`` (``CORE_READY`` 1,
-``UPDATE_PENDING`` 0). Every design runs twice: with ``ahb_hready`` from a decoder with a default
-slave, which is high outside the block's data phases and in the bus reset, and with
+The testbench sends the 2x2 case of the main testbench on the three streams. Inputs change on
+the falling edge, and the data inputs are X whenever their valid is low. Both resets are asserted
+together from time 0 and released. We read ``ID``, which also gives ``COPIES``, write the case's
+registers and wait for ``UPDATE_PENDING`` 0. Then:
+
+#. The picture starts and ``core_rst_n`` alone cuts it after 200 ``dbk`` beats. After the
+   release the picture is sent again, whole.
+#. The picture starts and ``fab_rst_n`` alone is pulsed after 200 beats. The core keeps its
+   configuration and the picture must still leave whole. We then read ``PICTURE`` (reset value)
+   and ``STATUS`` (``CORE_READY`` 1, ``UPDATE_PENDING`` 0).
+#. The picture starts and both resets cut it after 200 beats. The registers are written again and
+   the picture is sent whole.
+
+Every pulse is the interface's minimum length and no longer, and a stream is offering an item at
+each of the three (the run fails otherwise). The senders share ``core_rst_n`` and stop two cycles
+after it falls, so the block sees valid high as its reset takes hold. 120 ``fab_clk`` cycles are
+watched after each release. Every design runs twice: with ``ahb_hready`` from a decoder with a
+default slave, which is high outside the block's data phases and in the bus reset, and with
 ``+bus=direct``, where ``ahb_hready`` is wired to ``ahb_hreadyout`` as in the main testbench.
 
 ==============================================  ===============================================
 outputs                                         checked
 ==============================================  ===============================================
-``rec_ready``, ``src_ready``, ``edge_ready``    every falling ``core_clk`` edge
-``dbk_valid``, ``sse_valid``                    every falling ``core_clk`` edge (only seen low)
-``ahb_hreadyout``, ``ahb_hresp``                every falling ``fab_clk`` edge, and OKAY on
-                                                every transfer
+``rec_ready``, ``src_ready``, ``edge_ready``,   known at every falling ``core_clk`` edge, and
+``dbk_valid``, ``sse_valid``                    low from the fourth ``core_clk`` edge after
+                                                ``core_rst_n`` falls to the second after it
+                                                rises
+``ahb_hreadyout``                               known at every falling ``fab_clk`` edge, and
+                                                low from the fourth ``fab_clk`` edge after
+                                                ``fab_rst_n`` falls to the second after it rises
+``ahb_hresp``                                   known at every falling ``fab_clk`` edge, and
+                                                OKAY on every transfer
+``dbk_data``, ``sse_data``                      known and equal to the case, in order, in every
+                                                cycle with the valid high; a beat or sum where
+                                                none is due fails
 ``ahb_hrdata``                                  known and correct in the cycle that completes a
                                                 read
-``dbk_data``, ``sse_data``, ``scan_out``        not checked
+``scan_out``                                    not checked
 ==============================================  ===============================================
 
 Checking starts three edges of each clock after time 0, since the synchronized resets take two to
@@ -142,12 +217,15 @@ in each phase is an error naming the output, clock, cycle and phase, and the run
 cell models are RVT only, so LVT and SLVT cells are renamed to their RVT twins, which have the
 same function. Cell timing is ignored.
 
-The RTL and two netlists (synthesized, and placed in the base layout run) took about 10 s
-together with both bus models, and the fault run under a second. ``make four-state-fault``
-removes the reset of ``ready_reg`` in a copy of ``lanai_input`` and must fail naming
-``rec_ready``. It did, with ``rec_ready`` unknown from core cycle 3 to 34, two cycles after the
-release. The script also failed, as it must, on a missing netlist, a missing simulator, a missing
-RTL file, an unknown option and a copy in which the reset line was not found.
+With traffic, ``make four-state`` (the RTL and the synthesized netlist, both bus models) passed in
+11 s, with three pictures of three complete, no data error, no output high in reset and traffic at
+all three resets. The final netlist of the base layout run passed the same way in about 10 s more.
+``make four-state-fault`` removes the reset of ``ready_reg`` in a copy of ``lanai_input`` and must
+fail naming ``rec_ready``. It did, with ``rec_ready`` unknown from core cycle 3. A copy of the
+final netlist with the chip enables of the ten 256x128 macros tied low failed on 7,158 data errors
+with both bus models. Before the traffic was added the script also failed, as it must, on a
+missing netlist, a missing simulator, a missing RTL file, an unknown option and a copy in which the
+reset line was not found.
 
 Before the change to ``lanai_regs`` described under Findings, the RTL and both netlists passed
 with the decoded bus and failed with the direct one. With the change the RTL, the synthesized
@@ -156,8 +234,9 @@ netlist and the final netlist pass with both (``make signoff`` on the frozen RTL
 Not covered besides the points under Open weaknesses: power-up before the first reset (synthesis
 warns of an unknown ``edge_ready`` there), ``scan_mode`` at 1, and metastability, because the
 synchronizers are plain flops in simulation. Only one phase relation of the clocks and one release
-offset (113 ps) are run, and the data inputs are driven 0, not X. The netlists take the clock gate
-model of ``tb/models``, not the kit's, and the fault is made in the RTL only.
+offset (113 ps) are run. The data outputs are not checked while their valid is low, where the
+interface gives them no value. The netlists take the clock gate model of ``tb/models``, not the
+kit's, and the fault is made in the RTL only.
 
 Scan shift on the netlist
 -------------------------
@@ -190,8 +269,26 @@ the committed flow) with its own list, all 16 chains pass with the listed length
 (``make signoff`` on the frozen RTL) all 16 chains pass too, with 14 x 1,704, 1,691 and 142 on
 ``fab_clk``, and the window latency is again 29 cycles at worst.
 
+After the shift, one capture cycle follows: ``scan_en`` falls, both clocks give one edge, and
+every chain is shifted out for 1,704 cycles. ``tb/netlist_checks.py capture`` picks the listed
+flops whose captured value follows from the netlist: those whose D input is the QN of a listed flop,
+a tie cell or an input that the testbench holds, through buffers and inverters alone, and whose
+clock comes from its port through the clock tree without a clock gate and with an even number of
+inversions. Their predicted QN after the edge is compared with the shifted-out bit. Every unloaded
+bit must also equal the flop as read in place right after the capture, whatever its value.
+
+On the final netlist (``make netlist-checks`` on the base layout's database) 896 of the 25,689
+listed flops were predicted: 848 from a listed flop and 48 from a tie or a held input. All 896
+captured as predicted, none was unknown, and no unloaded bit differed from its flop. The other
+flops were left out: 16,016 sit behind a clock gate, whose enable is functional logic in capture,
+and 8,777 have logic before D. ``make netlist-checks-fault`` now has a seventh faulty input, a
+copy of the netlist with D tied low on the first 32 predicted flops, which failed with 19 flops
+wrong in chains 0 to 2 and no shift failure. The list and bypass faults fail in capture as well.
+
 Not covered: the 105 register clones of the broadcast step share D and SI with their register and
-are off the list by design, so their values are not checked.
+are off the list by design, so their values are not checked. Capture of the gated flops and of
+flops with logic before D is not predicted, the capture edge of both clocks falls at the same
+time, and there is no cell timing.
 
 Window latency on the netlist
 -----------------------------
@@ -348,14 +445,19 @@ Open weaknesses
 
 * Only the workload run of the main testbench has run in four states on the final netlist. The
   sign-off runs the testbench in Verilator, which is two-state.
-* The four-state run drives no stream traffic, so the data outputs and the valids under traffic
-  are not checked for X.
+* The port signature of the pictures run pins the frozen RTL's handshake timing, which the
+  interface leaves free. It catches the window buffer flag mutant, but it would also fail a
+  correct change of timing.
+* The fetch tag mutant of ``lanai_input`` survives the sign-off, and the check that answers it
+  runs outside the sign-off over 15 runs. It is not proved unreachable.
+* The beat queue reset proof assumes a reset of at least two slot clock edges, which follows from
+  the interface's minimum length and the clock gate's enable but is not proved at the top.
 * Window latency is measured on three runs only, and the attribution of reads rests on the memory
   address layout of ``lanai_window`` and ``lanai_input``, not on the interface alone. A changed
   layout shows as a unit without a read or as a latency that is too long, both failures. A figure
   too short would need a missed window read with a later read of the same words, and the exact
   match with the plan's schedule is our evidence that this does not happen now.
-* Scan capture (``scan_en`` 0 with ``scan_mode`` 1) is not simulated.
+* Scan capture is checked on 896 of 25,689 listed flops only.
 * No simulation has delays. The routed trial netlist with 831 clock-tree buffers ran correctly,
   with zero delay.
 * The clone step finds its repeaters by a name pattern: ``BUF``, ``INV`` and ``CKINVDC`` cells,

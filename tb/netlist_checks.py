@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Usage: netlist_checks.py cells KIT_FOLDER MODEL_FOLDER OUT_FOLDER
        netlist_checks.py chains CHAINS NETLIST OUT.svh
+       netlist_checks.py capture CHAINS NETLIST OUT.svh
        netlist_checks.py list-fault swap|short CHAINS OUT
        netlist_checks.py netlist-fault bypass|no-read|no-beat NETLIST CHAINS OUT.v
 """
@@ -136,6 +137,159 @@ def write_include(chains, netlist, out):
           f"{len(flops) - listed} scan flops of the netlist off the list")
 
 
+# CAPTURE
+# In the capture cycle (scan_mode 1, scan_en 0, one edge of both clocks) a listed flop takes a
+# value that the bench can predict when its D input is a listed flop's QN, a tie cell or a port
+# held by the bench, through buffers and inverters alone, and its clock comes from the port
+# through the clock tree without a gate and with an even number of inversions.
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+CELL_KIND = re.compile(r"^([A-Z]+)")
+PASS_CELLS = {"BUF": 0, "HB": 0, "INV": 1, "CKINVDC": 1}
+CLOCK_PORTS = ("core_clk", "fab_clk")
+# Inputs as scan_shift_tb.sv holds them in the capture cycle.
+HELD_PORTS = {"core_rst_n": 1, "fab_rst_n": 1, "scan_mode": 1, "scan_en": 0, "ahb_hready": 1,
+              "rec_valid": 0, "src_valid": 0, "edge_valid": 0, "ahb_hsel": 0, "ahb_hwrite": 0}
+HELD_BUSES = {"rec_data": (120, 0), "src_data": (120, 0), "edge_data": (32, 0), "ahb_haddr": (12, 0),
+              "ahb_htrans": (2, 0), "ahb_hsize": (3, 2), "ahb_hwdata": (32, 0)}
+TRACE_LIMIT = 64
+
+
+def held_port(net):
+    if net in HELD_PORTS:
+        return HELD_PORTS[net]
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", net)
+    if match and match.group(1) in HELD_BUSES:
+        width, value = HELD_BUSES[match.group(1)]
+        bit = int(match.group(2))
+        if bit < width:
+            return (value >> bit) & 1
+    return None
+
+
+def plain(net):
+    return net.strip().lstrip("\\").strip()
+
+
+def read_netlist(text):
+    drivers = {}                        # net: (kind, instance, input net or None)
+    cells = {}                          # instance: (cell, pins)
+    for cell, name, body in INSTANCE.findall(text):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: plain(net) for pin, net in PIN.findall(body)}
+        name = plain(name)
+        cells[name] = (cell, pins)
+        kind = CELL_KIND.match(cell).group(1) if CELL_KIND.match(cell) else cell
+        if cell.startswith("SDF") and "QN" in pins:
+            drivers[pins["QN"]] = ("scan", name, None)
+        elif kind in PASS_CELLS and "Y" in pins:
+            drivers[pins["Y"]] = (kind, name, pins.get("A"))
+        elif kind == "TIEHI" and "H" in pins:
+            drivers[pins["H"]] = ("one", name, None)
+        elif kind == "TIELO" and "L" in pins:
+            drivers[pins["L"]] = ("zero", name, None)
+        else:
+            for pin in ("Y", "QN", "GCLK", "Q", "CON", "SN"):
+                if pin in pins:
+                    drivers[pins[pin]] = ("other", name, None)
+    for target, source in ASSIGN.findall(text):
+        drivers.setdefault(plain(target), ("assign", None, plain(source)))
+    return drivers, cells
+
+
+def trace(drivers, net):
+    """Source of a net through buffers and inverters: (kind, name or value, inversions)."""
+    inverted = 0
+    for _ in range(TRACE_LIMIT):
+        if net in ("1'b0", "1'h0"):
+            return "constant", 0, inverted
+        if net in ("1'b1", "1'h1"):
+            return "constant", 1, inverted
+        driver = drivers.get(net)
+        if driver is None:
+            value = held_port(net)
+            if value is not None:
+                return "constant", value, inverted
+            return ("port", net, inverted) if net in CLOCK_PORTS else ("unknown", net, inverted)
+        kind, name, source = driver
+        if kind in PASS_CELLS:
+            inverted ^= PASS_CELLS[kind]
+            net = source
+        elif kind == "assign":
+            net = source
+        elif kind == "scan":
+            return "flop", name, inverted
+        elif kind in ("one", "zero"):
+            return "constant", int(kind == "one"), inverted
+        else:
+            return "unknown", name, inverted
+    return "unknown", net, inverted
+
+
+def capture_checks(chains, text):
+    drivers, cells = read_netlist(text)
+    place = {}
+    for index, chain in enumerate(chains):
+        for position, name in enumerate(chain["flops"], 1):
+            place[netlist_name(name)] = (index, position)
+    if not place:
+        raise CheckError("no listed flops")
+
+    checks = []
+    counts = {"gated or inverted clock": 0, "logic before D": 0, "unlisted flop before D": 0}
+    for name, (index, position) in place.items():
+        if name not in cells:
+            raise CheckError(f"listed flop {name} not found in the netlist")
+        cell, pins = cells[name]
+        kind, clock, inverted = trace(drivers, pins.get("CLK", ""))
+        if kind != "port" or inverted:
+            counts["gated or inverted clock"] += 1
+            continue
+        kind, source, inverted = trace(drivers, pins.get("D", ""))
+        if kind == "flop" and source in place:
+            # QN after the edge is the inverse of D, which is the source's QN before it.
+            from_chain, from_position = place[source]
+            checks.append((index, position, from_chain, from_position, 1 - inverted))
+        elif kind == "constant":
+            checks.append((index, position, -1, 0, 1 - (source ^ inverted)))
+        elif kind == "flop":
+            counts["unlisted flop before D"] += 1
+        else:
+            counts["logic before D"] += 1
+    if not checks:
+        raise CheckError("no listed flop with a predictable capture")
+    return sorted(checks), place, cells, counts
+
+
+def write_capture(chains, netlist, out):
+    with open(netlist) as handle:
+        checks, place, _, counts = capture_checks(chains, handle.read())
+
+    def table(column):
+        return ", ".join(str(check[column]) for check in checks)
+
+    lines = [
+        "// generated by tb/netlist_checks.py from the netlist and the flow's scan chain list, do not edit",
+        f"localparam int CAPTURES = {len(checks)};",
+        "// chain and position (from 1) of each checked flop",
+        "localparam int CAPTURE_CHAIN [CAPTURES] = '{%s};" % table(0),
+        "localparam int CAPTURE_POSITION [CAPTURES] = '{%s};" % table(1),
+        "// the listed flop whose QN reaches D, or chain -1 for a held value",
+        "localparam int CAPTURE_FROM_CHAIN [CAPTURES] = '{%s};" % table(2),
+        "localparam int CAPTURE_FROM_POSITION [CAPTURES] = '{%s};" % table(3),
+        "// QN after the edge: the source's QN before it, inverted when 1; the value for chain -1",
+        "localparam bit CAPTURE_BIT [CAPTURES] = '{%s};" % table(4),
+    ]
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    from_flops = sum(1 for check in checks if check[2] >= 0)
+    print(f"{out}: {len(checks)} of {len(place)} listed flops checked at capture, {from_flops} from a listed "
+          f"flop, {len(checks) - from_flops} from a tie or held port; left out: "
+          + ", ".join(f"{count} {reason}" for reason, count in counts.items()))
+
+
 # FAULTY COPIES
 def list_fault(kind, chains):
     if kind == "swap":
@@ -168,6 +322,17 @@ def replace_once(text, pattern, replacement, what):
 
 
 def netlist_fault(kind, text, chains):
+    if kind == "capture":
+        # The first 32 checked flops fed by a listed flop get D tied low instead, so at least one
+        # of them captures against its prediction for any pattern but a rare one.
+        checks, place, cells, _ = capture_checks(chains, text)
+        names = {position: name for name, position in place.items()}
+        targets = [names[check[:2]] for check in checks if check[2] >= 0][:32]
+        for name in targets:
+            start, end = instance_span(text, name)
+            block = replace_once(text[start:end], r"\.D\([^()]*\)", ".D(1'b0)", f"D input of {name}")
+            text = text[:start] + block + text[end:]
+        return text
     if kind == "bypass":
         # The flop after position 800 of chain 7 takes that flop's scan input, so the chain
         # loses one stage and the polarity at scan_out turns over.
@@ -205,6 +370,8 @@ def main(arguments):
                 print(path)
         elif len(arguments) == 5 and arguments[1] == "chains":
             write_include(read_chains(arguments[2]), arguments[3], arguments[4])
+        elif len(arguments) == 5 and arguments[1] == "capture":
+            write_capture(read_chains(arguments[2]), arguments[3], arguments[4])
         elif len(arguments) == 5 and arguments[1] == "list-fault":
             write_chains(list_fault(arguments[2], read_chains(arguments[3])), arguments[4])
         elif len(arguments) == 6 and arguments[1] == "netlist-fault":
