@@ -138,8 +138,9 @@ inverted fetch condition
   alone: the two-edge reset rests on the reset synchronizer and the clock gate, which are outside
   it.
 * The fetch tag mutant loads ``pending_tag`` in every cycle except the one that starts a pending
-  fetch, so at a grant it holds the early tag of the cycle before. The two differ only if the
-  input head moves to another row band while a fetch waits. ``tb/input_fetch_tb.sv`` wraps the
+  fetch, so at a grant it holds the early tag of the cycle before. By our reading of
+  ``lanai_input`` the two differ only if the input head moves to another row band while a fetch
+  waits. ``tb/input_fetch_tb.sv`` wraps the
   main testbench, keeps the tag as the mutant would load it and fails when the two differ at the
   grant of a pending fetch, on both sample streams. Over the twelve runs and three more stall
   patterns on one CTU column and on the source stream, 12,048 and 12,160 pending fetches were

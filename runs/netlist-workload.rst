@@ -26,7 +26,9 @@ The run passed in 3.5 s of wall time (9.7 s of CPU on three threads)::
     4488 dbk beats, 24 sum beats, 0 errors
     BENCH PASS
 
-The figures equal those of the RTL in Verilator. To see that the comparison now catches unknown
+The figures equal those of the RTL in Verilator. The run was repeated with the testbench of commit
+c64e5c7, which also works out slot 0's sums from the beats and prints the port signature: it passed
+in 3.3 s with 0 errors and signature ``60813f3d``, the RTL's value for this run. To see that the comparison now catches unknown
 data, the same run was repeated on a copy of the netlist with the chip enables of the ten 256x128
 macros tied low (``tb/netlist_checks.py netlist-fault no-read``), once with the new testbench and
 once with the one before the change:
