@@ -27,7 +27,7 @@ layout has not been measured.
 | throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | same |
 | sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | same |
 | window latency | 32 cycles | 29 on the previous layout's netlist, over three bench runs | make signoff, previous layout |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI run on 85afe36 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (the survivor, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | `signoff run --only mutants` on e652a7e |
 | coverage | 90% of lines and branches | 100% and 99.4% | same |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,087 cells in synthesis) | final layout; runs/synthesis.rst |
 | equivalence, synthesized netlist to RTL | proved | equivalent | CI run on 85afe36 |
@@ -95,8 +95,8 @@ what it does not measure, each run by `make signoff` together with a fault that 
 | check | script | what it holds |
 |---|---|---|
 | floorplan and scan | scripts/check_layout.py | utilization on the L, notch keep-out for cells, pins, grid and wires, pin sides, macro orientation and pairing, routing layers, chains and their clocks |
-| four-state reset | tools/four_state, tb/four_state_tb.sv | no control output unknown after each reset, on the RTL and the final netlist |
-| scan shift | tools/netlist_checks, tb/scan_shift_tb.sv | every chain of the final netlist shifts at its length and polarity |
+| four-state reset | tools/four_state, tb/four_state_tb.sv | a picture cut by a core reset, a register file reset and both: no control output unknown, readies and valids low in reset, every beat and sum known and equal to the case, on the RTL and the netlists |
+| scan shift and capture | tools/netlist_checks, tb/scan_shift_tb.sv | every chain of the final netlist shifts at its length and polarity; one capture cycle, with the captured value of 896 flops predicted from the netlist (flops behind clock gates or logic are not predicted) |
 | window latency | tools/netlist_checks, tb/window_latency_tb.sv | at most 32 cycles from a unit's first tile read to its last beat, on the final netlist |
 | routed reports | flow/signoff_reports.tcl, scripts/check_reports.py | SLVT share, clone loads and reach, stage balance, clock arrival at the port registers at SS and FF |
 
