@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] handoff_libraries.tcl]
 set platform $::env(LAYOUT_PLATFORM)
 set out $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
-handoff_read_libraries $platform [handoff_process $corner]
+read_corner_libraries $platform [handoff_process $corner]
 read_db $::env(HANDOFF_DATABASE)
 
 # PARASITICS

@@ -1,19 +1,4 @@
-# CELL AND MACRO LIBRARIES AT ONE PROCESS CORNER
-# Every Vt is read, since the layout uses all three. The macros have a typical view only, which
-# serves at every corner.
-proc handoff_read_libraries { platform process } {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
-      if { [llength $found] != 1 } {
-        utl::error FLW 960 "handoff: no single $group $vt $process library ($found)"
-      }
-      read_liberty [lindex $found 0]
-    }
-  }
-  read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
 
 proc handoff_process { corner } {
   if { ![dict exists {ss SS tt TT ff FF} $corner] } {

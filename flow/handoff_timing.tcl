@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 set spef $::env(HANDOFF_SPEF)
 set report $::env(HANDOFF_REPORT)
 set paths $::env(HANDOFF_PATHS)
-handoff_read_libraries $::env(LAYOUT_PLATFORM) [handoff_process $corner]
+read_corner_libraries $::env(LAYOUT_PLATFORM) [handoff_process $corner]
 read_db $::env(HANDOFF_DATABASE)
 read_spef $spef
 

@@ -3,24 +3,13 @@ set database $::env(REPORTS_DATABASE)
 set corner $::env(REPORTS_CORNER)
 set report_path $::env(REPORTS_OUT)
 source [file join [file dirname [info script]] stage_groups.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 # LIBRARIES AT THE CORNER
-# The macros have a typical view only, which serves at every corner.
 if { ![dict exists {slow SS fast FF} $corner] } {
   utl::error FLW 950 "signoff_reports: corner $corner is neither slow nor fast"
 }
-set process [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
-    if { [llength $found] != 1 } {
-      utl::error FLW 951 "signoff_reports: no single $group $vt $process library ($found)"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_corner_libraries $platform [dict get {slow SS fast FF} $corner]
 read_db $database
 set block [ord::get_db_block]
 
