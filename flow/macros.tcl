@@ -3,7 +3,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
-set notch_x [[odb::dbDoubleProperty_find $block notch_x] getValue]
 
 # MACROS BY MASTER
 set line_macros {}
@@ -20,8 +19,9 @@ set tile_macros [lsort -dictionary $tile_macros]
 # MACROS BY READ PAIR
 # Line macros 2k and 2k+1 feed the same register of the window's read chain, so they face each
 # other across a channel: pairs 0 to 2 in the upper row from the west, pairs 3 and 4 along the
-# south edge after row B and the south pins' gap, in the chain's order. The two write-data buses (even and odd lines) then
-# reach every pair, and are registered at the window, a full cycle from the macros.
+# south edge after row B and the south pins' gap, in the chain's order. The two write-data buses
+# (even and odd lines) then reach every pair, and are registered at the window, a full cycle
+# from the macros.
 puts "macros: line order [string map {\\ {} .u_ram.u_macro {}} $line_macros]"
 puts "macros: tile order [string map {\\ {} .u_ram.u_macro {}} $tile_macros]"
 if { [llength $line_macros] != 10 || [llength $tile_macros] != 10 } {
