@@ -36,6 +36,7 @@ background() {
   local name=$1
   shift
   echo "=== $name (beside the next steps): $*"
+  rm -f "$step_logs/$name.status"
   ( start=$SECONDS; "$@" >"$step_logs/$name.log" 2>&1; status=$?
     echo "$status $((SECONDS - start))" >"$step_logs/$name.status" ) &
   background_names+=("$name")
@@ -43,7 +44,7 @@ background() {
 }
 
 join() {
-  local index name
+  local index name status seconds
   for index in "${!background_pids[@]}"; do
     name=${background_names[$index]}
     wait "${background_pids[$index]}"
