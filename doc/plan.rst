@@ -298,11 +298,17 @@ a channel:
   rail and macro supply stripe walled off M6 every 6 um and caused most of the overflow of that
   time.
 * One more pair of M5 straps stands 1.6 um west of the notch, because the west arm's rails end
-  there up to 11 um past the last strap of the pitch. Below the notch it stands within 2 um of
-  the pitch's own pair, and their stacks to every rail cut M2 and M4 at the lower arm's mouth:
-  most of the global router's remaining overflow lies in that column (runs, Closure at the
-  smaller outline). A trial that laid the whole pitch from that pair instead moved the overflow
-  to every strap column and tripled it, so it was not kept.
+  there up to 11 um past the last strap of the pitch. It runs only from the notch's edge up
+  (``flow/pdn_straps.tcl``). Below the notch the rails run the whole width and the pitch's own
+  pair 1.7 um east of it serves them; there a second pair and its stacks to every rail would
+  only cut M2 and M4 in the column that every wire between the west arm and the south arm's
+  east part crosses. A trial that laid the whole pitch from that pair instead moved the
+  overflow to every strap column and tripled it, so it was not kept (runs, Closure at the
+  smaller outline).
+* The global router's remaining overflow over its reserve lies at the L's inner corner, in the
+  gcell columns from x 286 to 294 um between the macros and the notch: horizontal wires
+  between the west arm and the south arm's east part turn there, and over the macros below
+  only M6 runs east to west.
 * Global routing leaves 25% of M2, M3, M5 and M7 to the detailed router, and 10% of M4 and M6.
   M2 and M3 carry the access to the cells' pins and the rail stacks, M5 and M7 the straps and
   the macro pins' escape. M4 reaches no cell pin, and M6 is the one horizontal layer over the

@@ -36,6 +36,7 @@ r9 (old)   +16.3     0          0.576         1,560                  126,319
 fp1        +19.4     0          0.627         1,268                  116,737
 fp2        +19.6     0          0.628         3,222                  116,737
 fp3        +22.4     0          0.628         209                    116,737
+fp4        +21.8     0          0.628         130                    116,737
 =========  ========  =========  ============  =====================  ===========
 
 Placement WNS is the flow's estimate at SS after the placement repair. fp3 routed: the flow's
@@ -68,3 +69,42 @@ judged rule; its only failing item was the pending row itself::
 
 The row was removed. M6.W.2 went from 418 markers to none. A second window draw (--seed) was not
 run.
+
+The extra strap pair below the notch (variant fp4). With the grid of fp3, the first global route
+after the clock tree left 328 tracks over the reserves, 309 of them in the gcell columns from
+x 287 to 291 um below the notch, 273 of those horizontal. There both
+strap pairs stand within 2 um, the extra one serving nothing that the pitch's own pair does
+not. An experiment on fp3's tree database (not kept) ran global routing alone twice, at three
+threads: as it stood, 278 tracks; with the extra pair and its stacks removed below the notch,
+190 (the capacity of the column's gcell edges rose by about one track; the rest stayed at the
+corner). ``flow/pdn_straps.tcl`` now runs the pair from the notch's edge up only, and the whole
+flow was run again as fp4:
+
+======================================  ==========  ==========
+figure                                  fp3         fp4
+======================================  ==========  ==========
+overflow at placement, tracks           209         130
+first global route after the tree       328         205
+after the global-route repairs          440         374
+flow's final WNS at SS, ps              +5.4        +16.3
+router violations                       0           0
+sign-off setup, func SS, ps             +19.2       +25.5
+sign-off hold, FF, ps                   +4.5        +9.6
+sign-off setup, shift SS, ps            +437        +511
+stage spread, routed (own report), ps   74.2        56.6
+floorplan check on the routed DEF       0 misses    0 misses
+======================================  ==========  ==========
+
+Sign-off's slack and electrical checks on fp4 (``signoff run --only slack,electrical``) pass all
+36 and 13 items::
+
+    setup/func/SS  0.025505 ns, g_slot[0].u_copy.u_luma.stage1_sample[0][1][1]$_DFF_P_/QN to g_slot[0].u_copy.u_luma.stage2_strong_sum[0][0][7]$_DFF_P_/D
+    hold/func/FF   0.009631 ns, u_window.rec_write_data[36]$_DFF_P_/QN to g_tile[1].u_ram.u_macro/wd_in[36]
+    setup/shift/SS 0.51101 ns
+
+The remaining overflow still lies at the inner corner (205 tracks at the first route: 81 on M2,
+57 on M4, 43 on M6), every edge with free tracks. Horizontal wires between the west arm and the
+south arm's east part turn there, over a cut of 46 um of logic between the macros and the
+notch, with only M6 running east to west over the macros below it. Three attempts that differ
+in kind stand: per-layer reserves (fp3), the pitch laid from the extra pair (fp2, worse) and
+the extra pair cut below the notch (fp4). The item stays in signoff/pending with fp4's figure.
