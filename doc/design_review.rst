@@ -101,17 +101,17 @@ S-1     serious   The box was 126,319 um2 against the goal    The lower line pai
                   the notch and needed 201 of its 193 um.     the box.                                    in CI
 S-2     serious   418 markers of M6.W.2: the M5-to-M8 stacks  The stacks keep to six rows of cuts, whose  sign-off's DRC on the final
                   under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout (runs, Closure at the
-                                                                                                          smaller outline), one window
+                  0.934 um tall, over the 640 nm limit.                                                   smaller outline), one window
                                                                                                           draw
-                  0.934 um tall, over the 640 nm limit.
 S-3     minor     The equivalence checker gave no answer on   Each clone is paired with its source from   ``make equivalence-final``
                   the final netlist: the clones made after    the clone report, and the proof lets one    in CI, and its fault target
                   placement have no partner by name.          edge of each clock pass before outputs
                                                               count.
-S-4     minor     Global routing ran 1,287 tracks over a      Reserves stated per layer (10% on M4 and    open: 440 tracks at the
-                  25% reserve on every layer, mostly M6, M4   M6, which reach no cell pin); the rest      stated reserves (runs,
-                  and M2.                                     lies at the notch's two strap pairs.        Closure at the smaller
-                                                                                                          outline)
+S-4     minor     Global routing ran 1,287 tracks over a      Reserves stated per layer (10% on M4 and    open: 374 tracks at the
+                  25% reserve on every layer, mostly M6, M4   M6, which reach no cell pin); the extra     stated reserves (runs,
+                  and M2.                                     strap pair runs from the notch's edge up    Closure at the smaller
+                                                              only. The rest lies at the L's inner        outline, fp4)
+                                                              corner.
 S-5     minor     Three scripts decided what a repeater is,   All three read Liberty's buffer and         CI's floorplan and chain
                   by two name patterns and by Liberty, so     inverter functions.                         checks on d258f95; the clone
                   the clone step and the chain check could                                                step gives the same 1,104

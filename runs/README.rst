@@ -27,6 +27,7 @@ place fp1              46c83a9+    placement      +19.4     0         n/a   1,26
 place fp2, trial       46c83a9+    placement      +19.6     0         n/a   3,222      n/a  105,801    closure.rst
 route fp3              573c2e6     GDS            +5.4      0         met   440        0    n/a        closure.rst
 DRC fp3                573c2e6     sign-off DRC   +19.2     0         met   440        0    n/a        closure.rst
+route fp4              ffd1492     GDS            +16.3     0         met   374        0    n/a        closure.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -3,14 +3,17 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes into ``build/handoff/``, and
 ``make handoff-check`` reads them back. We ran both, and ``make handoff-check-fault``, on commit
-b4654ba for two layouts of the frozen RTL: the final layout (variant fp3, 483.1 x 241.7 um, runs,
-Closure at the smaller outline) with ``LAYOUT_VARIANT=fp3``, and the previous layout (variant
-base, 502.5 x 251.4 um, the one that ``make signoff`` built). Nothing in the scripts names a
-coordinate, and both layouts went through unchanged. Every step ran in the layout tool's wrapper
-(``tools/layout``) on four threads, each session under 1.5 GB. None needed OpenROAD itself.
+ffd1492 for the final layout (variant fp4, 483.1 x 241.7 um, runs, Closure at the smaller
+outline) with ``LAYOUT_VARIANT=fp4``, four threads. The figures below are from that run.
+
+The same targets ran earlier on commit b4654ba for two other layouts of the frozen RTL: variant
+fp3 (the same outline with the extra strap pair below the notch) and the previous layout
+(502.5 x 251.4 um). Nothing in the scripts names a coordinate, and all three layouts went through
+unchanged. Every step ran in the layout tool's wrapper (``tools/layout``), each session under
+1.5 GB. None needed OpenROAD itself. Times of that earlier run:
 
 ============================  ===============  ===============
-target                        final (fp3)      previous (base)
+target                        fp3              previous (base)
 ============================  ===============  ===============
 ``make handoff``              74 s             85 s
 ``make handoff-check``        1 s              1 s
@@ -27,29 +30,29 @@ Views of the final layout
    constraints/lanai_dbf_common.sdc:19: removed: set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
    build/handoff/timing/summary.txt: 4 corner and mode runs, 0 failing endpoints
    build/handoff/clones_stages.txt: 368 registers, 1104 clones, worst 14 loads, 0 reaching beyond
-     their copy; stage spread 74.2 ps against 100 ps
+     their copy; stage spread 56.6 ps against 100 ps
 
 Timing by path group, worst slack in ps (``timing/summary.txt``, functional mode):
 
 ==================  ========  =======  ========  =======
 group               SS setup  SS hold  FF setup  FF hold
 ==================  ========  =======  ========  =======
-core                +13.4     +13.8    +237.3    +5.1
-fabric              +1702.1   +24.8    +2102.2   +11.3
-ports in            +36.0     +25.1    +215.6    +10.6
-ports out           +8.3      +105.0   +161.2    +38.2
-crossing to core    +418.2    none     +563.1    none
-crossing to fabric  +463.9    none     +585.3    none
+core                +21.5     +19.0    +244.2    +10.2
+fabric              +1680.1   +31.6    +2085.9   +12.0
+ports in            +50.0     +39.3    +226.8    +13.6
+ports out           +19.2     +63.7    +159.8    +32.8
+crossing to core    +429.9    none     +568.5    none
+crossing to fabric  +509.0    none     +600.7    none
 ==================  ========  =======  ========  =======
 
 Crossings have no hold check by their constraints. In shift mode every group meets with at least
-+434.7 ps of setup, and hold is the same as in functional mode. These are our own sessions on our
-own extraction. The flow's final report gave +5.4 ps of setup at SS on the same layout (runs,
-Closure at the smaller outline), and the sign-off has not run on it.
++510.5 ps of setup, and hold is the same as in functional mode. Mean clock arrival at the
+registers: ``core_clk`` 404.3 ps at SS and 229.3 ps at FF, ``fab_clk`` 167.2 ps and 91.1 ps.
+These are our own sessions on our own extraction; the sign-off's slack check on the same layout
+gave +25.5 ps of setup at SS and +9.6 ps of hold at FF (runs, Closure at the smaller outline).
 
-Filter and sum stages at SS: worst slacks from +13.4 ps (filter stage 2) to +87.6 ps (filter
-stage 1), a spread of 74.2 ps against 100 ps. The previous layout gave 54.0 ps, as ``make
-signoff`` did.
+Filter and sum stages at SS: worst slacks from +21.5 ps to +78.1 ps, a spread of 56.6 ps against
+100 ps (fp3: 74.2 ps; the previous layout: 54.0 ps).
 
 Checks
 ------
@@ -62,16 +65,15 @@ Checks
    PASS  supply pins: VDD 286 shapes, VSS 291 shapes, on M8 and M9 only
    PASS  obstructions: M1 to M7 cover the L (95713.9 um2) and none reaches into the notch
    corner ss
-   PASS  dbk_data[0] max: output on core_clk (709 ps): block +45.44 ps, model +44.48 ps, gap -0.95 ps against 3 ps
-   PASS  rec_data[0] max: input on core_clk (709 ps): block +852.44 ps, model +852.44 ps, gap -0.00 ps against 3 ps
-   PASS  netlist with physical cells: 297787 instances (175515 fill, decap and tap), database 297787
-         (175515), DEF 297787 components
-   PASS  netlist without physical cells: 122272 instances, 0 of them physical, against 122272 logic
+   PASS  dbk_data[0] max: output on core_clk (709 ps): block +133.22 ps, model +132.82 ps, gap -0.40 ps against 3 ps
+   PASS  rec_data[0] max: input on core_clk (709 ps): block +859.95 ps, model +859.95 ps, gap -0.00 ps against 3 ps
+   PASS  netlist with physical cells: 299142 instances (175922 fill, decap and tap), database 299142
+         (175922), DEF 299142 components
+   PASS  netlist without physical cells: 123220 instances, 0 of them physical, against 123220 logic
          cells and macros in the database
 
-Every one of the 24 probe paths (four ports, max and min, three corners) stayed within 1 ps of
-the block. The largest gap was on ``dbk_data[0]`` at SS, where the load of 10 fF falls between
-two points of the model's table.
+Every one of the 24 probe paths (four ports, max and min, three corners) stayed within 0.5 ps of
+the block. The largest gap was on ``ahb_hrdata[0]`` max at TT (-0.46 ps).
 
 Faults, each of which failed as it must:
 
@@ -80,7 +82,7 @@ Faults, each of which failed as it must:
    FAIL  signal pins: 1 differ in shape, layer, direction or side, first: ahb_haddr[0]: LEF [('M6', ...
    FAIL  LEF read .../fault/missing.lef: the layout tool stopped, log .../fault/lef_missing/lef.log
    FAIL  obstructions: 1 in the notch, first ['M3 (289.872, -0.017, 483.084, 241.65)']
-   FAIL  dbk_data[0] max: output on core_clk (709 ps): block +45.44 ps, model +23.48 ps, gap -21.95 ps against 3 ps
+   FAIL  dbk_data[0] max: output on core_clk (709 ps): block +133.22 ps, model +111.82 ps, gap -21.40 ps against 3 ps
    FAIL  Liberty read .../fault/liberty_cut/lanai_dbf_ss.lib: the layout tool stopped, log ...
    FAIL  netlist read .../fault/netlist_cell/lanai_dbf.v: the layout tool stopped, log ...
    FAIL  netlist read .../fault/netlist_cut/lanai_dbf.v: the layout tool stopped, log ...
