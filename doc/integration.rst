@@ -8,8 +8,8 @@ reference-cache macros. These notes give what the chip needs to place, connect a
 is seen at the ports is given in the Lanai-DBF interface, and these notes repeat it only where
 integration depends on it.
 
-Unless a line says otherwise, figures come from ``make handoff`` on the final layout (variant fp3)
-at commit b4654ba (runs, Hand-off views). Lines marked **Placeholder** wait for the whole
+Unless a line says otherwise, figures come from ``make handoff`` on the final layout (variant fp4)
+at commit ffd1492 (runs, Hand-off views). Lines marked **Placeholder** wait for the whole
 sign-off of the final layout, which has not run.
 
 Views
@@ -116,24 +116,25 @@ the top's registers that talk to the block should be clocked at the block's mean
 
 ==========  ======  =========================  ==============  =====================
 clock       corner  register arrival, ps       mean arrival    model's tree delay
-                    (early to late, derated)   ps              min / max, ps
+                    (earliest to latest)       ps              min / max, ps
 ==========  ======  =========================  ==============  =====================
-core_clk    SS      351.3 to 459.7             403.5           348.8 / 415.8
-core_clk    TT      not timed                  not timed       249.0 / 307.7
-core_clk    FF      191.3 to 266.5             232.5           192.7 / 245.0
-fab_clk     SS      99.1 to 129.7              115.1           71.1 / 95.1
-fab_clk     TT      not timed                  not timed       50.2 / 69.2
-fab_clk     FF      50.2 to 70.2               59.9            37.7 / 54.8
+core_clk    SS      379.8 to 433.4             404.3           359.0 / 426.3
+core_clk    TT      not timed                  not timed       261.7 / 309.7
+core_clk    FF      209.2 to 241.6             229.3           201.6 / 242.1
+fab_clk     SS      157.2 to 168.4             167.2           145.0 / 162.2
+fab_clk     TT      not timed                  not timed       106.0 / 117.5
+fab_clk     FF      85.9 to 93.0               91.1            82.7 / 91.1
 ==========  ======  =========================  ==============  =====================
 
-The arrivals and the mean come from the timing runs with the SDC as sign-off reads it, which
-drives every input, clocks included, with a ``BUFx4_ASAP7_75t_L``. The mean is the reference of
-the port budgets, midway between each register's early and late arrival and averaged over the
-registers. The models were written from a copy of the SDC without that driver, so their tree
-delays (early and late) start at the clock pin itself, and the top's own clock driver takes the
-driver's place.
+The arrivals come from our own routed reports (``make signoff-reports``) and the mean from the
+hand-off's timing runs, both with the SDC as sign-off reads it, which drives every input, clocks
+included, with a ``BUFx4_ASAP7_75t_L``. The mean is the reference of the port budgets, midway
+between each register's early and late arrival and averaged over the registers. The models were
+written from a copy of the SDC without that driver, so their tree delays start at the clock pin
+itself, and the top's own clock driver takes the driver's place. The table gives the models'
+rising tree delay at 20 ps of slew at the pin.
 
-Note that the insertion delay of ``core_clk`` is 171 ps shorter at FF than at SS. A top tree that
+Note that the insertion delay of ``core_clk`` is 175 ps shorter at FF than at SS. A top tree that
 balances the block's pin against its own registers at one corner will be off by the difference
 in the two trees' scaling at the other, and hold at FF is where the block has least margin.
 
@@ -154,13 +155,13 @@ Port budgets, from the SDC, with the latest data arrival they allow at the block
 ports                                           dir   clock      budget  latest at   latest at
                                                                  ps      SS, ps      FF, ps
 ==============================================  ====  =========  ======  ==========  ==========
-``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     683.5       512.5
-``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     811.5       640.5
-``scan_out[0]`` to ``[14]``                     out   core_clk   280     811.5       640.5
-``dbk_*``                                       out   core_clk   320     771.5       600.5
-``sse_*``                                       out   core_clk   390     701.5       530.5
-``ahb_*``                                       in    fab_clk    1,250   1,365.1     1,309.9
-``ahb_*``                                       out   fab_clk    1,250   1,344.1     1,288.9
+``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     684.3       509.3
+``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     812.3       637.3
+``scan_out[0]`` to ``[14]``                     out   core_clk   280     812.3       637.3
+``dbk_*``                                       out   core_clk   320     772.3       597.3
+``sse_*``                                       out   core_clk   390     702.3       527.3
+``ahb_*``                                       in    fab_clk    1,250   1,417.2     1,341.1
+``ahb_*``                                       out   fab_clk    1,250   1,396.2     1,320.1
 ==============================================  ====  =========  ======  ==========  ==========
 
 An input budget is the time after the clock edge, counted at the block's mean arrival, by which
@@ -172,14 +173,25 @@ from the edge at the block's clock pin. ``scan_in[15]`` and ``scan_out[15]`` bel
 0 ps. In shift mode every budget is 3,000 ps on a 10 ns clock.
 
 The final layout met every group in our own timing runs (runs, Hand-off views). The narrowest
-margins there were +8.3 ps of setup at SS on an output port and +5.1 ps of hold at FF inside the
-core. The sign-off's slack check on the same layout passed with +19.2 ps of setup at SS and
-+4.5 ps of hold at FF, the latter into a tile macro's write data (runs, Closure at the smaller
+margins there were +19.2 ps of setup at SS on an output port and +10.2 ps of hold at FF inside
+the core. The sign-off's slack check on the same layout passed with +25.5 ps of setup at SS and
++9.6 ps of hold at FF, the latter into a tile macro's write data (runs, Closure at the smaller
 outline). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
 so the top should time hold into and out of the block flat at FF at least once.
 
-**Placeholder:** clock-pin slew and the port registers' distance from the mean arrival at each
-corner, from the whole sign-off of the final layout.
+The registers behind the ports sit close to the mean arrival, so the budgets hold for each of
+them (our own routed reports, ``make signoff-reports``, limit 30 ps):
+
+==========  ======  =================  ==========================  ======================
+clock       corner  port registers     arrival min / mean / max    farthest from the mean
+==========  ======  =================  ==========================  ======================
+core_clk    SS      1,004              380.5 / 397.4 / 410.3 ps    23.8 ps
+core_clk    FF      1,004              209.9 / 226.3 / 238.3 ps    19.4 ps
+fab_clk     SS      85                 165.2 / 167.6 / 168.4 ps    2.0 ps
+fab_clk     FF      85                 88.5 / 91.2 / 92.8 ps       2.7 ps
+==========  ======  =================  ==========================  ======================
+
+**Placeholder:** clock-pin slew, from the whole sign-off of the final layout.
 
 Resets
 ------
@@ -263,7 +275,7 @@ late) and 10% added to its setup checks. Everything that the macros set is there
 estimate:
 
 * the paths from macro outputs into their read registers and from the write registers into
-  the macros, and the models' minimum period of ``core_clk`` (695.6 ps at SS) where these
+  the macros, and the models' minimum period of ``core_clk`` (687.5 ps at SS) where these
   paths set it;
 * hold into the macros at FF, where the sign-off found the block's least hold slack;
 * the macros' share of power and of IR drop (6.0 mW for a line macro and 3.0 mW for a tile macro,
