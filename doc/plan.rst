@@ -305,6 +305,20 @@ a channel:
   east part crosses. A trial that laid the whole pitch from that pair instead moved the
   overflow to every strap column and tripled it, so it was not kept (runs, Closure at the
   smaller outline).
+* Channel pairs (option, off): the core grid's pairs stop at each macro's halo, so the rails
+  of a channel between macros can run up to 11 um from the macro's edge to the channel's first
+  pair, fed from that side alone, where over open logic no rail point lies more than 6 um from
+  a pair. The whole sign-off of the final layout found 3.10% of static drop on ``VDD``
+  (21.7 mV, limit 3%) at a clock buffer on such a rail, 3 um from the macro in the channel
+  between the last two line macros. ``LAYOUT_CHANNEL_PAIRS=1`` adds a pair 1 um inside each
+  channel edge whose first pair lies more than 6 um inside, cut to the channel's height and
+  kept 1 um from signal pins on M5 (``flow/channel_straps.tcl``): 13 pairs, built into the
+  grid after placement (``flow/channel_pairs.tcl``), since laid with the floorplan's grid their
+  stacks moved the placement through the placer's routability estimate, and that layout missed
+  setup by 6 ps. On the default placement they took ``VDD`` to 2.47%, but ``VSS`` read 3.02% at
+  a clock buffer of the tree's fourth level 0.7 um from a pair of the pitch in an upper
+  channel, so the drop there is not a one-sided rail, and the option stays off
+  (runs, Closure at the smaller outline). The open item is in signoff/pending.
 * The global router's remaining overflow over its reserve lies at the L's inner corner, in the
   gcell columns from x 286 to 294 um between the macros and the notch: horizontal wires
   between the west arm and the south arm's east part turn there, and over the macros below

@@ -108,3 +108,34 @@ south arm's east part turn there, over a cut of 46 um of logic between the macro
 notch, with only M6 running east to west over the macros below it. Three attempts that differ
 in kind stand: per-layer reserves (fp3), the pitch laid from the extra pair (fp2, worse) and
 the extra pair cut below the notch (fp4). The item stays in signoff/pending with fp4's figure.
+
+Static IR drop and the channel pairs
+------------------------------------
+
+The whole sign-off of commit ffd1492 (``make signoff --record`` from a clean checkout, whose
+layout is fp4 byte for byte) passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 2267 s
+           fail drop/VDD: 3.099 % (at most 3), 21.7 mV at clkbuf_3_2_0_core_clk (388.908, 63.99)
+   (drop/VSS: 2.9423 %, 20.6 mV at the same buffer)
+   SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir
+
+The buffer stands 3 um east of the line macro that ends at x 385.95, in the 24 um channel before
+the last one. The core grid's pairs stop at each macro's halo, so the nearest pair stood at
+x 397.9: the rails there were fed from one side over 11.4 um, where over open logic no rail
+point lies more than 6 um from a pair. Of the drop map's 20 um squares, that one read 21.7 mV
+and the next worst 17.8 mV (in the west arm), and the channels' other edges 13 to 15 mV.
+
+``flow/channel_straps.tcl`` adds a pair 1 um inside each channel edge whose first pair lies
+more than 6 um away, cut to the channel's height, and none within 1 um of a signal pin on M5:
+13 pairs, the east edge of the ``dbk_`` pin gap left out.
+
+* fp5 laid them (14, before the pin rule) with the floorplan's grid. Sign-off's IR check passed (2.33% on ``VDD``,
+  2.23% on ``VSS``), but the placement moved with the stacks in the placer's routability
+  estimate, and with it the tree: setup -6.2 ps at SS (115 endpoints), the slew limit missed at
+  two reset bypasses (331 ps against 320), and four ``sse_`` output registers up to 32.0 ps
+  from the mean arrival against our own 30 ps. Not kept.
+* fp6 builds the grid again with them after placement (``flow/channel_pairs.tcl``, at the
+  start of the clock tree step). Its placed database is fp4's byte for byte.
