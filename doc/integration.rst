@@ -9,8 +9,9 @@ is seen at the ports is given in the Lanai-DBF interface, and these notes repeat
 integration depends on it.
 
 Unless a line says otherwise, figures come from ``make handoff`` on the final layout (variant fp4)
-at commit ffd1492 (runs, Hand-off views). Lines marked **Placeholder** wait for the whole
-sign-off of the final layout, which has not run.
+at commit ffd1492 (runs, Hand-off views), and figures of the sign-off from its whole run on the
+same commit and layout (runs, Sign-off of the final layout). That run ended SIGNOFF FAIL on static
+IR drop alone (below, Supplies), so the block and these views are not signed off.
 
 Views
 -----
@@ -32,7 +33,8 @@ view                           content                                          
 ``timing/``                    worst paths by group at SS and FF in both modes, and
                                ``summary.txt``
 ``clones_stages.txt``          every cloned register with its clones, their copy and
-                               loads, and the worst slack of each filter and sum stage
+                               loads, and the worst slack of each filter and sum
+                               stage
 =============================  ======================================================  ==============
 
 The mode SDCs are read as sign-off reads them, each on its own with ``lanai_dbf_common.sdc``
@@ -99,13 +101,23 @@ or onto both layers, along their whole length.
 The specification allows 3% of static drop on each rail inside the block. The drop in the top's
 grid comes on top of it.
 
-**Placeholder:** static IR drop of ``VDD`` and of ``VSS`` inside the block, from the whole sign-off
-of the final layout.
+Static drop inside the block, from the whole sign-off of the final layout (ideal supplies on
+the M9 pin shapes, power from the workload run at TT, 264.2 mW of which the macros' estimate is
+169.1 mW):
 
-**Placeholder:** power of the block on the workload, by rail, from the same sign-off.
+======  ==================  ====================================================
+rail    worst drop          where
+======  ==================  ====================================================
+VDD     3.099% (21.7 mV)    ``clkbuf_3_2_0_core_clk`` at (388.9, 64.0) um, over the limit
+VSS     2.942% (20.6 mV)    the same buffer
+======  ==================  ====================================================
 
-The previous layout (502.5 x 251.4 um) read 2.03% (14.2 mV) of static drop (runs, Sign-off of
-the final layout). Its grid has changed since, so that figure does not carry over.
+The worst drop sits at a large buffer of the ``core_clk`` tree in the channel between the last
+two line macros of the lower arm, whose rails are fed from one side. Both rails carry the same
+current, so the power by rail is the block's 264.2 mW on each. The ``VDD`` figure is over the
+specification's 3% and open (signoff/pending); until it is closed the top's drop budget must
+allow for the block's 3.1%. The previous layout (502.5 x 251.4 um)
+read 2.03% (14.2 mV) (runs, Sign-off of the previous layout), on a grid that has changed since.
 
 Clocks
 ------
@@ -191,7 +203,8 @@ fab_clk     SS      85                 165.2 / 167.6 / 168.4 ps    2.0 ps
 fab_clk     FF      85                 88.5 / 91.2 / 92.8 ps       2.7 ps
 ==========  ======  =================  ==========================  ======================
 
-**Placeholder:** clock-pin slew, from the whole sign-off of the final layout.
+The sign-off measured at most 41.9 ps of slew at the clock pins (TT, limit 60 ps), and its own
+port-register check at most 20.2 ps from the mean arrival (``core_clk`` at FF, against 35.45 ps).
 
 Resets
 ------
@@ -238,7 +251,9 @@ chains    clock       length  inputs                        outputs
 
 The lengths are from the final layout's chain list. ASAP7's scan flop has only an inverted
 output, so the chains invert from stage to stage. The polarity of each chain from pin to pin is
-what the scan shift testbench measures on a netlist, and it has not yet run on the final one.
+what the scan shift testbench measures on a netlist. On the final netlist (whole sign-off run)
+chains 0 to 13 and 15 passed with their length and a true polarity from pin to pin, and chain 14
+with its length and an inverted one.
 
 =========  ===========  =============  ==========================================
 mode       ``scan_en``  ``scan_mode``  clocks
@@ -289,15 +304,14 @@ plan, section Implementation notes).
 Open items
 ----------
 
-* The whole sign-off has not run on the final layout. The placeholder lines above wait for it,
-  and so do DRC and LVS of its GDS, where the previous layout failed one rule on the grid's via
-  stacks (signoff/pending).
+* Static IR drop on ``VDD`` is 3.099% against 3% (signoff/pending). DRC passed on one draw of
+  245 of the die's 1,225 windows; no second draw has run.
+* Global routing leaves 374 tracks over its stated reserves at the L's inner corner, with no
+  violation after detailed routing (signoff/pending).
 * The models hold the functional mode only. Shift-mode timing at the top must use the block's
   SDC and its own timing reports.
 * The LEF's obstructions cover M4 and M5 up to the die edge, over the pins' own shapes, as the
   abstract writer draws them. Only the layout tool has read the LEF so far.
-* The scan shift and window latency testbenches have not run on the final netlist, so the
-  chains' polarity and length are not yet confirmed by simulation there.
-* Our own equivalence run of the final netlist against the netlist the layout started from gives
-  no answer (signoff/pending). The sign-off's equivalence check proved the previous layout's
-  netlist.
+* The equivalence of the final netlist is proved in two steps, with each clone paired to its
+  source, one way and after one edge of each clock (tools/README.rst); one direct proof of the
+  final netlist against the RTL gave no answer.

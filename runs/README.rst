@@ -28,6 +28,9 @@ place fp2, trial       46c83a9+    placement      +19.6     0         n/a   3,22
 route fp3              573c2e6     GDS            +5.4      0         met   440        0    n/a        closure.rst
 DRC fp3                573c2e6     sign-off DRC   +19.2     0         met   440        0    n/a        closure.rst
 route fp4              ffd1492     GDS            +16.3     0         met   374        0    n/a        closure.rst
+sign-off, fp4 layout   ffd1492     sign-off       +25.5     0         met   374        0    n/a        signoff.rst
+route fp5, trial       ffd1492+    sign-off IR    -6.2      0.31      met   381        n/a  n/a        closure.rst
+route fp6, trial       ffd1492+    sign-off IR    +23.6     0         met   332        n/a  n/a        closure.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -139,3 +139,21 @@ more than 6 um away, cut to the channel's height, and none within 1 um of a sign
   from the mean arrival against our own 30 ps. Not kept.
 * fp6 builds the grid again with them after placement (``flow/channel_pairs.tcl``, at the
   start of the clock tree step). Its placed database is fp4's byte for byte.
+
+  fp6 figures: the flow's final WNS +17.5 ps at SS, router 0 violations, global routing after
+  the tree 212 tracks over the reserves at the first route and 332 after the repairs (fp4: 205
+  and 374). Sign-off's slack and electrical checks pass (setup +23.6 ps at SS, hold +4.1 ps at
+  FF, shift setup +495.6 ps), our routed reports pass (stage spread 64.6 ps, port registers at
+  most 20.7 ps from the mean), the floorplan check on the routed DEF has 0 misses. Sign-off's IR
+  check (``signoff run --only ir,slack,electrical``)::
+
+      drop/VDD 2.4693 % (at most 3), 17.3 mV at clkbuf_4_10__f_core_clk (145.206, 197.37)
+      fail drop/VSS: 3.0157 % (at most 3), 21.1 mV at clkbuf_4_10__f_core_clk (145.206, 197.64)
+
+  That buffer, of the tree's fourth level, stands in the upper channel between the third and
+  fourth line macros, 0.7 um from a pair of the grid's own pitch, so its drop is not that of a
+  one-sided rail. In fp4 the same 20 um square read 17.8 mV on VDD and 18.2 mV on VSS. The
+  channel pairs cure the one-sided rails but not the drop at the tree's large buffers, so they
+  stay off (``LAYOUT_CHANNEL_PAIRS``), the final layout stays fp4, and the miss stays listed.
+  Not tried yet, each for a reason read here: straps at a closer pitch in the channels and the
+  band, where the tree's upper levels stand; or keeping those buffers beside an M8 crossing.

@@ -1,13 +1,94 @@
+Sign-off
+========
+
 Sign-off of the final layout
-============================
+----------------------------
+
+From a clean clone of commit ffd1492 with an empty HOME, ``make signoff SIGNOFF_ARGS=--record``
+rebuilt the frozen RTL (commit 2369f37) from synthesis to GDS in the base variant (6_final.def
+byte for byte that of variant fp4, runs, Closure at the smaller outline), and ``signoff run
+signoff/lanai_dbf.toml --record`` judged it in full, in both modes at SS, TT and FF, then the
+project's own checks ran on the same layout. Synthesis took 40 s, the layout 391 s, the sign-off
+5,018 s, with nothing else running on the machine during the sign-off step. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 121 s
+   PASS  grid         7 of 7 items passed, 165 s
+   PASS  lvs          7 of 7 items passed, 515 s
+   PASS  crossings    7 of 7 items passed, 805 s
+   PASS  coverage     3 of 3 items passed, 1361 s
+   PASS  electrical   13 of 13 items passed, 1415 s
+   PASS  parasitics   3 of 3 items passed, 1418 s
+   PASS  slack        36 of 36 items passed, 1426 s
+   PASS  corners      11 of 11 items passed, 1428 s
+   PASS  macros       11 of 11 items passed, 1492 s
+   PASS  bench        16 of 16 items passed, 1598 s
+   PASS  power        4 of 4 items passed, 1849 s
+   PASS  equiv        6 of 6 items passed, 1894 s
+   FAIL  ir           1 of 2 items passed, 2267 s
+           fail drop/VDD: 3.099 % (at most 3), 21.7 mV at clkbuf_3_2_0_core_clk (388.908, 63.99)
+           note: static, with ideal supplies: VDD over its 40 pin shapes on M9; VSS over its 41 pin shapes on M9
+   PASS  exceptions   3 of 3 items passed, 2822 s
+   PASS  constrained  19 of 19 items passed, 2823 s
+   PASS  clocks       16 of 16 items passed, 2824 s
+   PASS  sdc          21 of 21 items passed, 2824 s
+   PASS  routing      6 of 6 items passed, 3111 s
+   PASS  rtl          7 of 7 items passed, 3139 s
+   PASS  gatesim      24 of 24 items passed, 3306 s
+   PASS  mutants      2 of 2 items passed, 4507 s
+   PASS  drc          3 of 3 items passed, 4995 s
+           note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks that followed all passed: four-state and its fault, scan shift and window latency
+on the final netlist and their faults, the routed reports and their faults, the floorplan check
+on the routed DEF and its fault, equivalence of the final netlist, and the picture (the run's
+summary: 12 passed, 1 failed, the failure being the sign-off step).
+
+======================================  ============================  ==============================
+figure                                  result                        limit
+======================================  ============================  ==============================
+setup slack, func SS / TT / FF          +25.5 / +170.8 / +225.8 ps    0
+setup slack, shift SS                   +511.0 ps                     0
+hold slack, worst (FF, both modes)      +9.6 ps                       0
+clock slew at the clock pins            41.9 ps (TT)                  60 ps
+port registers from the mean arrival    20.2 ps at most (FF)          5% of the period (35.45 ps)
+static IR drop, VDD / VSS               3.099% / 2.942%               3%
+power on the workload (TT)              264.2 mW (macros 169.1)       none
+mutants                                 29 of 30, 19 of 20            85%, 70%
+coverage, lines / branches              100% / 99.37%                 90%
+DRC markers, judged rules               0 (245 of 1,225 windows)      0
+LVS (traced, no device extraction)      0 shorts, 0 opens             0
+die area                                116,737 um2                   117,000 um2
+window latency (own, final netlist)     29 cycles                     32
+stage spread (own)                      56.6 ps                       100 ps
+======================================  ============================  ==============================
+
+The drop's cause and the attempts at it are in runs, Closure at the smaller outline (Static IR
+drop and the channel pairs). The miss is listed in signoff/pending.
+
+Sign-off of the previous layout
+-------------------------------
 
 ``make signoff`` rebuilt the frozen RTL (commit 2369f37) from synthesis to GDS in the base
 variant, and ``signoff run signoff/lanai_dbf.toml --record`` judged that layout in full, in both
 modes (``func``, ``shift``) at SS, TT and FF, on the flow of commit 85afe36. The run took 90
-minutes beside a CI run. Its figures are in runs/signoff.csv.
+minutes beside a CI run. Its figures were recorded in runs/signoff.csv until the run above.
 
-Report
-------
+Report of the previous layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -52,13 +133,13 @@ Notes the run gave: macro paths and power are estimates, since the macros have t
 only; the rtl check rests 1,298 of 84,860 compare points on 20,000 random cycles; equiv and rtl
 compare with ``scan_en`` and ``scan_mode`` at 0.
 
-Figures
--------
+Figures of the previous layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================  ====================================
 figure                                 result              limit
 =====================================  ==================  ====================================
-setup slack, func SS / TT / FF         +23.5 / +152 / +190 ps  0
+setup slack, func SS / TT / FF         +23.5/+152/+190 ps  0
 setup slack, shift SS                  +537 ps             0
 hold slack, worst (FF, both modes)     +8.6 ps             0
 clock skew / slew at the clock pins    41.5 ps / 41.3 ps   slew 60 ps at TT
@@ -72,7 +153,7 @@ DRC markers, judged rules              418 (M6.W.2)        0
 =====================================  ==================  ====================================
 
 Diagnosis of the DRC miss
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every marker sits on a stack of the power grid where an M5 strap meets an M8 strap: a scan of
 the deck's window reports against the DEF put all 550 M6.W.2 markers there (the report counts
@@ -82,7 +163,7 @@ which breaks the deck's 640 nm limit on the vertical width of M6. The routed sig
 nothing that the sign-off judges. The grid scripts had not been held to the deck before this run.
 
 A trial of the fix (variant pdn6)
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A trial run made the M8 straps of both grids 0.6 um wide, so that no stack's M6 pad could exceed
 the limit; its tallest M6 shape of the grid was 588 nm by our own scan of the DEF. The flow's own

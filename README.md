@@ -8,47 +8,66 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Routed layout: macros, logic band and the clock tree](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit 2369f37 (plan, RTL freeze), and the layout flow takes it
-from synthesis through placement, clock trees, routing, a timing ECO on the routed database and
-the GDS merge in about six minutes. What the sign-off still finds is listed in signoff/pending.
+The block is **not signed off**. The RTL is frozen at commit 2369f37 (plan, RTL freeze), and the
+layout flow takes it from synthesis through placement, clock trees, routing, a timing ECO on the
+routed database and the GDS merge in about seven minutes. Its whole sign-off passes every check
+but one: static IR drop on `VDD` reads 3.099% against 3%. That miss and one own target are listed
+in signoff/pending.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Final layout" is the layout of the frozen RTL that the flow of commit 573c2e6 builds (variant fp3
-of runs, Closure at the smaller outline): 483.1 x 241.7 um. No whole sign-off has run on it yet.
-"Previous layout" is the first routed layout of the frozen RTL (502.5 x 251.4 um, variant r9),
-whose whole sign-off is in runs, Sign-off of the final layout; its figures stand where the final
-layout has not been measured.
+"Whole sign-off" is `make signoff --record` from a clean checkout of commit ffd1492 (runs,
+Sign-off of the final layout); its layout is variant fp4 of runs, Closure at the smaller outline,
+byte for byte, 483.1 x 241.7 um.
 
 | target | limit | result | run |
 |---|---|---|---|
-| bit-exact deblocking and sums | every case | 12 of 12 testbench runs pass | CI run on 85afe36 |
-| throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | same |
-| sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | same |
-| window latency | 32 cycles | 29 on the previous layout's netlist, over three bench runs | make signoff, previous layout |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (the survivor, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | `signoff run --only mutants` on e652a7e |
-| coverage | 90% of lines and branches | 100% and 99.4% | same |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (92,087 cells in synthesis) | final layout; runs/synthesis.rst |
-| equivalence, synthesized netlist to RTL | proved | equivalent | CI run on 85afe36 |
-| equivalence, final netlist | proved | equivalent, in two proofs: the netlist the layout starts from against the RTL, then the final netlist against it with each clone paired to its source (one way, after one edge of each clock) | `make equivalence-final` on the final layout, 57 s |
-| setup and hold, SS/TT/FF, both modes | no negative slack | met on the final layout: setup +19.2 ps (func, SS), hold +4.5 ps (FF), shift setup +437 ps | `signoff run --only slack,electrical` on the final layout (runs/closure.rst) |
-| port registers near the mean arrival | 5% of the period or 30 ps | 22.8 ps at most; clock-pin slew 41.3 ps against 60 | sign-off of the previous layout |
-| stage balance, filter and sums | within 100 ps | final layout at placement: 84 ps (+22.4 to +106.2 ps); previous layout routed: 54 ps | runs/closure.rst; make signoff, previous layout |
-| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 16 loads, none reaches two copies | make signoff, previous layout |
-| SLVT share | 25% of cells | 8.5% | make signoff, previous layout |
-| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | CI run on d258f95 |
-| die area | at most 117,000 um2 | 116,737 um2 (483.084 x 241.650 um) | final layout |
-| starting utilization | 62% | 62.8% on the L at placement | final layout, runs/closure.rst |
-| static IR drop | 3% per rail | 2.03% (14.2 mV) on the previous layout; not run on the final one | sign-off of the previous layout |
-| routing | no overflow, no violation | router: 0 violations; global route 440 tracks over the stated reserves (open, signoff/pending) | final layout |
-| DRC and LVS | the kit's deck | final layout: DRC passes (no judged marker on 245 of 1,225 windows; one window draw only); LVS passed on the previous layout, not run on the final one | `signoff run --only drc` on the final layout; sign-off of the previous layout |
+| bit-exact deblocking and sums | every case | bench 16 of 16 items (RTL), gate-level simulation 24 of 24 (synthesized and final netlists) | whole sign-off |
+| throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | whole sign-off |
+| sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | whole sign-off |
+| window latency | 32 cycles | 29 on the final netlist, over two bench runs | whole sign-off, own checks |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
+| coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs/synthesis.rst |
+| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes; our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock) | whole sign-off; `make equivalence-final` in it and in CI |
+| setup and hold, SS/TT/FF, both modes | no negative slack | setup +25.5 ps (func SS), hold +9.6 ps (FF), shift setup +511.0 ps | whole sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 20.2 ps at most (sign-off), 23.8 ps at most (our own check) | whole sign-off |
+| clock slew at the clock pins | 60 ps | 41.9 ps | whole sign-off |
+| stage balance, filter and sums | within 100 ps | 56.6 ps (+21.5 to +78.1 ps) | whole sign-off, own checks |
+| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 15 loads, none reaches two copies | whole sign-off, own checks |
+| SLVT share | 25% of cells | 8.2% | whole sign-off, own checks |
+| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | whole sign-off, own checks; CI |
+| die area | at most 117,000 um2 | 116,737 um2 (483.084 x 241.650 um) | whole sign-off (goals) |
+| starting utilization | 62% | 62.8% on the L at placement | runs/closure.rst, fp4 |
+| static IR drop | 3% per rail | **VDD 3.099% (21.7 mV), over**; VSS 2.942% (open, signoff/pending) | whole sign-off |
+| power on the workload | none | 264.2 mW at TT, of which the macros' estimate is 169.1 mW | whole sign-off |
+| routing | no overflow, no violation | router: 0 violations; global route 374 tracks over the stated reserves at the L's inner corner (open, signoff/pending) | fp4 |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows (one draw); LVS: 0 shorts, 0 opens | whole sign-off |
 
-The whole sign-off of the previous layout ended SIGNOFF FAIL on DRC alone: 418 markers of one
-rule, the vertical width of M6, all on the power grid's via stacks (runs/signoff.rst has the
-report's lines and the diagnosis, runs/signoff.csv its figures). The stacks have since been cut
-to six rows of vias, and sign-off's DRC on the final layout finds no marker of any judged rule.
-The whole sign-off has not yet run on the final layout.
+The previous whole sign-off (502.5 x 251.4 um, commit 85afe36) failed DRC alone, on the grid's
+via stacks; the outline, the stacks, the extra strap pair at the notch and the reserves have
+changed since (runs/closure.rst, runs/signoff.rst).
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit ffd1492: the RTL frozen at 2369f37 and the final
+layout that `make signoff` builds from it, with the hand-off views of `make handoff`
+(doc/integration.rst). Later commits change only records, documents and an option that is off
+by default (`LAYOUT_CHANNEL_PAIRS`); a clean build of them gives the same layout. Its whole
+sign-off ended `SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir`, so the release
+is **not signed off**. What passed: function (bench, coverage, mutants, RTL and gate-level
+simulation, equivalence), crossings, constraints and exceptions, setup and hold in both modes at
+SS, TT and FF, electrical limits, clocks, placement, grid, routing, LVS, DRC on one window draw,
+power and the goals (die area, throughput, sum latency); and the project's own checks. What is
+open:
+
+- Static IR drop on `VDD` is 3.099% against 3%, at a large `core_clk` tree buffer in a macro
+  channel. Extra straps in the channels (`LAYOUT_CHANNEL_PAIRS=1`) brought `VDD` to 2.47% but
+  `VSS` to 3.02% at another tree buffer, so the grid at the tree's large buffers is the next fix.
+- Global routing leaves 374 tracks over the reserves it states per layer, at the L's inner
+  corner below the notch; the detailed router leaves no violation.
+- DRC ran on one draw of 245 of 1,225 windows; a second `--seed` draw has not run.
 
 ## Using it
 
@@ -68,12 +87,12 @@ they must catch, `signoff run --early` on the placed design, then clock trees, r
 and the GDS, the floorplan checks on the routed design with a fault of their own, equivalence
 of the final netlist, and `signoff run --only
 constrained,sdc,exceptions,macros,grid,routing,antenna,slack` on the routed design. Independent
-steps run side by side on pinned cores (scripts/ci.sh); CI took 43 minutes on d258f95. It ends
-with a line `N passed, N failed`.
+steps run side by side on pinned cores (scripts/ci.sh); CI took 46 minutes on 47e3d6e from a
+clean clone. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
 then the project's own checks on the same layout (below), and ends with the same kind of line.
-It took 90 minutes beside a CI run, and runs outside CI.
+It took 95 minutes on commit ffd1492, and runs outside CI.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
@@ -85,7 +104,7 @@ in both modes, and the clone and stage report. `make handoff-check` reads them b
 integrator would (LEF against the DEF, each model against the block's own port paths, both
 netlists linked), and `make handoff-check-fault` sees each check fail on damaged views
 (runs/handoff.rst). doc/integration.rst holds the integration notes. The views of the final
-layout are not signed off.
+layout are not signed off (static IR drop, above).
 
 ## Checks of our own
 
