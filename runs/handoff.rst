@@ -111,8 +111,11 @@ The integration notes say the same for the top.
 What was not checked
 --------------------
 
-* The GDS is copied as the flow wrote it. No check here reads it. DRC and LVS of the final GDS are
-  the sign-off's and have not run.
+* The GDS is copied as the flow wrote it. No check here reads it. The sign-off's DRC (one window
+  draw) and LVS passed in the whole sign-off of commit ffd1492 (runs, Sign-off of the final
+  layout) on a GDS of the same layout, rebuilt from a clean checkout: its DEF is the same byte
+  for byte, and the two GDS files differ only in the date fields of their library record and
+  296 structure records (a record-by-record comparison).
 * The LEF was read by the layout tool only. No other router or abstract reader has seen it.
 * The timing models hold the functional mode only. ``scan_en`` and ``scan_mode`` have no arc in
   them, because the functional SDC holds them at 0.
