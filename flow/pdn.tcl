@@ -22,8 +22,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 
 set notch_x [[odb::dbDoubleProperty_find [ord::get_db_block] notch_x] getValue]
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.168 -pitch 12.0 \
   -offset [expr {$notch_x - 1.6}] -number_of_straps 1
-# Channel pairs (channel_straps.tcl) join the grid after placement, when channel_pairs.tcl
-# builds it again.
+# Channel pairs (channel_straps.tcl, LAYOUT_CHANNEL_PAIRS=1) join the grid after placement, when
+# channel_pairs.tcl builds it again; with the floorplan they are none.
 source [file join [file dirname [info script]] channel_straps.tcl]
 foreach pair [channel_strap_pairs_now] {
   add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.168 -pitch 12.0 \

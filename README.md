@@ -54,7 +54,8 @@ changed since (runs/closure.rst, runs/signoff.rst).
 Release 1.0 is the design and flow of commit ffd1492: the RTL frozen at 2369f37 and the final
 layout that `make signoff` builds from it, with the hand-off views of `make handoff`
 (doc/integration.rst). Later commits change only records, documents and an option that is off
-by default (`LAYOUT_CHANNEL_PAIRS`); a clean build of them gives the same layout. Its whole
+by default (`LAYOUT_CHANNEL_PAIRS`); CI's clean build of commit 2fee318, which added that
+option, gave the same final DEF byte for byte. Its whole
 sign-off ended `SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir`, so the release
 is **not signed off**. What passed: function (bench, coverage, mutants, RTL and gate-level
 simulation, equivalence), crossings, constraints and exceptions, setup and hold in both modes at
