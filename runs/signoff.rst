@@ -77,7 +77,13 @@ stage spread (own)                      56.6 ps                       100 ps
 ======================================  ============================  ==============================
 
 The drop's cause and the attempts at it are in runs, Closure at the smaller outline (Static IR
-drop and the channel pairs). The miss is listed in signoff/pending.
+drop and the channel pairs). The miss is listed in signoff/pending. With that row,
+``signoff run --only ir`` on the same layout (variant fp4) gave the same figure and marked the
+check open::
+
+    OPEN  ir           1 of 2 items passed, 1279 s
+            fail drop/VDD: 3.099 % (at most 3), 21.7 mV at clkbuf_3_2_0_core_clk (388.908, 63.99) [open: ...]
+    SIGNOFF PARTIAL lanai_dbf (not signed off): 0 passed; open: ir; not run: ...
 
 Sign-off of the previous layout
 -------------------------------
