@@ -304,8 +304,8 @@ plan, section Implementation notes).
 Open items
 ----------
 
-* Static IR drop on ``VDD`` is 3.099% against 3% (signoff/pending). DRC passed on one draw of
-  245 of the die's 1,225 windows; no second draw has run.
+* Static IR drop on ``VDD`` is 3.099% against 3% (signoff/pending). DRC passed on two draws of
+  245 of the die's 1,225 windows each; the rest have not been judged.
 * Global routing leaves 374 tracks over its stated reserves at the L's inner corner, with no
   violation after detailed routing (signoff/pending).
 * The models hold the functional mode only. Shift-mode timing at the top must use the block's

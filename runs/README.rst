@@ -31,6 +31,7 @@ route fp4              ffd1492     GDS            +16.3     0         met   374 
 sign-off, fp4 layout   ffd1492     sign-off       +25.5     0         met   374        0    n/a        signoff.rst
 route fp5, trial       ffd1492+    sign-off IR    -6.2      0.31      met   381        n/a  n/a        closure.rst
 route fp6, trial       ffd1492+    sign-off IR    +23.6     0         met   332        n/a  n/a        closure.rst
+DRC fp4, seed 2        ffd1492     sign-off DRC   +25.5     0         met   374        0    n/a        signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -76,6 +76,13 @@ window latency (own, final netlist)     29 cycles                     32
 stage spread (own)                      56.6 ps                       100 ps
 ======================================  ============================  ==============================
 
+A second window draw, ``signoff run --only drc --seed 2`` on the same layout (variant fp4,
+1,005 s), passed as well::
+
+    PASS  drc          3 of 3 items passed, 1005 s
+            note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+            note: 109443 markers lie in 13 rules that stock blocks break too, and are not judged
+
 The drop's cause and the attempts at it are in runs, Closure at the smaller outline (Static IR
 drop and the channel pairs). The miss is listed in signoff/pending. With that row,
 ``signoff run --only ir`` on the same layout (variant fp4) gave the same figure and marked the

@@ -43,7 +43,7 @@ byte for byte, 483.1 x 241.7 um.
 | static IR drop | 3% per rail | **VDD 3.099% (21.7 mV), over**; VSS 2.942% (open, signoff/pending) | whole sign-off |
 | power on the workload | none | 264.2 mW at TT, of which the macros' estimate is 169.1 mW | whole sign-off |
 | routing | no overflow, no violation | router: 0 violations; global route 374 tracks over the stated reserves at the L's inner corner (open, signoff/pending) | fp4 |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows (one draw); LVS: 0 shorts, 0 opens | whole sign-off |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows, in each of two draws; LVS: 0 shorts, 0 opens | whole sign-off; `signoff run --only drc --seed 2` on fp4 |
 
 The previous whole sign-off (502.5 x 251.4 um, commit 85afe36) failed DRC alone, on the grid's
 via stacks; the outline, the stacks, the extra strap pair at the notch and the reserves have
@@ -59,7 +59,7 @@ option, gave the same final DEF byte for byte. Its whole
 sign-off ended `SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir`, so the release
 is **not signed off**. What passed: function (bench, coverage, mutants, RTL and gate-level
 simulation, equivalence), crossings, constraints and exceptions, setup and hold in both modes at
-SS, TT and FF, electrical limits, clocks, placement, grid, routing, LVS, DRC on one window draw,
+SS, TT and FF, electrical limits, clocks, placement, grid, routing, LVS, DRC on two window draws,
 power and the goals (die area, throughput, sum latency); and the project's own checks. What is
 open:
 
@@ -68,7 +68,8 @@ open:
   `VSS` to 3.02% at another tree buffer, so the grid at the tree's large buffers is the next fix.
 - Global routing leaves 374 tracks over the reserves it states per layer, at the L's inner
   corner below the notch; the detailed router leaves no violation.
-- DRC ran on one draw of 245 of 1,225 windows; a second `--seed` draw has not run.
+- DRC ran on two draws of 245 of the 1,225 windows each (the whole sign-off's, and `--seed 2`
+  on the same layout); both pass, and the other windows have not been judged.
 
 ## Using it
 
@@ -88,8 +89,8 @@ they must catch, `signoff run --early` on the placed design, then clock trees, r
 and the GDS, the floorplan checks on the routed design with a fault of their own, equivalence
 of the final netlist, and `signoff run --only
 constrained,sdc,exceptions,macros,grid,routing,antenna,slack` on the routed design. Independent
-steps run side by side on pinned cores (scripts/ci.sh); CI took 46 minutes on 47e3d6e from a
-clean clone. It ends with a line `N passed, N failed`.
+steps run side by side on pinned cores (scripts/ci.sh); CI took 46 minutes on 47e3d6e and 49 on
+2fee318 from a clean clone (14 passed, 0 failed each). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
 then the project's own checks on the same layout (below), and ends with the same kind of line.
