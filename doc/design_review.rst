@@ -89,7 +89,8 @@ throughput against 1,024 cycles.
 Findings after the first whole sign-off
 ---------------------------------------
 
-These came from the first routed layout of the frozen RTL and its whole sign-off. Rows marked
+These came from the first routed layout of the frozen RTL and its whole sign-off, and S-6 from
+the whole sign-off of the final layout. Rows marked
 open are listed in signoff/pending.
 
 ======  ========  ==========================================  ==========================================  ==============================
@@ -100,9 +101,9 @@ S-1     serious   The box was 126,319 um2 against the goal    The lower line pai
                   because the lower arm's pairs started at    arm; the area, counted at placement, sets   62.8%); the floorplan check
                   the notch and needed 201 of its 193 um.     the box.                                    in CI
 S-2     serious   418 markers of M6.W.2: the M5-to-M8 stacks  The stacks keep to six rows of cuts, whose  sign-off's DRC on the final
-                  under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout (runs, Closure at the
-                  0.934 um tall, over the 640 nm limit.                                                   smaller outline), one window
-                                                                                                          draw
+                  under the 0.96 um M8 straps made M6 pads    pads measure 0.454 um.                      layout in two window draws
+                  0.934 um tall, over the 640 nm limit.                                                   (runs, Sign-off of the final
+                                                                                                          layout)
 S-3     minor     The equivalence checker gave no answer on   Each clone is paired with its source from   ``make equivalence-final``
                   the final netlist: the clones made after    the clone report, and the proof lets one    in CI, and its fault target
                   placement have no partner by name.          edge of each clock pass before outputs
@@ -116,4 +117,9 @@ S-5     minor     Three scripts decided what a repeater is,   All three read Lib
                   by two name patterns and by Liberty, so     inverter functions.                         checks on d258f95; the clone
                   the clone step and the chain check could                                                step gives the same 1,104
                   miss a repeater that timing repair chose.                                               clones
+S-6     serious   Static IR drop on VDD read 3.099% against   None yet. Channel pairs (an option, off)    open: whole sign-off of the
+                  3% in the whole sign-off of the final       cured the one-sided rails but moved the     final layout (runs, Sign-off
+                  layout, at a large core_clk tree buffer on  worst drop to another tree buffer beside a  of the final layout); fp5 and
+                  channel rails fed from one side over        pair of the pitch (VSS 3.02%).              fp6 (runs, Closure at the
+                  11.4 um.                                                                                smaller outline)
 ======  ========  ==========================================  ==========================================  ==============================
