@@ -29,7 +29,7 @@ byte for byte, 483.1 x 241.7 um.
 | window latency | 32 cycles | 29 on the final netlist, over two bench runs | whole sign-off, own checks |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs/synthesis.rst |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs, First synthesis and the copy count |
 | equivalence, synthesized and final netlists | proved | sign-off's equiv check passes; our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock) | whole sign-off; `make equivalence-final` in it and in CI |
 | setup and hold, SS/TT/FF, both modes | no negative slack | setup +25.5 ps (func SS), hold +9.6 ps (FF), shift setup +511.0 ps | whole sign-off |
 | port registers near the mean arrival | 5% of the period or 30 ps | 20.2 ps at most (sign-off), 23.8 ps at most (our own check) | whole sign-off |
@@ -39,7 +39,7 @@ byte for byte, 483.1 x 241.7 um.
 | SLVT share | 25% of cells | 8.2% | whole sign-off, own checks |
 | outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | whole sign-off, own checks; CI |
 | die area | at most 117,000 um2 | 116,737 um2 (483.084 x 241.650 um) | whole sign-off (goals) |
-| starting utilization | 62% | 62.8% on the L at placement | runs/closure.rst, fp4 |
+| starting utilization | 62% | 62.8% on the L at placement | runs, Closure at the smaller outline, fp4 |
 | static IR drop | 3% per rail | **VDD 3.099% (21.7 mV), over**; VSS 2.942% (open, signoff/pending) | whole sign-off |
 | power on the workload | none | 264.2 mW at TT, of which the macros' estimate is 169.1 mW | whole sign-off |
 | routing | no overflow, no violation | router: 0 violations; global route 374 tracks over the stated reserves at the L's inner corner (open, signoff/pending) | fp4 |
@@ -47,16 +47,16 @@ byte for byte, 483.1 x 241.7 um.
 
 The previous whole sign-off (502.5 x 251.4 um, commit 85afe36) failed DRC alone, on the grid's
 via stacks; the outline, the stacks, the extra strap pair at the notch and the reserves have
-changed since (runs/closure.rst, runs/signoff.rst).
+changed since (runs, Closure at the smaller outline; runs, Sign-off of the previous layout).
 
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit ffd1492: the RTL frozen at 2369f37 and the final
 layout that `make signoff` builds from it, with the hand-off views of `make handoff`
-(doc/integration.rst). Later commits change only records, documents and an option that is off
+(the Lanai-DBF integration notes). Later commits change only records, documents and an option that is off
 by default (`LAYOUT_CHANNEL_PAIRS`); CI's clean build of commit 2fee318, which added that
-option, gave the same final DEF byte for byte. Its whole
-sign-off ended `SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir`, so the release
+option, gave the same final DEF byte for byte. The whole sign-off of ffd1492 ended
+`SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir`, so the release
 is **not signed off**. What passed: function (bench, coverage, mutants, RTL and gate-level
 simulation, equivalence), crossings, constraints and exceptions, setup and hold in both modes at
 SS, TT and FF, electrical limits, clocks, placement, grid, routing, LVS, DRC on two window draws,
