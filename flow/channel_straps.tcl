@@ -1,11 +1,13 @@
 # CHANNEL STRAPS
-# The core grid's M5 pairs stand on a 12 um pitch and stop at each macro's halo, so the rails of
-# a channel between macros can run up to 11 um from the macro's edge to the channel's first
-# pair, fed from that side alone. Over open logic no rail point lies more than 6 um from a
-# pair. This procedure lists one more pair at each channel edge whose first pair is farther
-# than that, 1 um inside the halo, and the stretch of the channel that the pair serves, unless
-# a signal pin on M5 lies within 1 um of it. pdn.tcl lays the pairs and pdn_straps.tcl cuts them
-# to that stretch, both only when channel_pairs.tcl builds the grid again after placement.
+# The core grid's M5 pairs stand on a 12 um pitch. In a channel between macros the rows, and so
+# the rails, stop 2 um short of each macro, and a pair that stands beyond a rail's end, between
+# it and the macro's halo, reaches no rail. So the rails of a channel can run up to 11 um from
+# their end to the channel's first pair that they meet, fed from that side alone. Over open
+# logic no rail point lies more than 6 um from a pair. This procedure lists one more pair at
+# each rail end of a channel whose first pair on the rails is farther than that, 1 um inside
+# the rails' end, and the stretch of the channel that the pair serves, unless a signal pin on
+# M5 lies within 1 um of it. pdn.tcl lays the pairs and pdn_straps.tcl cuts them to that
+# stretch, both only when channel_pairs.tcl builds the grid again after placement.
 #
 # Each entry: offset of the pair (as add_pdn_stripe takes it), its x span, and its y span, in um.
 
@@ -33,6 +35,12 @@ proc channel_strap_pairs { } {
     }
     set box [$inst getBBox]
     lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
   # Signal pins on M5, the pairs' layer: a pair keeps 1 um clear of them, or a pin could be
@@ -66,9 +74,34 @@ proc channel_strap_pairs { } {
     if { $end - $x1 < 2 * $::channel_halo + 4 * $::channel_inset } {
       continue
     }
-    set west [expr {$x1 + $::channel_halo}]
-    set east [expr {$end >= $die_x - 0.001 || $end == $notch_x ? $end : $end - $::channel_halo}]
-    # The grid's own pairs that stand whole inside the channel.
+    # The rails of the channel run from the west end of its rows to the east end.
+    set west ""
+    set east ""
+    foreach row $rows {
+      lassign $row r_x0 r_y0 r_x1 r_y1
+      if { $r_x0 >= $x1 - 0.001 && $r_x1 <= $end + 0.001 && $r_y0 < $y1 && $r_y1 > $y0 } {
+        if { $west eq "" } {
+          lassign $row west - east
+        }
+        set west [expr {min($west, $r_x0)}]
+        set east [expr {max($east, $r_x1)}]
+      }
+    }
+    if { $west eq "" } {
+      continue
+    }
+    # The channel's rows may run on past the macro's halo, up to the rows that cross the arm.
+    set rows_y0 $y0
+    set rows_y1 $y1
+    foreach row $rows {
+      lassign $row r_x0 r_y0 r_x1 r_y1
+      if { $r_x0 >= $west - 0.001 && $r_x1 <= $east + 0.001 } {
+        set rows_y0 [expr {min($rows_y0, $r_y0)}]
+        set rows_y1 [expr {max($rows_y1, $r_y1)}]
+      }
+    }
+    set open_end [expr {$end >= $die_x - 0.001 || $end == $notch_x}]
+    # The grid's own pairs that stand whole over the rails.
     set first ""
     set last ""
     set k [expr {int(ceil(($west + $::channel_pair_left - $::channel_offset) / $::channel_pitch))}]
@@ -88,8 +121,9 @@ proc channel_strap_pairs { } {
       set last $west
     }
     # A stretch that starts at the die's edge keeps the straps' own ends there.
-    set y_lo [expr {$y0 < $::channel_halo ? -1.0 : $y0 - $::channel_halo}]
-    set y_hi [expr {$y1 + $::channel_halo}]
+    # It reaches the channel's rows where they run past the macro's halo.
+    set y_lo [expr {$y0 < $::channel_halo ? -1.0 : min($y0 - $::channel_halo, $rows_y0)}]
+    set y_hi [expr {max($y1 + $::channel_halo, $rows_y1)}]
     if { $first - $west > $::channel_reach } {
       set o [expr {$west + $::channel_inset + $::channel_pair_left}]
       lappend pairs [list $o [expr {$o - $::channel_pair_left}] [expr {$o + $::channel_pair_right}] \
@@ -97,7 +131,7 @@ proc channel_strap_pairs { } {
     }
     # The east edge of a channel that ends at another macro; the die's edge and the notch have
     # their own pairs.
-    if { $east < $end && $east - $last > $::channel_reach } {
+    if { !$open_end && $east - $last > $::channel_reach } {
       set o [expr {$east - $::channel_inset - $::channel_pair_right}]
       lappend pairs [list $o [expr {$o - $::channel_pair_left}] [expr {$o + $::channel_pair_right}] \
         $y_lo $y_hi]
@@ -125,9 +159,14 @@ proc channel_strap_pairs { } {
 
 # The pairs to lay in this session: none while the floorplan's grid is built, all of them when
 # channel_pairs.tcl builds the grid again after placement.
+# pdn.tcl and pdn_straps.tcl both ask in one session, over the same macros, rows and pins, so
+# the list is found once.
 proc channel_strap_pairs_now { } {
   if { ![info exists ::channel_pairs_now] || !$::channel_pairs_now } {
     return {}
   }
-  return [channel_strap_pairs]
+  if { ![info exists ::channel_pairs_found] } {
+    set ::channel_pairs_found [channel_strap_pairs]
+  }
+  return $::channel_pairs_found
 }

@@ -90,10 +90,11 @@ export CLONE_INVERTER = INVx2_ASAP7_75t_L
 # at the clock pins (60 ps), taken at SS, and the skew limit keeps the port registers near the
 # mean arrival. The memory macros are sinks of the register tree like any flop, and the
 # constraints are read again once the tree stands.
-# LAYOUT_CHANNEL_PAIRS=1 first builds the grid again with the channel pairs
-# (flow/channel_pairs.tcl). It stays off: on the placement of the default flow it moved the
-# worst static drop from one channel's clock buffer to another's without bringing it under 3%
-# (runs, Closure at the smaller outline, fp6).
+# With LAYOUT_CHANNEL_PAIRS=1 (the default) the step first builds the grid again with the
+# channel pairs (flow/channel_pairs.tcl), which feed the channels' rails at their ends; without
+# them the static drop reached 3.1% at a tree buffer at a channel's rail end (runs, Closure at
+# the smaller outline, fp4 and fp7). LAYOUT_CHANNEL_PAIRS=0 leaves them out.
+export LAYOUT_CHANNEL_PAIRS ?= 1
 export PRE_CTS_TCL = $(LANAI_ROOT)/flow/$(if $(filter 1,$(LAYOUT_CHANNEL_PAIRS)),cts_channels.tcl,cts_prepare.tcl)
 export POST_CTS_TCL = $(LANAI_ROOT)/flow/cts_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25

@@ -63,16 +63,24 @@ puts "pdn: $clipped grid shapes clipped or removed at the notch"
 # line moves outwards past any rail stack that it would split, so every stack stays whole. The
 # core grid stops at each macro's halo, so a shape that lies over a macro and its halo belongs
 # to the macro grid, whose pairs can share the column, and is left alone.
-proc pair_shapes { block x_min x_max } {
+# The macros' boxes with their halo and a margin, in database units, found once per session.
+proc pair_macro_boxes { block } {
+  if { [info exists ::pair_macro_boxes] } {
+    return $::pair_macro_boxes
+  }
   set margin [pdn_microns 0.6]
-  set macros {}
+  set ::pair_macro_boxes {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       set box [$inst getBBox]
-      lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      lappend ::pair_macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
+  return $::pair_macro_boxes
+}
+proc pair_shapes { block x_min x_max } {
+  set macros [pair_macro_boxes $block]
   set shapes {}
   foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
@@ -133,7 +141,8 @@ proc keep_pair_stretch { block x_min x_max y_lo y_hi } {
       [expr {min($y_max, $y_hi)}] $shape
   }
   if { $changed == 0 } {
-    error "pdn: no shape of the pair from x [expr {$x_min / 1000.0}] to [expr {$x_max / 1000.0}] lies outside its stretch"
+    set dbu [$block getDbUnitsPerMicron]
+    error "pdn: no shape of the pair from x [expr {$x_min / double($dbu)}] to [expr {$x_max / double($dbu)}] um lies outside its stretch"
   }
   return $changed
 }
