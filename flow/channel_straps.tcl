@@ -20,6 +20,7 @@ set ::channel_offset 2.0
 set ::channel_halo 0.5
 set ::channel_reach 6.0
 set ::channel_inset 1.0
+set ::channel_row_reach 5.0
 
 proc channel_strap_pairs { } {
   set block [ord::get_db_block]
@@ -90,12 +91,14 @@ proc channel_strap_pairs { } {
     if { $west eq "" } {
       continue
     }
-    # The channel's rows may run on past the macro's halo, up to the rows that cross the arm.
+    # The channel's rows may run on a little past the macro, up to the rows that cross the arm;
+    # rows farther off in y belong to another channel.
     set rows_y0 $y0
     set rows_y1 $y1
     foreach row $rows {
       lassign $row r_x0 r_y0 r_x1 r_y1
-      if { $r_x0 >= $west - 0.001 && $r_x1 <= $east + 0.001 } {
+      if { $r_x0 >= $west - 0.001 && $r_x1 <= $east + 0.001 && $r_y0 < $y1 + $::channel_row_reach \
+        && $r_y1 > $y0 - $::channel_row_reach } {
         set rows_y0 [expr {min($rows_y0, $r_y0)}]
         set rows_y1 [expr {max($rows_y1, $r_y1)}]
       }
