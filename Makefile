@@ -66,10 +66,15 @@ netlist-checks-fault:
 signoff-function:
 	signoff run signoff/lanai_dbf.toml --only lock,design,bench,mutants,coverage --out build/signoff-function -j 4
 
-# The routed design's constraints, macros, grid, routes, antennas and slack, as CI runs them.
+# The routed design's macros, grid, routes, antennas and slack, as CI runs them.
 signoff-routed:
-	signoff run signoff/lanai_dbf.toml --only constrained,sdc,exceptions,macros,grid,routing,antenna,slack \
+	signoff run signoff/lanai_dbf.toml --only macros,grid,routing,antenna,slack \
 	  --out build/signoff-routed -j 4
+
+# The routed design's constraints and exceptions. Their audit of every path takes about 20
+# minutes at SS in each mode, so CI starts it as soon as the route stands, beside the rest.
+signoff-paths:
+	signoff run signoff/lanai_dbf.toml --only constrained,sdc,exceptions --out build/signoff-paths -j 2
 
 # FULL SIGN-OFF
 # Rebuilds the design from synthesis to GDS, runs the sign-off command in full and then the

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Each step is one test; the last line counts them. The layout runs on cores 7 to 14 with eight
 # threads; the function sign-off takes cores 0 to 3 beside it, and the netlist checks 4 to 6.
+# The routed design's two sign-off groups start as soon as the route stands, the path audit
+# (about 20 minutes) first, and run beside the routed checks.
 set -u
 cd "$(dirname "$0")/.."
 step_logs=build/ci
@@ -20,10 +22,10 @@ step layout-check-fault make layout-check-fault
 background early-placed taskset -c 4-6 make early-placed
 
 step route make layout-final LAYOUT_THREADS=$layout_threads
+background signoff-paths make signoff-paths
+background signoff-routed make signoff-routed
 step layout-check-routed make layout-check-routed
 step layout-check-routed-fault make layout-check-routed-fault
 step equivalence-final make equivalence-final
-join
-step signoff-routed taskset -c 0-14 make signoff-routed
 
 summary
