@@ -71,10 +71,11 @@ signoff-routed:
 	signoff run signoff/lanai_dbf.toml --only macros,grid,routing,antenna,slack \
 	  --out build/signoff-routed -j 4
 
-# The routed design's constraints and exceptions. Their audit of every path takes about 20
-# minutes at SS in each mode, so CI starts it as soon as the route stands, beside the rest.
+# The routed design's constraints and exceptions. Their audit of every path takes about 18
+# minutes at SS in each mode, so CI starts it as soon as the route stands, beside the rest; four
+# jobs let the two modes' audits run side by side (with two they ran one after the other).
 signoff-paths:
-	signoff run signoff/lanai_dbf.toml --only constrained,sdc,exceptions --out build/signoff-paths -j 2
+	signoff run signoff/lanai_dbf.toml --only constrained,sdc,exceptions --out build/signoff-paths -j 4
 
 # FULL SIGN-OFF
 # Rebuilds the design from synthesis to GDS, runs the sign-off command in full and then the
