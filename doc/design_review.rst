@@ -90,7 +90,7 @@ Findings after the first whole sign-off
 ---------------------------------------
 
 These came from the first routed layout of the frozen RTL and its whole sign-off, and S-6 from
-the whole sign-off of the final layout. Rows marked
+the whole sign-off of the layout before the last (commit ffd1492). Rows marked
 open are listed in signoff/pending.
 
 ======  ========  ==========================================  ==========================================  ==============================
@@ -108,18 +108,18 @@ S-3     minor     The equivalence checker gave no answer on   Each clone is pair
                   the final netlist: the clones made after    the clone report, and the proof lets one    in CI, and its fault target
                   placement have no partner by name.          edge of each clock pass before outputs
                                                               count.
-S-4     minor     Global routing ran 1,287 tracks over a      Reserves stated per layer (10% on M4 and    open: 374 tracks at the
+S-4     minor     Global routing ran 1,287 tracks over a      Reserves stated per layer (10% on M4 and    open: 366 tracks at the
                   25% reserve on every layer, mostly M6, M4   M6, which reach no cell pin); the extra     stated reserves (runs,
                   and M2.                                     strap pair runs from the notch's edge up    Closure at the smaller
-                                                              only. The rest lies at the L's inner        outline, fp4)
+                                                              only. The rest lies at the L's inner        outline, fp7)
                                                               corner.
 S-5     minor     Three scripts decided what a repeater is,   All three read Liberty's buffer and         CI's floorplan and chain
                   by two name patterns and by Liberty, so     inverter functions.                         checks on d258f95; the clone
                   the clone step and the chain check could                                                step gives the same 1,104
                   miss a repeater that timing repair chose.                                               clones
-S-6     serious   Static IR drop on VDD read 3.099% against   None yet. Channel pairs (an option, off)    open: whole sign-off of the
-                  3% in the whole sign-off of the final       cured the one-sided rails but moved the     final layout (runs, Sign-off
-                  layout, at a large core_clk tree buffer on  worst drop to another tree buffer beside a  of the final layout); fp5 and
-                  channel rails fed from one side over        pair of the pitch (VSS 3.02%).              fp6 (runs, Closure at the
-                  11.4 um.                                                                                smaller outline)
+S-6     serious   Static IR drop on VDD read 3.099% against   The channels' rows stop 2 um short of each  fp7 (runs, Closure at the
+                  3% in the whole sign-off of commit          macro, so a pitch pair beyond a rail's end  smaller outline): VDD 2.14%,
+                  ffd1492, at a large core_clk tree buffer    fed no rail. A pair now stands 1 um inside  VSS 1.73%; whole sign-off of
+                  on channel rails fed from one side over     each rail end without one within 6 um (5    the final layout (runs,
+                  11.4 um.                                    pairs, built after placement).              Sign-off of the final layout)
 ======  ========  ==========================================  ==========================================  ==============================

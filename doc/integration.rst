@@ -8,10 +8,9 @@ reference-cache macros. These notes give what the chip needs to place, connect a
 is seen at the ports is given in the Lanai-DBF interface, and these notes repeat it only where
 integration depends on it.
 
-Unless a line says otherwise, figures come from ``make handoff`` on the final layout (variant fp4)
-at commit ffd1492 (runs, Hand-off views), and figures of the sign-off from its whole run on the
-same commit and layout (runs, Sign-off of the final layout). That run ended SIGNOFF FAIL on static
-IR drop alone (below, Supplies), so the block and these views are not signed off.
+Unless a line says otherwise, figures come from ``make handoff`` on the final layout, built by
+a clean checkout of commit 162b005 (runs, Hand-off views), and figures of the sign-off from its
+whole run on the same build (runs, Sign-off of the final layout), which ended SIGNOFF PASS.
 
 Views
 -----
@@ -102,22 +101,21 @@ The specification allows 3% of static drop on each rail inside the block. The dr
 grid comes on top of it.
 
 Static drop inside the block, from the whole sign-off of the final layout (ideal supplies on
-the M9 pin shapes, power from the workload run at TT, 264.2 mW of which the macros' estimate is
+the M9 pin shapes, power from the workload run at TT, 264.0 mW of which the macros' estimate is
 169.1 mW):
 
 ======  ==================  ====================================================
 rail    worst drop          where
 ======  ==================  ====================================================
-VDD     3.099% (21.7 mV)    ``clkbuf_3_2_0_core_clk`` at (388.9, 64.0) um, over the limit
-VSS     2.942% (20.6 mV)    the same buffer
+VDD     2.140% (15.0 mV)    ``clkbuf_leaf_23_core_clk`` at (57.7, 89.4) um
+VSS     1.730% (12.1 mV)    ``clkbuf_4_7__f_core_clk`` at (137.5, 88.0) um
 ======  ==================  ====================================================
 
-The worst drop sits at a large buffer of the ``core_clk`` tree in the channel between the last
-two line macros of the lower arm, whose rails are fed from one side. Both rails carry the same
-current, so the power by rail is the block's 264.2 mW on each. The ``VDD`` figure is over the
-specification's 3% and open (signoff/pending); until it is closed the top's drop budget must
-allow for the block's 3.1%. The previous layout (502.5 x 251.4 um)
-read 2.03% (14.2 mV) (runs, Sign-off of the previous layout), on a grid that has changed since.
+Both worst points are ``core_clk`` tree buffers on the lowest rows of the logic band in the
+west arm, above the south arm's macros. Both rails carry the same current, so the power by rail
+is the block's 264.0 mW on each. The top's drop budget must allow for the block's 2.2% on
+``VDD``. The layout before the last read 3.099% on ``VDD`` at a tree buffer at the end of a
+channel's rails, which were fed from one side (runs, Closure at the smaller outline).
 
 Clocks
 ------
@@ -130,12 +128,12 @@ the top's registers that talk to the block should be clocked at the block's mean
 clock       corner  register arrival, ps       mean arrival    model's tree delay
                     (earliest to latest)       ps              min / max, ps
 ==========  ======  =========================  ==============  =====================
-core_clk    SS      379.8 to 433.4             404.3           359.0 / 426.3
-core_clk    TT      not timed                  not timed       261.7 / 309.7
-core_clk    FF      209.2 to 241.6             229.3           201.6 / 242.1
-fab_clk     SS      157.2 to 168.4             167.2           145.0 / 162.2
-fab_clk     TT      not timed                  not timed       106.0 / 117.5
-fab_clk     FF      85.9 to 93.0               91.1            82.7 / 91.1
+core_clk    SS      379.8 to 425.7             404.3           358.4 / 418.7
+core_clk    TT      not timed                  not timed       260.7 / 305.3
+core_clk    FF      208.3 to 239.9             229.5           200.8 / 240.4
+fab_clk     SS      156.9 to 168.8             166.9           144.7 / 162.5
+fab_clk     TT      not timed                  not timed       105.8 / 117.7
+fab_clk     FF      85.7 to 92.7               91.0            82.5 / 91.0
 ==========  ======  =========================  ==============  =====================
 
 The arrivals come from our own routed reports (``make signoff-reports``) and the mean from the
@@ -167,13 +165,13 @@ Port budgets, from the SDC, with the latest data arrival they allow at the block
 ports                                           dir   clock      budget  latest at   latest at
                                                                  ps      SS, ps      FF, ps
 ==============================================  ====  =========  ======  ==========  ==========
-``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     684.3       509.3
-``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     812.3       637.3
-``scan_out[0]`` to ``[14]``                     out   core_clk   280     812.3       637.3
-``dbk_*``                                       out   core_clk   320     772.3       597.3
-``sse_*``                                       out   core_clk   390     702.3       527.3
-``ahb_*``                                       in    fab_clk    1,250   1,417.2     1,341.1
-``ahb_*``                                       out   fab_clk    1,250   1,396.2     1,320.1
+``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     684.3       509.5
+``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     812.3       637.5
+``scan_out[0]`` to ``[14]``                     out   core_clk   280     812.3       637.5
+``dbk_*``                                       out   core_clk   320     772.3       597.5
+``sse_*``                                       out   core_clk   390     702.3       527.5
+``ahb_*``                                       in    fab_clk    1,250   1,416.9     1,341.0
+``ahb_*``                                       out   fab_clk    1,250   1,395.9     1,320.0
 ==============================================  ====  =========  ======  ==========  ==========
 
 An input budget is the time after the clock edge, counted at the block's mean arrival, by which
@@ -185,10 +183,10 @@ from the edge at the block's clock pin. ``scan_in[15]`` and ``scan_out[15]`` bel
 0 ps. In shift mode every budget is 3,000 ps on a 10 ns clock.
 
 The final layout met every group in our own timing runs (runs, Hand-off views). The narrowest
-margins there were +19.2 ps of setup at SS on an output port and +10.2 ps of hold at FF inside
-the core. The sign-off's slack check on the same layout passed with +25.5 ps of setup at SS and
-+9.6 ps of hold at FF, the latter into a tile macro's write data (runs, Closure at the smaller
-outline). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
+margins there were +13.6 ps of setup at SS and +5.1 ps of hold at FF, both inside the core. The
+sign-off's slack check on the same layout passed with +18.6 ps of setup at SS and +2.0 ps of
+hold at FF, the latter into a line macro's write data, whose hold comes from the macro's
+typical-only view (runs, Sign-off of the final layout). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
 so the top should time hold into and out of the block flat at FF at least once.
 
 The registers behind the ports sit close to the mean arrival, so the budgets hold for each of
@@ -197,14 +195,14 @@ them (our own routed reports, ``make signoff-reports``, limit 30 ps):
 ==========  ======  =================  ==========================  ======================
 clock       corner  port registers     arrival min / mean / max    farthest from the mean
 ==========  ======  =================  ==========================  ======================
-core_clk    SS      1,004              380.5 / 397.4 / 410.3 ps    23.8 ps
-core_clk    FF      1,004              209.9 / 226.3 / 238.3 ps    19.4 ps
-fab_clk     SS      85                 165.2 / 167.6 / 168.4 ps    2.0 ps
-fab_clk     FF      85                 88.5 / 91.2 / 92.8 ps       2.7 ps
+core_clk    SS      1,004              381.0 / 397.1 / 410.7 ps    23.3 ps
+core_clk    FF      1,004              209.2 / 226.3 / 238.1 ps    20.3 ps
+fab_clk     SS      85                 164.5 / 167.4 / 168.8 ps    2.4 ps
+fab_clk     FF      85                 88.5 / 91.1 / 92.5 ps       2.5 ps
 ==========  ======  =================  ==========================  ======================
 
-The sign-off measured at most 41.9 ps of slew at the clock pins (TT, limit 60 ps), and its own
-port-register check at most 20.2 ps from the mean arrival (``core_clk`` at FF, against 35.45 ps).
+The sign-off measured at most 43.4 ps of slew at the clock pins (TT, limit 60 ps), and its own
+port-register check at most 21.8 ps from the mean arrival (``core_clk`` at FF, against 35.45 ps).
 
 Resets
 ------
@@ -290,23 +288,23 @@ late) and 10% added to its setup checks. Everything that the macros set is there
 estimate:
 
 * the paths from macro outputs into their read registers and from the write registers into
-  the macros, and the models' minimum period of ``core_clk`` (687.5 ps at SS) where these
+  the macros, and the models' minimum period of ``core_clk`` (695.4 ps at SS) where these
   paths set it;
 * hold into the macros at FF, where the sign-off found the block's least hold slack;
 * the macros' share of power and of IR drop (6.0 mW for a line macro and 3.0 mW for a tile macro,
   as estimated in the specification's limits);
 * the TT and FF models, inside which the macros keep their typical timing.
 
-No port path starts or ends at a macro, in a timing run of the final layout at SS. The macros'
+No port path starts or ends at a macro, in a timing run of the layout before the last (fp4) at
+SS; the final layout has the same placement and netlist up to the clock tree. The macros'
 outputs are registered inside the block, the line macros' through one 2-to-1 select (the Lanai-DBF
 plan, section Implementation notes).
 
 Open items
 ----------
 
-* Static IR drop on ``VDD`` is 3.099% against 3% (signoff/pending). DRC passed on two draws of
-  245 of the die's 1,225 windows each; the rest have not been judged.
-* Global routing leaves 374 tracks over its stated reserves at the L's inner corner, with no
+* DRC passed on two draws of 245 of the die's 1,225 windows each; the rest have not been judged.
+* Global routing leaves 366 tracks over its stated reserves at the L's inner corner, with no
   violation after detailed routing (signoff/pending).
 * The models hold the functional mode only. Shift-mode timing at the top must use the block's
   SDC and its own timing reports.

@@ -305,20 +305,20 @@ a channel:
   east part crosses. A trial that laid the whole pitch from that pair instead moved the
   overflow to every strap column and tripled it, so it was not kept (runs, Closure at the
   smaller outline).
-* Channel pairs (option, off): the core grid's pairs stop at each macro's halo, so the rails
-  of a channel between macros can run up to 11 um from the macro's edge to the channel's first
-  pair, fed from that side alone, where over open logic no rail point lies more than 6 um from
-  a pair. The whole sign-off of the final layout found 3.10% of static drop on ``VDD``
-  (21.7 mV, limit 3%) at a clock buffer on such a rail, 3 um from the macro in the channel
-  between the last two line macros. ``LAYOUT_CHANNEL_PAIRS=1`` adds a pair 1 um inside each
-  channel edge whose first pair lies more than 6 um inside, cut to the channel's height and
-  kept 1 um from signal pins on M5 (``flow/channel_straps.tcl``): 13 pairs, built into the
-  grid after placement (``flow/channel_pairs.tcl``), since laid with the floorplan's grid their
-  stacks moved the placement through the placer's routability estimate, and that layout missed
-  setup by 6 ps. On the default placement they took ``VDD`` to 2.47%, but ``VSS`` read 3.02% at
-  a clock buffer of the tree's fourth level 0.7 um from a pair of the pitch in an upper
-  channel, so the drop there is not a one-sided rail, and the option stays off
-  (runs, Closure at the smaller outline). The open item is in signoff/pending.
+* Channel pairs: in a channel between macros the rows, and so the rails, stop 2 um short of
+  each macro, and a pair of the pitch that stands between a rail's end and the macro's halo
+  crosses no rail and gets no rail stack. So a channel's rails could run up to 11 um from
+  their end to the first pair that feeds them, from that side alone, where over open logic no
+  rail point lies more than 6 um from a pair. An M1 and M2 rail of 18 nm is about 28 ohm per
+  um, so a tree buffer at such an end drops some 16 mV on its rail alone: the whole sign-off
+  of the earlier layout read 3.10% on ``VDD`` (limit 3%) at one. ``flow/channel_straps.tcl``
+  measures each channel from its rows and adds a pair 1 um inside each rail end whose first
+  pair over the rails lies more than 6 um away, over the channel rows' height and kept 1 um
+  from signal pins on M5: 5 pairs. They are built into the grid after placement
+  (``flow/channel_pairs.tcl``, ``LAYOUT_CHANNEL_PAIRS=1``, the default), since pairs laid with
+  the floorplan's grid moved the placement through the placer's routability estimate and that
+  layout missed setup by 6 ps. The drop went to 2.14% on ``VDD`` and 1.73% on ``VSS``
+  (runs, Closure at the smaller outline, fp7).
 * The global router's remaining overflow over its reserve lies at the L's inner corner, in the
   gcell columns from x 286 to 294 um between the macros and the notch: horizontal wires
   between the west arm and the south arm's east part turn there, and over the macros below

@@ -32,6 +32,9 @@ sign-off, fp4 layout   ffd1492     sign-off       +25.5     0         met   374 
 route fp5, trial       ffd1492+    sign-off IR    -6.2      0.31      met   381        n/a  n/a        closure.rst
 route fp6, trial       ffd1492+    sign-off IR    +23.6     0         met   332        n/a  n/a        closure.rst
 DRC fp4, seed 2        ffd1492     sign-off DRC   +25.5     0         met   374        0    n/a        signoff.rst
+route fp7              162b005     sign-off IR    +18.6     0         met   366        0    n/a        closure.rst
+sign-off, final        162b005     sign-off       +18.6     0         met   366        0    n/a        signoff.rst
+DRC final, seed 2      162b005     sign-off DRC   +18.6     0         met   366        0    n/a        signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

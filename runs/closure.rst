@@ -151,9 +151,64 @@ more than 6 um away, cut to the channel's height, and none within 1 um of a sign
       fail drop/VSS: 3.0157 % (at most 3), 21.1 mV at clkbuf_4_10__f_core_clk (145.206, 197.64)
 
   That buffer, of the tree's fourth level, stands in the upper channel between the third and
-  fourth line macros, 0.7 um from a pair of the grid's own pitch, so its drop is not that of a
-  one-sided rail. In fp4 the same 20 um square read 17.8 mV on VDD and 18.2 mV on VSS. The
-  channel pairs cure the one-sided rails but not the drop at the tree's large buffers, so they
-  stay off (``LAYOUT_CHANNEL_PAIRS``), the final layout stays fp4, and the miss stays listed.
-  Not tried yet, each for a reason read here: straps at a closer pitch in the channels and the
-  band, where the tree's upper levels stand; or keeping those buffers beside an M8 crossing.
+  fourth line macros, 0.7 um from a pair of the grid's own pitch. The record of this run first
+  read that as a drop other than a one-sided rail's; the next section shows that the pair
+  reached no rail. fp6 was not kept.
+
+The channels' rows and the pairs that reach no rail (variant fp7)
+-----------------------------------------------------------------
+
+Read in sign-off's own IR output of fp4 and fp6 (the solver's per-resistor current listing of
+each net) and in fp4's databases: in each channel between macros the rows, and so the M1 and
+M2 rails, stop 2 um short of each macro (rows from x 125.766 to 145.746 um in the upper channel
+between x 123.75 and 147.75, from 387.99 to 407.916 um in the lower one between 385.95 and
+409.95). A pair of the pitch that stands between a rail's end and the macro's halo crosses no
+rail, so pdngen puts no rail stack under it. In fp4 the pair at x 146 in the upper channel
+carried current only down from M8 and had no stack to any rail of the channel; the channel's
+rails were fed from x 134.4 alone, 11.3 um from their east end, where fp6's worst buffer stood
+(x 145.2). Channel pairs placed from the channel's edge (fp5, fp6) could stand beyond the rails
+as well: fp6's ``VSS`` straps at x 125.36 and 387.45 um had no rail stack either. Per-rail
+arithmetic agrees with the map: an M1 and M2 rail 18 nm wide is about 28 ohm per um, so a tree
+buffer of 43 uW (61 uA at 0.7 V) 9.5 um along a one-sided rail drops about 16 mV on the rail
+alone.
+
+``flow/channel_straps.tcl`` now measures each channel from its rows: a pitch pair counts only
+where it stands whole over the rails, and a pair is added 1 um inside each rail end whose first
+such pair is more than 6 um away, over the channel rows' height. That gives 5 pairs: both ends
+of the upper channel at x 126.8 and 144.1 um, both ends of the lower channel at 389.0 and
+406.3 um, and the west end of the ``dbk_`` pin gap at 245.2 um; no pin lies within 1 um of one.
+The channel pairs are built after placement as in fp6, and are now on by default. Run as fp7
+from fp4's placement (placed DEF byte for byte fp4's):
+
+======================================  ==========  ==========
+figure                                  fp4         fp7
+======================================  ==========  ==========
+first global route after the tree       205         217
+after the global-route repairs          374         366
+flow's final WNS at SS, ps              +16.3       +13.8
+router violations                       0           0
+sign-off setup, func SS, ps             +25.5       +18.6
+sign-off hold, FF, ps                   +9.6        +2.0
+sign-off setup, shift SS, ps            +511        +499
+stage spread, routed (own report), ps   56.6        68.6
+port registers, own report, ps          23.8        23.3
+floorplan check on the routed DEF       0 misses    0 misses
+static drop ``VDD``                     3.099%      2.140%
+static drop ``VSS``                     2.942%      1.730%
+======================================  ==========  ==========
+
+Sign-off's ``signoff run --only ir,slack,electrical -D variant=fp7`` passed slack (36 of 36) and
+electrical (13 of 13); IR passed both nets and failed only on the pending row, which it asked to
+remove::
+
+    drop/VDD 2.1401 % (at most 3), 15 mV at clkbuf_leaf_23_core_clk (57.726, 89.37)
+    drop/VSS 1.7304 % (at most 3), 12.1 mV at clkbuf_4_7__f_core_clk (137.538, 88.02)
+    fail pending/drop/VDD: nothing fails under the pending row lanai_dbf:ir:drop/VDD: remove the row
+
+Each of the five pairs now has a stack to every rail it crosses (159 each in the solver's
+listing). The worst points are now on the band's lowest rows over the south arm's macros in the
+west, 14 to 15 mV. The hold margin at FF fell from +9.6 to +2.0 ps, on a path from a window
+register to a line macro's write data (the macro's hold is the estimate that its timing view
+gives); it is met and was not worked on further. The row left signoff/pending, and fp7's
+flow is the default flow's: the whole sign-off of commit 162b005 built the same layout byte for
+byte from a clean checkout and ended SIGNOFF PASS (runs, Sign-off of the final layout).

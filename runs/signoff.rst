@@ -4,12 +4,106 @@ Sign-off
 Sign-off of the final layout
 ----------------------------
 
+From a clean clone of commit 162b005, ``make signoff SIGNOFF_ARGS=--record`` rebuilt the frozen
+RTL (commit 2369f37) from synthesis to GDS in the base variant (6_final.def byte for byte that
+of variant fp7, runs, Closure at the smaller outline, Static IR drop and the channel pairs), and
+``signoff run signoff/lanai_dbf.toml --record`` judged it in full, in both modes at SS, TT and
+FF; then the project's own checks ran on the same layout. Synthesis took 34 s, the layout
+344 s, the sign-off 4,820 s, the whole target 91 minutes, with nothing else running on the
+machine. Its figures are in runs/signoff.csv, and runs/layout.png is its routed picture.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  placement    4 of 4 items passed, 111 s
+   PASS  grid         7 of 7 items passed, 155 s
+   PASS  crossings    7 of 7 items passed, 310 s
+   PASS  lvs          7 of 7 items passed, 400 s
+   PASS  bench        16 of 16 items passed, 1088 s
+   PASS  macros       11 of 11 items passed, 1326 s
+   PASS  equiv        6 of 6 items passed, 1328 s
+   PASS  electrical   13 of 13 items passed, 1395 s
+   PASS  parasitics   3 of 3 items passed, 1398 s
+   PASS  slack        36 of 36 items passed, 1404 s
+   PASS  corners      11 of 11 items passed, 1404 s
+   PASS  coverage     3 of 3 items passed, 1494 s
+   PASS  power        4 of 4 items passed, 1842 s
+   PASS  ir           2 of 2 items passed, 2040 s
+           note: static, with ideal supplies: VDD over its 40 pin shapes on M9; VSS over its 41 pin shapes on M9
+   PASS  exceptions   3 of 3 items passed, 2576 s
+   PASS  constrained  19 of 19 items passed, 2576 s
+   PASS  clocks       16 of 16 items passed, 2577 s
+   PASS  sdc          21 of 21 items passed, 2577 s
+   PASS  routing      6 of 6 items passed, 2752 s
+   PASS  gatesim      24 of 24 items passed, 3031 s
+   PASS  rtl          7 of 7 items passed, 3402 s
+   PASS  mutants      2 of 2 items passed, 4315 s
+   PASS  drc          3 of 3 items passed, 4798 s
+           note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending list held one row, the global router's overflow (below); it names no check of the
+command, so nothing was judged under it. The own checks that followed all passed (the run's
+summary: 13 passed, 0 failed): four-state and its fault, scan shift and window latency on the
+final netlist and their faults, the routed reports and their faults, the floorplan check on the
+routed DEF and its fault, equivalence of the final netlist, and the picture.
+
+======================================  ============================  ==============================
+figure                                  result                        limit
+======================================  ============================  ==============================
+setup slack, func SS / TT / FF          +18.6 / +156.2 / +197.5 ps    0
+setup slack, shift SS                   +499.0 ps                     0
+hold slack, worst (FF, both modes)      +2.0 ps                       0
+clock slew at the clock pins            43.4 ps (TT)                  60 ps
+port registers from the mean arrival    21.8 ps at most (FF)          5% of the period (35.45 ps)
+static IR drop, VDD / VSS               2.140% / 1.730%               3%
+power on the workload (TT)              264.0 mW (macros 169.1)       none
+mutants                                 29 of 30, 19 of 20            85%, 70%
+coverage, lines / branches              100% / 99.37%                 90%
+DRC markers, judged rules               0 (245 of 1,225 windows)      0
+LVS (traced, no device extraction)      0 shorts, 0 opens             0
+die area                                116,737 um2                   117,000 um2
+window latency (own, final netlist)     29 cycles                     32
+stage spread (own)                      68.6 ps (+13.6 to +82.2)      100 ps
+port registers (own, SS)                23.3 ps at most               30 ps
+SLVT share (own)                        8.3%                          25%
+clones (own)                            1,104, at most 15 loads       24 loads, one copy
+======================================  ============================  ==============================
+
+The worst hold path runs from a window register into a line macro's write data at FF; its
+margin rests on the macro's typical-only timing view, as every path that touches a macro does.
+Static drop: ``VDD`` 15.0 mV at ``clkbuf_leaf_23_core_clk`` (57.7, 89.4) um and ``VSS``
+12.1 mV at ``clkbuf_4_7__f_core_clk`` (137.5, 88.0) um, both on the band's lowest rows in the
+west arm.
+
+A second window draw, ``signoff run --only drc --seed 2`` in the same clean clone on the same
+GDS (1,020 s), passed as well::
+
+    PASS  drc          3 of 3 items passed, 1020 s
+            note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+            note: 111154 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Sign-off of the fp4 layout
+--------------------------
+
 From a clean clone of commit ffd1492 with an empty HOME, ``make signoff SIGNOFF_ARGS=--record``
 rebuilt the frozen RTL (commit 2369f37) from synthesis to GDS in the base variant (6_final.def
 byte for byte that of variant fp4, runs, Closure at the smaller outline), and ``signoff run
 signoff/lanai_dbf.toml --record`` judged it in full, in both modes at SS, TT and FF, then the
 project's own checks ran on the same layout. Synthesis took 40 s, the layout 391 s, the sign-off
-5,018 s, with nothing else running on the machine during the sign-off step. Its figures are in runs/signoff.csv.
+5,018 s, with nothing else running on the machine during the sign-off step. Its figures were
+in runs/signoff.csv until the final layout's sign-off (above) replaced them; the fp4 figures
+stand here.
 
 .. code-block:: text
 
@@ -83,8 +177,9 @@ A second window draw, ``signoff run --only drc --seed 2`` on the same layout (va
             note: the deck ran on 245 of the die's 1225 windows; --seed draws others
             note: 109443 markers lie in 13 rules that stock blocks break too, and are not judged
 
-The drop's cause and the attempts at it are in runs, Closure at the smaller outline (Static IR
-drop and the channel pairs). The miss is listed in signoff/pending. With that row,
+The drop's cause and its fix are in runs, Closure at the smaller outline (Static IR drop and the
+channel pairs; The channels' rows and the pairs that reach no rail). The miss was listed in
+signoff/pending until the final layout passed. With that row,
 ``signoff run --only ir`` on the same layout (variant fp4) gave the same figure and marked the
 check open::
 

@@ -8,17 +8,18 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Routed layout: macros, logic band and the clock tree](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit 2369f37 (plan, RTL freeze), and the
-layout flow takes it from synthesis through placement, clock trees, routing, a timing ECO on the
-routed database and the GDS merge in about seven minutes. Its whole sign-off passes every check
-but one: static IR drop on `VDD` reads 3.099% against 3%. That miss and one own target are listed
-in signoff/pending.
+The block is **signed off**: `make signoff --record` from a clean checkout of commit 162b005
+ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same layout passed
+(runs, Sign-off of the final layout). The RTL is frozen at commit 2369f37 (plan, RTL freeze),
+and the layout flow takes it from synthesis through placement, clock trees, routing, a timing
+ECO on the routed database and the GDS merge in about six minutes. One own target is not met
+and is listed in signoff/pending: the global router's overflow over the reserves it states.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Whole sign-off" is `make signoff --record` from a clean checkout of commit ffd1492 (runs,
-Sign-off of the final layout); its layout is variant fp4 of runs, Closure at the smaller outline,
+"Whole sign-off" is `make signoff --record` from a clean checkout of commit 162b005 (runs,
+Sign-off of the final layout); its layout is variant fp7 of runs, Closure at the smaller outline,
 byte for byte, 483.1 x 241.7 um.
 
 | target | limit | result | run |
@@ -31,45 +32,43 @@ byte for byte, 483.1 x 241.7 um.
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs, First synthesis and the copy count |
 | equivalence, synthesized and final netlists | proved | sign-off's equiv check passes; our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock) | whole sign-off; `make equivalence-final` in it and in CI |
-| setup and hold, SS/TT/FF, both modes | no negative slack | setup +25.5 ps (func SS), hold +9.6 ps (FF), shift setup +511.0 ps | whole sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps | 20.2 ps at most (sign-off), 23.8 ps at most (our own check) | whole sign-off |
-| clock slew at the clock pins | 60 ps | 41.9 ps | whole sign-off |
-| stage balance, filter and sums | within 100 ps | 56.6 ps (+21.5 to +78.1 ps) | whole sign-off, own checks |
+| setup and hold, SS/TT/FF, both modes | no negative slack | setup +18.6 ps (func SS), hold +2.0 ps (FF), shift setup +499.0 ps | whole sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 21.8 ps at most (sign-off), 23.3 ps at most (our own check) | whole sign-off |
+| clock slew at the clock pins | 60 ps | 43.4 ps | whole sign-off |
+| stage balance, filter and sums | within 100 ps | 68.6 ps (+13.6 to +82.2 ps) | whole sign-off, own checks |
 | broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 15 loads, none reaches two copies | whole sign-off, own checks |
-| SLVT share | 25% of cells | 8.2% | whole sign-off, own checks |
+| SLVT share | 25% of cells | 8.3% | whole sign-off, own checks |
 | outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | whole sign-off, own checks; CI |
 | die area | at most 117,000 um2 | 116,737 um2 (483.084 x 241.650 um) | whole sign-off (goals) |
-| starting utilization | 62% | 62.8% on the L at placement | runs, Closure at the smaller outline, fp4 |
-| static IR drop | 3% per rail | **VDD 3.099% (21.7 mV), over**; VSS 2.942% (open, signoff/pending) | whole sign-off |
-| power on the workload | none | 264.2 mW at TT, of which the macros' estimate is 169.1 mW | whole sign-off |
-| routing | no overflow, no violation | router: 0 violations; global route 374 tracks over the stated reserves at the L's inner corner (open, signoff/pending) | fp4 |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows, in each of two draws; LVS: 0 shorts, 0 opens | whole sign-off; `signoff run --only drc --seed 2` on fp4 |
+| starting utilization | 62% | 62.8% on the L at placement | runs, Closure at the smaller outline, fp4 (fp7 has the same placement) |
+| static IR drop | 3% per rail | VDD 2.140% (15.0 mV), VSS 1.730% (12.1 mV) | whole sign-off |
+| power on the workload | none | 264.0 mW at TT, of which the macros' estimate is 169.1 mW | whole sign-off |
+| routing | no overflow, no violation | router: 0 violations; global route 366 tracks over the stated reserves at the L's inner corner (open, signoff/pending) | fp7 |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows, in each of two draws; LVS: 0 shorts, 0 opens | whole sign-off; `signoff run --only drc --seed 2` on the same build |
 
-The previous whole sign-off (502.5 x 251.4 um, commit 85afe36) failed DRC alone, on the grid's
-via stacks; the outline, the stacks, the extra strap pair at the notch and the reserves have
-changed since (runs, Closure at the smaller outline; runs, Sign-off of the previous layout).
+Two earlier whole sign-offs failed one check each: commit 85afe36 (502.5 x 251.4 um) DRC, on the
+grid's via stacks, and commit ffd1492 (the present outline) static IR drop, 3.099% on `VDD` at a
+tree buffer on channel rails that were fed from one side. The outline, the stacks, the strap
+pairs at the notch and in the channels, and the reserves have changed since (runs, Closure at
+the smaller outline; runs, Sign-off of the fp4 layout; runs, Sign-off of the previous layout).
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit ffd1492: the RTL frozen at 2369f37 and the final
+Release 1.0 is the design and flow of commit 162b005: the RTL frozen at 2369f37 and the final
 layout that `make signoff` builds from it, with the hand-off views of `make handoff`
-(the Lanai-DBF integration notes). Later commits change only records, documents and an option that is off
-by default (`LAYOUT_CHANNEL_PAIRS`); CI's clean build of commit 2fee318, which added that
-option, gave the same final DEF byte for byte. The whole sign-off of ffd1492 ended
-`SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: ir`, so the release
-is **not signed off**. What passed: function (bench, coverage, mutants, RTL and gate-level
-simulation, equivalence), crossings, constraints and exceptions, setup and hold in both modes at
-SS, TT and FF, electrical limits, clocks, placement, grid, routing, LVS, DRC on two window draws,
-power and the goals (die area, throughput, sum latency); and the project's own checks. What is
-open:
+(the Lanai-DBF integration notes). Its whole sign-off ended `SIGNOFF PASS lanai_dbf: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks
+passed on the same layout (13 passed, 0 failed). The commits after it change the channel-pair
+rule's row selection (the same five pairs on this floorplan), CI's order of steps, and records
+and documents; CI's clean build of the last of them gave the same final DEF byte for byte
+(runs/README.rst). What stays open, none of it judged by the sign-off:
 
-- Static IR drop on `VDD` is 3.099% against 3%, at a large `core_clk` tree buffer in a macro
-  channel. Extra straps in the channels (`LAYOUT_CHANNEL_PAIRS=1`) brought `VDD` to 2.47% but
-  `VSS` to 3.02% at another tree buffer, so the grid at the tree's large buffers is the next fix.
-- Global routing leaves 374 tracks over the reserves it states per layer, at the L's inner
-  corner below the notch; the detailed router leaves no violation.
+- Global routing leaves 366 tracks over the reserves it states per layer, at the L's inner
+  corner below the notch; the detailed router leaves no violation (signoff/pending).
 - DRC ran on two draws of 245 of the 1,225 windows each (the whole sign-off's, and `--seed 2`
-  on the same layout); both pass, and the other windows have not been judged.
+  on the same build); both pass, and the other windows have not been judged.
+- The least hold margin, +2.0 ps at FF, is into a line macro's write data and rests on the
+  macro's typical-only timing view.
 
 ## Using it
 
@@ -87,14 +86,17 @@ synthesis, the four-state reset simulation on the RTL and the netlist, equivalen
 with the RTL, the layout flow to placement with the floorplan and scan checks and a fault that
 they must catch, `signoff run --early` on the placed design, then clock trees, routing, the ECO
 and the GDS, the floorplan checks on the routed design with a fault of their own, equivalence
-of the final netlist, and `signoff run --only
-constrained,sdc,exceptions,macros,grid,routing,antenna,slack` on the routed design. Independent
-steps run side by side on pinned cores (scripts/ci.sh); CI took 46 minutes on 47e3d6e and 49 on
-2fee318 from a clean clone (14 passed, 0 failed each). It ends with a line `N passed, N failed`.
+of the final netlist, and two groups of the sign-off on the routed design, both started as soon
+as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
+takes about 20 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
+side by side (scripts/ci.sh). From a clean clone, CI took 60 minutes on 9ee309a (15 passed,
+0 failed), where the path audit ran its two modes in turn and a DRC draw and the hand-off ran
+on the same machine; before the split it took 44 to 49 minutes. It ends with a line
+`N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
 then the project's own checks on the same layout (below), and ends with the same kind of line.
-It took 95 minutes on commit ffd1492, and runs outside CI.
+It took 91 minutes on commit 162b005, and runs outside CI.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
@@ -105,8 +107,8 @@ corner in a session of its own), the SDC of each mode, timing reports by path gr
 in both modes, and the clone and stage report. `make handoff-check` reads them back as an
 integrator would (LEF against the DEF, each model against the block's own port paths, both
 netlists linked), and `make handoff-check-fault` sees each check fail on damaged views
-(runs/handoff.rst). doc/integration.rst holds the integration notes. The views of the final
-layout are not signed off (static IR drop, above).
+(runs/handoff.rst). doc/integration.rst holds the integration notes. The views were built
+from the signed-off build.
 
 ## Checks of our own
 
