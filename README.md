@@ -27,7 +27,7 @@ byte for byte, 483.1 x 241.7 um.
 | bit-exact deblocking and sums | every case | bench 16 of 16 items (RTL), gate-level simulation 24 of 24 (synthesized and final netlists) | whole sign-off |
 | throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | whole sign-off |
 | sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | whole sign-off |
-| window latency | 32 cycles | 29 on the final netlist, over two bench runs | whole sign-off, own checks |
+| window latency | 32 cycles | 29 on the final netlist, over three bench runs (workload, pictures, stalls) | whole sign-off, own checks |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs, First synthesis and the copy count |
@@ -60,8 +60,8 @@ layout that `make signoff` builds from it, with the hand-off views of `make hand
 not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks
 passed on the same layout (13 passed, 0 failed). The commits after it change the channel-pair
 rule's row selection (the same five pairs on this floorplan), CI's order of steps, and records
-and documents; CI's clean build of the last of them gave the same final DEF byte for byte
-(runs/README.rst). What stays open, none of it judged by the sign-off:
+and documents; CI's clean build of commit 926acf7 gave the signed-off final DEF byte for byte
+(compared by checksum). What stays open, none of it judged by the sign-off:
 
 - Global routing leaves 366 tracks over the reserves it states per layer, at the L's inner
   corner below the notch; the detailed router leaves no violation (signoff/pending).
@@ -89,10 +89,10 @@ and the GDS, the floorplan checks on the routed design with a fault of their own
 of the final netlist, and two groups of the sign-off on the routed design, both started as soon
 as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
 takes about 20 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
-side by side (scripts/ci.sh). From a clean clone, CI took 60 minutes on 9ee309a (15 passed,
-0 failed), where the path audit ran its two modes in turn and a DRC draw and the hand-off ran
-on the same machine; before the split it took 44 to 49 minutes. It ends with a line
-`N passed, N failed`.
+side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 35 minutes on
+926acf7 (15 passed, 0 failed; the path audit, 29 minutes from the route's end, sets its
+length), against 44 to 49 minutes before the routed sign-off was split in two groups. It ends
+with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
 then the project's own checks on the same layout (below), and ends with the same kind of line.
