@@ -22,6 +22,12 @@ set ::channel_reach 6.0
 set ::channel_inset 1.0
 set ::channel_row_reach 5.0
 
+# A database box as x0 y0 x1 y1 in um.
+proc channel_box_microns { box dbu } {
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
 proc channel_strap_pairs { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -34,15 +40,11 @@ proc channel_strap_pairs { } {
     if { ![[$inst getMaster] isBlock] } {
       continue
     }
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    lappend boxes [channel_box_microns [$inst getBBox] $dbu]
   }
   set rows {}
   foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    lappend rows [channel_box_microns [$row getBBox] $dbu]
   }
   # Signal pins on M5, the pairs' layer: a pair keeps 1 um clear of them, or a pin could be
   # shut in (the ``dbk_`` pins stand in the channel before the last line macros).
@@ -54,8 +56,7 @@ proc channel_strap_pairs { } {
     foreach bpin [$bterm getBPins] {
       foreach pin_box [$bpin getBoxes] {
         if { [[$pin_box getTechLayer] getName] eq "M5" } {
-          lappend pins [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}] \
-            [expr {[$pin_box xMax] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu)}] [$bterm getName]]
+          lappend pins [concat [channel_box_microns $pin_box $dbu] [list [$bterm getName]]]
         }
       }
     }
