@@ -33,16 +33,24 @@ set fab_outside [at_mean_arrival fab_clk]
 # CLOCK DOMAIN CROSSINGS
 # Signals cross between the domains only as levels through two-flop synchronizers (requests,
 # acknowledges, core ready and each domain's synchronized reset) and as held data that stays
-# still until the other side answers. Every path from a register of one clock to a register of
-# the other is bounded by one core_clk period of data delay, so the held data settles before the
-# synchronized level can take it, and has no hold check. Ports are left out because in shift
-# mode the reset pins are clocked inputs that reach both domains as ordinary port paths.
-set fab_registers [all_registers -clock fab_clk]
-set core_registers [all_registers -clock core_clk]
-set_max_delay 709 -ignore_clock_latency -from $fab_registers -to $core_registers
+# still until the other side answers. Every path from one clock to the other is bounded by one
+# core_clk period of data delay, so the held data settles before the synchronized level can
+# take it, and has no hold check. The bounds name the clocks, not their registers: synthesis
+# keeps the hold multiplexer of every register that an exception names, so a list of all
+# registers would leave no enable for a clock gate. The reset pins have no clock, so their
+# paths stay under their own bounds in each mode.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Asynchronous crossing into core_clk, no hold relation between the clocks.
-set_false_path -hold -from $fab_registers -to $core_registers
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Status and acknowledge into fab_clk, with the same bound as the other direction.
-set_max_delay 709 -ignore_clock_latency -from $core_registers -to $fab_registers
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Asynchronous crossing into fab_clk, no hold relation between the clocks.
-set_false_path -hold -from $core_registers -to $fab_registers
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# CLOCK GATE ENABLES
+# A clock gate is clocked one gate delay ahead of its registers, which ideal clocks do not show.
+# Until the tree is built, each gate's enable check carries that delay: an ICGx2 driving eight
+# register clock pins and their local wire (about 7 fF) takes 38 ps at SS.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_gating_check -setup 40
+}
