@@ -21,7 +21,7 @@ flow_source $platform/setRC.tcl
 
 # CELLS
 # The platform's own bars, plus DFFHQx4, which has no scan twin for the swap in layout. Scan
-# flops are swapped in by the layout flow, and clock gates come only from the RTL.
+# flops are swapped in by the layout flow.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_*}
 set_layout_estimate -figures {leak_price 0.3}
 
@@ -31,6 +31,13 @@ set_layout_estimate -figures {leak_price 0.3}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# CLOCK GATES
+# Every enable shared by 4 to 8 register bits gets an ICGx2, the cell of the RTL's own gates.
+# Fewer bits keep their multiplexers, and eight is what one ICGx2 drives within the clock slew
+# limit at SS with no tree behind it. An enable that misses the gate's setup with the margin of
+# the constraints keeps its multiplexer too.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 8
 
 # DESIGN
 read_rtl -top lanai_dbf {*}$rtl_files
@@ -60,6 +67,7 @@ synthesize -effort high -stages $stages_dir
 
 # REPORTS
 write_netlist -flat -paths $out_dir/lanai_dbf.v
+write_register_record -flat $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cells_by_module.txt
@@ -92,6 +100,32 @@ foreach unit [lsort [dict keys $counts]] {
 }
 puts $report [format "%-32s %8d %8d" total $total $slvt_total]
 puts $report [format "slvt share %.1f%%" [expr {100.0 * $slvt_total / $total}]]
+close $report
+
+# CLOCK GATES BY UNIT
+# Inferred gates and the register bits behind them, from the register record. A bit behind an
+# inferred gate inside a copy is also behind that copy's own gate.
+set gates [dict create]
+set gated_bits [dict create]
+set record [open $out_dir/registers.tsv]
+while {[gets $record line] >= 0} {
+    if {[regexp {behind the clock gate (\S+)\.(clockgate\$_[0-9]+)} $line -> unit gate]} {
+        dict set gates $unit $gate 1
+        dict incr gated_bits $unit
+    }
+}
+close $record
+set report [open $out_dir/clock_gates.txt w]
+puts $report [format "%-32s %8s %8s" unit gates bits]
+set gate_total 0
+set bit_total 0
+foreach unit [lsort [dict keys $gates]] {
+    set count [dict size [dict get $gates $unit]]
+    puts $report [format "%-32s %8d %8d" $unit $count [dict get $gated_bits $unit]]
+    incr gate_total $count
+    incr bit_total [dict get $gated_bits $unit]
+}
+puts $report [format "%-32s %8d %8d" total $gate_total $bit_total]
 close $report
 
 set slvt_limit 0.25
