@@ -61,6 +61,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis reads the functional constraints, where scan_en is 0, so the gates that it infers
+# come with SE on a tie cell. Every gate's SE goes to scan_en before the chains are stitched, so
+# that shift clocks every flop; the stitch step then buffers scan_en for all its loads.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if { $scan_en_net eq "NULL" } {
+  utl::error FLW 912 "scan: the port scan_en has no net"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net eq $scan_en_net } {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en_net
+  incr moved
+  # The tie cell goes with its last load.
+  if { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "scan: $moved clock gates' test enables moved to scan_en"
+
 # CONSTRAINTS AGAIN
 # The timer drops every exception that names a destroyed flop, which took the clock-crossing
 # bounds off 28,000 registers. The synthesis SDC names cells by path, so it binds to the new flops.
