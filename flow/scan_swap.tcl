@@ -69,11 +69,15 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 if { $scan_en_net eq "NULL" } {
   utl::error FLW 912 "scan: the port scan_en has no net"
 }
-set moved 0
+set gates {}
 foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
   }
+}
+set moved 0
+set old_nets [dict create]
+foreach inst $gates {
   set test_enable [$inst findITerm SE]
   set net [$test_enable getNet]
   if { $net eq $scan_en_net } {
@@ -82,8 +86,14 @@ foreach inst [$block getInsts] {
   $test_enable disconnect
   $test_enable connect $scan_en_net
   incr moved
-  # The tie cell goes with its last load.
-  if { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+  if { $net ne "NULL" } {
+    dict set old_nets $net 1
+  }
+}
+
+# A tie cell goes with its last load.
+foreach net [dict keys $old_nets] {
+  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     set driver [[lindex [$net getITerms] 0] getInst]
     if { [string match TIE* [[$driver getMaster] getName]] } {
       odb::dbInst_destroy $driver
