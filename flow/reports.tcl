@@ -51,6 +51,9 @@ foreach key [lsort -dictionary [dict keys $stages]] {
   puts $summary "${key}_wns_ps [expr {$worst eq "INF" ? "INF" : [format %.1f $worst]}]"
 }
 close $table
+lassign [gate_enables $block] count failing worst
+puts $summary "gate_enables $count"
+puts $summary "gate_enable_wns_ps [expr {$worst eq "INF" ? "INF" : [format %.1f $worst]}]"
 
 # AREA AND UTILIZATION ON THE L
 set dbu [$block getDbUnitsPerMicron]

@@ -206,9 +206,11 @@ foreach inst [$block getInsts] {
 
 # PIPELINE STAGES
 dict for {key value} [pipeline_stages $block] {
-  lassign $value count failing worst
-  puts $report "stage $key $count $failing [expr {$worst eq "INF" ? "INF" : [format %.1f $worst]}]"
+  lassign $value count failing worst gates
+  puts $report "stage $key $count $failing [expr {$worst eq "INF" ? "INF" : [format %.1f $worst]}] $gates"
 }
+lassign [gate_enables $block] count failing worst
+puts $report "gates $count $failing [expr {$worst eq "INF" ? "INF" : [format %.1f $worst]}]"
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # Each register's arrival is taken midway between its early and late latency of the rising edge,

@@ -60,10 +60,15 @@ def read_report(path):
                     raise ReportError(f"{path}:{index}: unparsed load group {field}")
                 groups[match.group(1)] = int(match.group(2))
             report["broadcast"][words[1]] = {"role": words[2], "direct": int(words[3]), "groups": groups}
-        elif kind == "stage" and len(words) == 5 and words[2].isdigit() and words[3].isdigit() \
-                and (re.fullmatch(number, words[4]) or words[4] == "INF"):
+        elif kind == "stage" and len(words) == 6 and words[2].isdigit() and words[3].isdigit() \
+                and (re.fullmatch(number, words[4]) or words[4] == "INF") and words[5].isdigit():
             report["stages"][words[1]] = {"registers": int(words[2]), "failing": int(words[3]),
-                                          "worst": None if words[4] == "INF" else float(words[4])}
+                                          "worst": None if words[4] == "INF" else float(words[4]),
+                                          "enables": int(words[5])}
+        elif kind == "gates" and len(words) == 4 and words[1].isdigit() and words[2].isdigit() \
+                and (re.fullmatch(number, words[3]) or words[3] == "INF"):
+            report["gates"] = {"count": int(words[1]), "failing": int(words[2]),
+                               "worst": None if words[3] == "INF" else float(words[3])}
         elif kind == "clock" and len(words) == 7 and words[3].isdigit() \
                 and all(re.fullmatch(number, word) for word in words[2:3] + words[4:]):
             report["clocks"][words[1]] = {"period": float(words[2]), "registers": int(words[3]),
@@ -155,7 +160,8 @@ def check_stages(check, report, limit):
         if stage in stages:
             entry = stages[stage]
             worst = "untimed" if entry["worst"] is None else f"{entry['worst']:+.1f} ps"
-            print(f"INFO  {stage}: {entry['registers']} registers, {entry['failing']} failing, worst {worst}")
+            print(f"INFO  {stage}: {entry['registers']} registers, {entry['enables']} gate enables, "
+                  f"{entry['failing']} failing, worst {worst}")
     if missing or extra or untimed:
         check.item("stage balance", False,
                    f"missing {missing}, not expected {extra}, untimed {untimed}")
@@ -165,6 +171,16 @@ def check_stages(check, report, limit):
     check.item("stage balance", spread <= limit,
                f"worst slacks from {min(worst):+.1f} to {max(worst):+.1f} ps, spread {spread:.1f} ps "
                f"against {limit:.0f} ps")
+
+
+def check_gates(check, report):
+    gates = report.get("gates")
+    if gates is None:
+        check.item("gate enables", False, "no gates line in the report")
+        return
+    worst = "untimed" if gates["worst"] is None else f"{gates['worst']:+.1f} ps"
+    check.item("gate enables", gates["count"] > 0 and gates["failing"] == 0 and gates["worst"] is not None,
+               f"{gates['count']} clock gates, {gates['failing']} enables failing setup, worst {worst}")
 
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS
@@ -246,6 +262,7 @@ def main():
     check_cells(check, slow, arguments.slvt_share)
     check_broadcast(check, slow, arguments.max_loads)
     check_stages(check, slow, arguments.stage_spread)
+    check_gates(check, slow)
     for corner in ("slow", "fast"):
         report = reports[corner]
         for reason in ("unreached", "unclocked"):
