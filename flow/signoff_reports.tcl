@@ -135,7 +135,7 @@ proc broadcast_leaves { net copy_pattern repeaters } {
       lappend leaves scan
     } elseif { [regexp $copy_pattern [string map {\\ {}} [$inst getName]] copy] } {
       lappend leaves copy[regsub -all {[^0-9]} $copy {}]
-    } elseif { [set owner [flat_cell_copy $inst $copy_pattern 4]] ne "" } {
+    } elseif { [set owner [flat_cell_copy $inst $copy_pattern 12]] ne "" } {
       lappend leaves $owner
     } else {
       lappend leaves shared
@@ -145,7 +145,8 @@ proc broadcast_leaves { net copy_pattern repeaters } {
 }
 
 # Cells that repair builds carry no module in their name. Such a cell belongs to a copy when
-# everything that it drives, followed up to depth cells on, lies in that one copy.
+# everything that it drives, followed up to depth cells on, lies in that one copy. Repair can
+# rebuild a sum's carry chain as a string of such cells, so the search goes 12 cells deep.
 proc flat_cell_copy { inst copy_pattern depth } {
   if { [string first . [$inst getName]] >= 0 || [[$inst getMaster] isSequential] || $depth == 0 } {
     return ""
