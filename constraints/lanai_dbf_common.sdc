@@ -1,5 +1,6 @@
 # UNCERTAINTY
-set_clock_uncertainty -setup 21 [all_clocks]
+set setup_uncertainty 21
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # DERATES
@@ -49,8 +50,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # CLOCK GATE ENABLES
 # A clock gate is clocked one gate delay ahead of its registers, which ideal clocks do not show.
-# Until the tree is built, each gate's enable check carries that delay: an ICGx2 driving eight
-# register clock pins and their local wire (about 7 fF) takes 38 ps at SS.
+# Until the tree is built, each enable check carries that delay: an ICGx2 driving eight register
+# clock pins and their local wire (about 7 fF) takes 38 ps at SS. Synthesis takes it as a gating
+# check margin for the gates that it infers. The layout's timer applies no such margin to a
+# library gate, so there the inferred gates' clock pins carry it as setup uncertainty.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_gating_check -setup 40
+    set gate_lead 40
+    set_clock_gating_check -setup $gate_lead
+    set inferred_gate_clocks [get_pins -quiet -hierarchical *clockgate*/CLK]
+    if {[llength $inferred_gate_clocks]} {
+        set_clock_uncertainty -setup [expr {$setup_uncertainty + $gate_lead}] $inferred_gate_clocks
+    }
 }
