@@ -376,10 +376,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2369f37: ``rtl/`` and the simulation models in ``tb/models`` stay as
-they are there, and later changes to the design go through an ECO on the frozen database. The
-last changes before the freeze came from the four-state reset run (the AHB data phase's reset
-count), from random-start runs (the schedule checks armed by the first reset) and from the
-sign-off's crossings check (each reset's scan bypass as one instantiated cell).
+they are there. The last changes before the freeze came from the four-state reset run (the AHB
+data phase's reset count), from random-start runs (the schedule checks armed by the first reset)
+and from the sign-off's crossings check (each reset's scan bypass as one instantiated cell).
+
+An ECO changes the frozen database of the release it is made for. Release 1.1 is not an ECO of
+release 1.0 but a new implementation of the same frozen RTL, with new synthesis settings that
+infer clock gates from the register enables and a new layout.
 
 The frozen floorplan's die is 483.084 um by 241.650 um (116,737 um2), with the north-east notch
 from x 289.872 um and y 132.840 um, which leaves 95,714 um2 for the L. The first floorplan of the
