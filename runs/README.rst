@@ -35,6 +35,7 @@ DRC fp4, seed 2        ffd1492     sign-off DRC   +25.5     0         met   374 
 route fp7              162b005     sign-off IR    +18.6     0         met   366        0    n/a        closure.rst
 sign-off, final        162b005     sign-off       +18.6     0         met   366        0    n/a        signoff.rst
 DRC final, seed 2      162b005     sign-off DRC   +18.6     0         met   366        0    n/a        signoff.rst
+release 1.0 rebuild    162b005     GDS            +13.8     0         met   366        0    n/a        signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

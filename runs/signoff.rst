@@ -93,6 +93,30 @@ GDS (1,020 s), passed as well::
             note: the deck ran on 245 of the die's 1225 windows; --seed draws others
             note: 111154 markers lie in 13 rules that stock blocks break too, and are not judged
 
+Rebuild of release 1.0
+----------------------
+
+We built release 1.0 again from a clean clone of the repository at commit 162b005, with an
+empty build folder, by the commands of Lanai-DBF, Building release 1.0. Synthesis sets its own
+thread count, so it was pinned to four cores with ``taskset``:
+
+.. code-block:: text
+
+   git checkout 162b005
+   taskset -c 11-14 make synth
+   make layout-final LAYOUT_THREADS=4
+
+Synthesis took 33 s and the layout 387 s, 7 minutes in all. The final DEF of the base variant
+has the checksum of the signed-off layout, so the layout comes out the same with four threads as
+with six in the sign-off and eight in CI. As in fp7, the global route left 366 tracks over the
+adjusted capacity and the router no violation, and the timing ECO ended at +13.8 ps setup and
++5.1 ps hold on its own extracted wires. The sign-off command did not run on this build.
+
+.. code-block:: text
+
+   route_eco: after wns 13.768310546875 hold 5.066459655761719
+   928ea0c3f0024032894620fb3f093a30df33eaa3  build/flow/results/asap7/lanai_dbf/base/6_final.def
+
 Sign-off of the fp4 layout
 --------------------------
 

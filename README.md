@@ -70,6 +70,24 @@ and documents; CI's clean build of commit 926acf7 gave the signed-off final DEF 
 - The least hold margin, +2.0 ps at FF, is into a line macro's write data and rests on the
   macro's typical-only timing view.
 
+### Building release 1.0
+
+Release 1.0 is built from its own commit in a clean clone. Synthesis must run before the
+layout, because `make layout-final` takes the netlist from build/synth without rebuilding it:
+
+    git clone REPOSITORY lanai-dbf
+    cd lanai-dbf
+    git checkout 162b005
+    make synth
+    make layout-final LAYOUT_THREADS=4
+
+The default variant is base, so the final DEF is
+build/flow/results/asap7/lanai_dbf/base/6_final.def. Its SHA-1 must be
+928ea0c3f0024032894620fb3f093a30df33eaa3, that of the signed-off layout.
+A rebuild from a clean clone gave that checksum in 7 minutes with four threads (runs, Rebuild
+of release 1.0). `make signoff SIGNOFF_ARGS=--record` at the same commit rebuilds the same
+layout and judges it in full.
+
 ## Using it
 
 Required tools, all installed on the build machine: `signoff` (the project's sign-off, the only
