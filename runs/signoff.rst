@@ -117,6 +117,43 @@ adjusted capacity and the router no violation, and the timing ECO ended at +13.8
    route_eco: after wns 13.768310546875 hold 5.066459655761719
    928ea0c3f0024032894620fb3f093a30df33eaa3  build/flow/results/asap7/lanai_dbf/base/6_final.def
 
+Equivalence of the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's rtl check on the final layout proved 25,701 of 27,001 registers' next states and
+left the rest to simulation. Its report reads:
+
+.. code-block:: text
+
+   25701 of 27001 registers' next states proved equal to the RTL
+   0 differences from the RTL in 64 random runs of 20000 cycles
+   not a full proof: 1300 of 84860 compare points rest on 20000 random cycles
+   (g_slot[0].u_copy.u_chroma.stage2_offset[0][10], g_slot[0].u_copy.u_chroma.stage2_offset[0][1],
+   g_slot[0].u_copy.u_chroma.stage2_offset[0][2] and 1297 more)
+
+The note names three points. The synthesized netlist holds 22 flops of slot 0's chroma stage-2
+offsets (two lines of 11 bits), so most of the 1,300 points are registers that the note does
+not name.
+
+To see whether our own two-step proof covers these registers, we ran ``make equivalence`` and
+``make equivalence-final`` in the same clone on the rebuild. Both ended equivalent:
+
+==============================  ===================  ===========================================  ======
+proof                           reference            compare points, all compared, no difference  wall
+==============================  ===================  ===========================================  ======
+equivalence                     RTL                  4,309: 231 outputs, 4,060 macro pins, 18      27 s
+                                                     register inputs; registers free
+equivalence-final, RTL step     RTL                  the same 4,309, registers free               26 s
+equivalence-final, layout step  synthesized netlist  55,691; 26,801 flops paired, 1,104 clones    9 s
+                                                     with their sources and the rest by name
+==============================  ===================  ===========================================  ======
+
+The RTL step leaves the registers unpaired and its report names none of the 18 register inputs that
+it compares, so it does not show the offset registers among its proved points. The layout step pairs
+each of them with the synthesized netlist's flop of the same name and proves every pair (Tools,
+Equivalence of the release 1.0 rebuild), which ties the final netlist to the synthesized one but not
+to the RTL. Neither report therefore shows these registers proved against the RTL.
+
 Sign-off of the fp4 layout
 --------------------------
 

@@ -31,7 +31,7 @@ byte for byte, 483.1 x 241.7 um.
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs, First synthesis and the copy count |
-| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes; our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock) | whole sign-off; `make equivalence-final` in it and in CI |
+| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,701 of 27,001 registers' next states and rests 1,300 of 84,860 compare points on 64 random runs of 20,000 cycles with no difference, not on a proof (it names three, slot 0's chroma stage-2 offsets `g_slot[0].u_copy.u_chroma.stage2_offset`, and 1,297 more). Our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock). Its reports do not show those registers proved against the RTL, because the step against the RTL compares only outputs, macro pins and 18 unnamed register inputs, with the registers free, and the second step pairs the offset registers with those of the synthesized netlist | whole sign-off; `make equivalence-final` in it and in CI; `make equivalence` and `make equivalence-final` on the release 1.0 rebuild (runs, Equivalence of the rebuild) |
 | setup and hold, SS/TT/FF, both modes | no negative slack | setup +18.6 ps (func SS), hold +2.0 ps (FF), shift setup +499.0 ps | whole sign-off |
 | port registers near the mean arrival | 5% of the period or 30 ps | 21.8 ps at most (sign-off), 23.3 ps at most (our own check) | whole sign-off |
 | clock slew at the clock pins | 60 ps | 43.4 ps | whole sign-off |
