@@ -79,7 +79,7 @@ signoff-paths:
 
 # FULL SIGN-OFF
 # Rebuilds the design from synthesis to GDS, runs the sign-off command in full and then the
-# project's own checks on the same layout. SIGNOFF_ARGS may add --record.
+# project's own checks and the hand-off views on the same layout. SIGNOFF_ARGS may add --record.
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 

@@ -19,7 +19,15 @@ if [ ${#failures[@]} -eq 0 ]; then
   step layout-check-routed make layout-check-routed
   step layout-check-routed-fault make layout-check-routed-fault
   step equivalence-final make equivalence-final
+  step equivalence-final-fault make equivalence-final-fault
+  step handoff make handoff
+  step handoff-check make handoff-check
   step picture make layout-picture-routed
 fi
+
+# RTL CHECKS
+# These read only the RTL, so they run whether or not the layout was built.
+step formal-copy-reset make formal-copy-reset
+step fetch-tags make fetch-tags
 
 summary

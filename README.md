@@ -112,9 +112,17 @@ side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 35 
 length), against 44 to 49 minutes before the routed sign-off was split in two groups. It ends
 with a line `N passed, N failed`.
 
-`make signoff` rebuilds the design from synthesis to GDS, runs the sign-off command in full and
-then the project's own checks on the same layout (below), and ends with the same kind of line.
-It took 91 minutes on commit 162b005, and runs outside CI.
+`make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
+which must have the machine to itself. Then, one after the other on the same layout, it runs the
+project's own checks (below), the equivalence proof of the final netlist and its faults
+(`make equivalence-final`, `make equivalence-final-fault`), and builds the hand-off views and
+reads them back (`make handoff`, `make handoff-check`). Last come the proof of the beat queue's
+reset mutant (`make formal-copy-reset`) and the fetch tag check (`make fetch-tags`), which read
+only the RTL and run even when the layout was not built. It ends with the same kind of line and
+runs outside CI. It took 91 minutes on commit 162b005, before the fault run, the hand-off and
+the two RTL checks were added. On the release 1.0 layout, with other jobs sharing the machine,
+the fault run took 471 s, the hand-off 108 s and its checks 2 s, the reset proof 15 s and the
+fetch tag check 79 s, about 11 minutes more.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
