@@ -22,6 +22,7 @@ if [ ${#failures[@]} -eq 0 ]; then
   step equivalence-final-fault make equivalence-final-fault
   step handoff make handoff
   step handoff-check make handoff-check
+  step handoff-check-fault make handoff-check-fault
   step picture make layout-picture-routed
 fi
 
