@@ -28,7 +28,7 @@ LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
 .PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
   early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault \
-  layout-picture-routed
+  layout-picture-routed gated-hold
 
 place: layout-place layout-reports layout-picture layout-map layout-check
 
@@ -133,6 +133,29 @@ signoff-reports-fault:
 	head -n 100 $(REPORTS_DIR)/fast.txt > $(REPORTS_DIR)/fault/cut.txt
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/slow.txt \
 	  --fast $(REPORTS_DIR)/fault/cut.txt | grep '^FAIL  fast report'
+
+# SHIFT HOLD BEHIND CLOCK GATES
+# Hold at FF on the scan inputs of the flops behind inferred clock gates: in the layout tool on
+# its database, under the flow's and the shift constraints, and in the open timer on the final
+# netlist under the shift constraints, which it cannot read together with the flow's.
+GATED_HOLD_DIR ?= $(LAYOUT_REPORTS)/gated_hold
+GATED_HOLD_RUN = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) REPORTS_SPEF=$(REPORTS_SPEF)
+
+gated-hold:
+	mkdir -p $(GATED_HOLD_DIR)
+	for mode in flow shift; do \
+	  $(GATED_HOLD_RUN) REPORTS_DESIGN=$(REPORTS_DATABASE) REPORTS_OUT=$(GATED_HOLD_DIR)/$$mode.txt \
+	    REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_$$mode.sdc \
+	    taskset -c $(LAYOUT_CPUS) $(LAYOUT_ROOT)/tools/layout -threads $(LAYOUT_THREADS) \
+	    -exit $(LAYOUT_ROOT)/flow/gated_hold.tcl \
+	    > $(GATED_HOLD_DIR)/$$mode.log 2>&1 || exit 1; \
+	done
+	$(GATED_HOLD_RUN) REPORTS_DESIGN=$(LAYOUT_RESULTS)/6_final.v REPORTS_OUT=$(GATED_HOLD_DIR)/open_shift.txt \
+	  REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_shift.sdc \
+	  taskset -c $(LAYOUT_CPUS) sta -no_splash -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/gated_hold.tcl \
+	  > $(GATED_HOLD_DIR)/open_shift.log 2>&1
+	grep -H '^scan_inputs\|^timed\|^untimed\|^failing\|^worst_hold' $(GATED_HOLD_DIR)/flow.txt \
+	  $(GATED_HOLD_DIR)/shift.txt $(GATED_HOLD_DIR)/open_shift.txt
 
 # SIGN-OFF OF THE PLACED DESIGN
 # signoff takes a DEF for --early, which reports.tcl writes next to the database.
