@@ -36,6 +36,7 @@ route fp7              162b005     sign-off IR    +18.6     0         met   366 
 sign-off, final        162b005     sign-off       +18.6     0         met   366        0    n/a        signoff.rst
 DRC final, seed 2      162b005     sign-off DRC   +18.6     0         met   366        0    n/a        signoff.rst
 release 1.0 rebuild    162b005     GDS            +13.8     0         met   366        0    n/a        signoff.rst
+route scan, gated      fa16b6e     GDS            +5.7      0         met   19         0    n/a        scan-gates.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
