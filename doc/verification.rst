@@ -271,12 +271,28 @@ the committed flow) with its own list, all 16 chains pass with the listed length
 ``fab_clk``, and the window latency is again 29 cycles at worst.
 
 After the shift, one capture cycle follows: ``scan_en`` falls, both clocks give one edge, and
-every chain is shifted out for 1,704 cycles. ``tb/netlist_checks.py capture`` picks the listed
-flops whose captured value follows from the netlist: those whose D input is the QN of a listed flop,
-a tie cell or an input that the testbench holds, through buffers and inverters alone, and whose
-clock comes from its port through the clock tree without a clock gate and with an even number of
-inversions. Their predicted QN after the edge is compared with the shifted-out bit. Every unloaded
-bit must also equal the flop as read in place right after the capture, whatever its value.
+every chain is shifted out for 1,704 cycles. ``tb/netlist_checks.py capture`` rebuilds, for every
+listed flop whose clock comes from its port with an even number of inversions, the logic of its D
+input and of the ENA of each clock gate on its clock path. The logic runs back to the QN of listed
+flops, tie cells and the inputs that the testbench holds, and each cell's function is taken from
+the kit's Liberty. A register clone counts as the listed flop whose scan input and clock it
+shares. The testbench evaluates that logic on the shifted-in state just before the edge. A flop
+whose gates all have ENA at 1 must capture the inverse of D on QN, and a flop behind a gate with
+ENA at 0 must keep its shifted-in value. Flops whose cone reaches anything else (a macro output,
+a plain flop or a clock) are left out and counted by reason. Every unloaded bit must also equal
+the flop as read in place right after the capture, whatever its value.
+
+Before the scan run, ``tb/netlist_checks.py gates`` follows the SE pin of every clock gate back
+to the port. It must end at ``scan_en`` through buffers and inverters, with an even number of
+inverters, because repair rebuffers the ``scan_en`` tree with inverter pairs.
+
+On the routed netlist of the gated layout of release 1.1 (runs, Scan with inferred clock gates),
+all 1,147 gates passed the gate check, all 16 chains shifted, and 23,229 of the 25,689 listed
+flops were predicted at capture: 19,700 behind clock gates (583 clocked, 19,117 held) and 3,529
+without one. All came true. The 2,460 left out are 2,458 with a memory macro output before D and
+2 fed by the reset synchronizers' first stages. The fault with D tied low now takes the first 32
+predicted flops without a gate whose D is not constant, and it failed with 16 flops wrong in
+chain 0 and no shift failure. The figures of release 1.0 follow.
 
 On the final netlist (``make netlist-checks`` on the base layout's database) 896 of the 25,689
 listed flops were predicted: 848 from a listed flop and 48 from a tie or a held input. All 896
@@ -286,10 +302,10 @@ and 8,777 have logic before D. ``make netlist-checks-fault`` now has a seventh f
 copy of the netlist with D tied low on the first 32 predicted flops, which failed with 19 flops
 wrong in chains 0 to 2 and no shift failure. The list and bypass faults fail in capture as well.
 
-Not covered: the 105 register clones of the broadcast step share D and SI with their register and
-are off the list by design, so their values are not checked. Capture of the gated flops and of
-flops with logic before D is not predicted, the capture edge of both clocks falls at the same
-time, and there is no cell timing.
+Not covered: the register clones of the broadcast step share D and SI with their register and
+are off the list by design, so their values are not checked (1,104 clones on the gated layout).
+Flops with a macro output in the cone of D are not predicted, only one capture pattern is run,
+the capture edge of both clocks falls at the same time, and there is no cell timing.
 
 Window latency on the netlist
 -----------------------------
@@ -346,6 +362,21 @@ latency limit one below the measured figure (28)               29 cycles over th
 chip enables of the ten 256x128 macros tied low                no window read seen, ``LATENCY FAIL``
 ``dbk_valid`` tied low                                         no beat seen, ``LATENCY FAIL`` and
                                                                ``BENCH FAIL``
+=============================================================  ========================================
+
+The gate faults were added with release 1.1 and seen to fail on the placed and the routed netlist
+of the gated layout:
+
+=============================================================  ========================================
+input                                                          result
+=============================================================  ========================================
+SE of the first inferred gate tied to ``1'b0``                 ``SE from constant 0``, ``GATES FAIL``
+one inverter added before the same gate's SE                   ``SE from scan_en inverted``,
+                                                               ``GATES FAIL``
+every gate's SE on ``scan_mode``                               ``GATES FAIL`` for 1,147 gates, and
+                                                               shift passing with 9,499 flops wrong
+                                                               in capture in chains 0 to 14,
+                                                               ``SCAN FAIL``
 =============================================================  ========================================
 
 The script also failed on a missing netlist, a missing simulator and a chain list with a line that
@@ -458,7 +489,9 @@ Open weaknesses
   layout shows as a unit without a read or as a latency that is too long, both failures. A figure
   too short would need a missed window read with a later read of the same words, and the exact
   match with the plan's schedule is our evidence that this does not happen now.
-* Scan capture is checked on 896 of 25,689 listed flops only.
+* Scan capture is checked on 23,229 of 25,689 listed flops, with one pattern. Only 583 of the
+  19,700 gated flops were clocked in that capture, so the branch where a gate opens is tried on
+  few gates.
 * No simulation has delays. The routed trial netlist with 831 clock-tree buffers ran correctly,
   with zero delay.
 * The clone step finds its repeaters by a name pattern: ``BUF``, ``INV`` and ``CKINVDC`` cells,
