@@ -115,8 +115,8 @@ OpenSTA, final .v   ``lanai_dbf_shift.sdc``      0      8,712    none        n/a
 
 The worst end point is ``u_edge_param.left_column[3][6]$_DFFE_PP_/SI``, launched by its
 neighbour behind the next gate (``clockgate$_64`` against ``clockgate$_63``). The flow's
-constraints leave ``scan_en`` free, so the gates pass the clock and the shift paths are timed,
-and the constraints were not changed.
+constraints, which leave ``scan_en`` free, time every one of these shift paths in the layout
+tool, so the constraints were not changed.
 
 The two timers disagree on the shift constraints. The layout tool passes the clock through a gate
 whose SE is held at 1, while OpenSTA disables the gate's CLK to GCLK arc (``report_disabled_edges``, run by hand,
