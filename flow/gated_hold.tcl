@@ -24,7 +24,7 @@ set spef $::env(REPORTS_SPEF)
 read_spef $spef
 
 # CONSTRAINTS
-# As in signoff_reports.tcl: the tree is built, and the parasitics are read again after the SDC
+# The tree is built, as in signoff_reports.tcl, and the parasitics are read again after the SDC
 # has set the port loads.
 set ::clock_tree_built 1
 read_sdc $::env(REPORTS_SDC)
