@@ -44,6 +44,11 @@ export MACRO_ROW_END_GAP = 20
 export NORTH_PIN_GAP = 18
 export SOUTH_PIN_GAP = 20
 export LOGIC_BAND_MIN = 20
+# Row A's arrangement. With gap, the north pins take NORTH_PIN_GAP between row A and the notch.
+# With step, the pair next to the notch stands NORTH_PIN_STRIP lower and the pins lie above it,
+# so the west arm's spare height takes the pins in place of width.
+export LAYOUT_ARRANGEMENT ?= gap
+export NORTH_PIN_STRIP = 12
 # Ceiling for the placed L; growth past it means repair, scan or clones have outgrown the outline.
 export L_UTILIZATION_LIMIT = 0.75
 export PINS_WEST = rec_* src_* edge_*

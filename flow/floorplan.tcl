@@ -53,11 +53,25 @@ set north_gap $::env(NORTH_PIN_GAP)
 set south_gap $::env(SOUTH_PIN_GAP)
 set end_gap $::env(MACRO_ROW_END_GAP)
 set band $::env(LOGIC_BAND_MIN)
+set west_height [expr {2 * $macro_height + $band}]
+
+# The stepped row A keeps only a halo before the notch. Its last pair drops by the pin strip,
+# which the west arm's height must hold as well.
+if { $::env(LAYOUT_ARRANGEMENT) eq "step" } {
+  set north_gap $::env(MACRO_ROWS_HALO_X)
+  set west_height [expr {$west_height + $::env(NORTH_PIN_STRIP)}]
+} elseif { $::env(LAYOUT_ARRANGEMENT) ne "gap" } {
+  utl::error FLW 904 "floorplan: LAYOUT_ARRANGEMENT is gap or step, not $::env(LAYOUT_ARRANGEMENT)"
+}
+puts [format "floorplan: %s arrangement, row A needs %.3f um, the south edge %.3f um, the west\
+  arm's height %.3f um" $::env(LAYOUT_ARRANGEMENT) [expr {$row_a + $north_gap}] \
+  [expr {$row_b + $south_gap + $row_lower + $end_gap}] $west_height]
+
 set scale 1.0
 foreach {need have} [list \
     [expr {$row_a + $north_gap}] [expr {(1.0 - $notch_width) * $width}] \
     [expr {$row_b + $south_gap + $row_lower + $end_gap}] $width \
-    [expr {2 * $macro_height + $band}] $height \
+    $west_height $height \
     [expr {$macro_height + $band}] [expr {(1.0 - $notch_height) * $height}]] {
   set scale [expr {max($scale, $need / $have)}]
 }

@@ -21,7 +21,7 @@ set tile_macros [lsort -dictionary $tile_macros]
 # other across a channel: pairs 0 to 2 in the upper row from the west, pairs 3 and 4 along the
 # south edge after row B and the south pins' gap, in the chain's order. The two write-data buses
 # (even and odd lines) then reach every pair, and are registered at the window, a full cycle
-# from the macros.
+# from the macros. In the stepped row A, pair 2 stands lower by the north pins' strip.
 puts "macros: line order [string map {\\ {} .u_ram.u_macro {}} $line_macros]"
 puts "macros: tile order [string map {\\ {} .u_ram.u_macro {}} $tile_macros]"
 if { [llength $line_macros] != 10 || [llength $tile_macros] != 10 } {
@@ -46,8 +46,14 @@ proc macros_place_pairs { names x y channel } {
 }
 
 set macro_height [expr {double([[[$block findInst [lindex $line_macros 0]] getMaster] getHeight]) / $dbu}]
-set row_a_end [macros_place_pairs [lrange $line_macros 0 5] 0 [expr {$height - $macro_height}] \
-  $::env(LINE_MACRO_CHANNEL)]
+set row_a_y [expr {$height - $macro_height}]
+if { $::env(LAYOUT_ARRANGEMENT) eq "step" } {
+  set row_a_end [macros_place_pairs [lrange $line_macros 0 3] 0 $row_a_y $::env(LINE_MACRO_CHANNEL)]
+  set row_a_end [macros_place_pairs [lrange $line_macros 4 5] $row_a_end \
+    [expr {$row_a_y - $::env(NORTH_PIN_STRIP)}] $::env(LINE_MACRO_CHANNEL)]
+} else {
+  set row_a_end [macros_place_pairs [lrange $line_macros 0 5] 0 $row_a_y $::env(LINE_MACRO_CHANNEL)]
+}
 set row_b_end [macros_place_pairs $tile_macros 0 0 $::env(MACRO_CHANNEL)]
 set lower_start [expr {$row_b_end + $::env(SOUTH_PIN_GAP)}]
 set lower_end [macros_place_pairs [lrange $line_macros 6 9] $lower_start 0 $::env(LINE_MACRO_CHANNEL)]

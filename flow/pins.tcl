@@ -7,11 +7,14 @@ set notch_x [[odb::dbDoubleProperty_find $block notch_x] getValue]
 set notch_y [[odb::dbDoubleProperty_find $block notch_y] getValue]
 
 # MACRO ROW ENDS
+# A pair of row A that stands below the north edge (the stepped row A) leaves the north pins the
+# strip above it, and the west pins keep to the band under the pairs at the edge.
 set row_a_end 0.0
 set row_b_end 0.0
 set lower_start $width
 set band_low 0.0
 set band_high $height
+set strip_start $width
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -23,7 +26,11 @@ foreach inst [$block getInsts] {
   set y_max [expr {double([$box yMax]) / $dbu}]
   if { $y_min > 0 } {
     set row_a_end [expr {max($row_a_end, $x_max)}]
-    set band_high [expr {min($band_high, $y_min)}]
+    if { $y_max < $height - 1.0 } {
+      set strip_start [expr {min($strip_start, $x_min)}]
+    } else {
+      set band_high [expr {min($band_high, $y_min)}]
+    }
   } elseif { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
     set lower_start [expr {min($lower_start, $x_min)}]
   } else {
@@ -41,7 +48,7 @@ proc pins_span { low high } {
 set west [pins_span [expr {$band_low + $margin}] [expr {$band_high - $margin}]]
 set south_gap [pins_span [expr {$row_b_end + $margin}] [expr {$lower_start - $margin}]]
 set east_lower [pins_span $margin [expr {$notch_y - $margin}]]
-set north_gap [pins_span [expr {$row_a_end + $margin}] [expr {$notch_x - $margin}]]
+set north_gap [pins_span [expr {min($row_a_end, $strip_start) + $margin}] [expr {$notch_x - $margin}]]
 puts "pins: west $west, south $south_gap, east $east_lower, north $north_gap"
 
 set_io_pin_constraint -pin_names [get_ports $::env(PINS_WEST)] -region left:$west
