@@ -84,13 +84,18 @@ signoff:
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # FAULTS FOR THE FLOORPLAN CHECK
-# The check must fail on a placed design with one macro rotated, and on a routed design with
-# one wire moved into the notch.
+# The check must fail on a placed design with one macro rotated, on a placed design held to the
+# other arrangement of row A, and on a routed design with one wire moved into the notch.
+OTHER_ARRANGEMENT = $(if $(filter step,$(LAYOUT_ARRANGEMENT)),gap,step)
+
 layout-check-fault:
 	mkdir -p build/layout-fault
 	$(PYTHON) scripts/layout_fault.py $(LAYOUT_RESULTS)/3_place.def build/layout-fault/rotated.def
 	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/rotated.def; then \
 	  echo "check_layout.py passed a rotated macro"; exit 1; \
+	fi
+	if $(MAKE) --no-print-directory layout-check LAYOUT_ARRANGEMENT=$(OTHER_ARRANGEMENT); then \
+	  echo "check_layout.py passed row A in the $(OTHER_ARRANGEMENT) arrangement"; exit 1; \
 	fi
 
 layout-check-routed:

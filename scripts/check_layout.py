@@ -285,10 +285,18 @@ def main():
     band = float(settings["LOGIC_BAND_MIN"])
     notch_fraction_x = float(settings["NOTCH_WIDTH_FRACTION"])
     notch_fraction_y = float(settings["NOTCH_HEIGHT_FRACTION"])
+    west_height = 2 * macro_height + band
+    arrangement = settings.get("LAYOUT_ARRANGEMENT", "gap")
+    if arrangement == "step":
+        north_gap = float(settings["MACRO_ROWS_HALO_X"])
+        west_height += float(settings["NORTH_PIN_STRIP"])
+    elif arrangement != "gap":
+        print(f"FAIL  input: LAYOUT_ARRANGEMENT {arrangement} is neither gap nor step")
+        return 1
     rows_width = max(
         (3 * (2 * line_width + line_channel) + north_gap) / (1 - notch_fraction_x),
         5 * (2 * tile_width + channel) + south_gap + 2 * (2 * line_width + line_channel) + end_gap,
-        aspect * (2 * macro_height + band),
+        aspect * west_height,
         aspect * (macro_height + band) / (1 - notch_fraction_y))
     set_by_rows = rows_width - 0.01 <= width <= rows_width + site_width + 0.01
     if set_by_rows:
@@ -342,6 +350,18 @@ def main():
     check.item("macro pairs", not unfaced, f"pin edges without a facing macro: {unfaced[:4]}" if unfaced
                else f"every pin edge faces another across {settings['MACRO_CHANNEL']} um (tile pairs) "
                f"or {settings['LINE_MACRO_CHANNEL']} um (line pairs)")
+
+    # ROW A
+    # Pair 2 of the stepped row A stands the pin strip below the north edge, the others at it.
+    strip = float(settings["NORTH_PIN_STRIP"]) if arrangement == "step" else 0.0
+    upper = sorted((item[2], name, item[3] / dbu + macro_height) for name, item in macros.items()
+                   if item[0] == "fakeram7_256x256" and item[3] > 0)
+    wanted = [height] * 4 + [height - strip] * 2
+    misplaced = [f"{name} top at y {top:.3f}" for (_, name, top), want in zip(upper, wanted)
+                 if abs(top - want) > CHANNEL_TOLERANCE]
+    check.item("row A", len(upper) == 6 and not misplaced,
+               f"{len(upper)} line macros above the south edge, {misplaced[:3]}" if misplaced or len(upper) != 6
+               else f"{arrangement} arrangement: six line macros, the last pair's top {strip:g} um below the north edge")
 
     # ROUTING LAYERS
     top = settings["MAX_ROUTING_LAYER"]
