@@ -28,7 +28,7 @@ LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
 .PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
   early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault \
-  layout-picture-routed gated-hold
+  layout-picture-routed gated-hold layout-ports
 
 place: layout-place layout-reports layout-picture layout-map layout-check
 
@@ -74,6 +74,13 @@ layout-picture:
 layout-picture-routed:
 	cd $(LAYOUT_REPORTS) && PICTURE_ROUTED=1 $(PICTURE_RUN) > $(LAYOUT_REPORTS)/picture_routed.log 2>&1
 
+# Worst setup slack at SS by port group and each side's pin-to-cell reach, after placement.
+layout-ports:
+	cd $(LAYOUT_REPORTS) && LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_REPORTS=$(LAYOUT_REPORTS) \
+	  LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) \
+	  $(LAYOUT_TOOL) $(LAYOUT_ROOT)/flow/ports.tcl > $(LAYOUT_REPORTS)/placement_ports.log 2>&1
+	cat $(LAYOUT_REPORTS)/placement_ports.txt
+
 # Cells by unit, the broadcast registers' reach and a picture with the congested gcells.
 LAYOUT_LEFS := $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef \
@@ -91,7 +98,8 @@ layout-check:
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_layout.py \
 	  --def $(LAYOUT_CHECK_DEF) --config $(LAYOUT_ROOT)/flow/config.mk \
 	  --chains $(LAYOUT_REPORTS)/scan_chains.txt \
-	  $(if $(LINE_MACRO_CHANNEL),--setting LINE_MACRO_CHANNEL=$(LINE_MACRO_CHANNEL))
+	  $(if $(LINE_MACRO_CHANNEL),--setting LINE_MACRO_CHANNEL=$(LINE_MACRO_CHANNEL)) \
+	  $(if $(LAYOUT_ARRANGEMENT),--setting LAYOUT_ARRANGEMENT=$(LAYOUT_ARRANGEMENT))
 
 # OWN SIGN-OFF REPORTS
 # SLVT share, clone loads and reach, pipeline stage balance and the clock arrival at the port
