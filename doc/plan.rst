@@ -274,6 +274,11 @@ a channel:
 * Width that the rows need: row A and its pin gap, (271.5 + 18) / 0.6 = 482.5 um, and the south
   edge, 242.2 + 20 + 181 + 20 = 463.2 um. Both fit in the 483.1 um that the area gives, so the
   area sets the outline.
+* With the smaller gated netlist of release 1.1 the area gives about 479.6 um and row A sets the
+  box. No split of the whole pairs between row A and the south edge fits the area's width. A
+  stepped row A (``LAYOUT_ARRANGEMENT=step``, off by default), whose pair at the notch stands
+  12 um lower with the north pins above it, lets the area set the box, but its placement left
+  more overflow than the default, so the default stays (runs, Outline of release 1.1).
 * Line macros face each other by read pair (macros 2k and 2k+1), since both feed the same
   register of the read chain: pairs 0 to 2 in row A from the west, pairs 3 and 4 along the south
   edge from row B. The even and odd write-data buses then reach every pair from their registers

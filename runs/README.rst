@@ -37,6 +37,8 @@ sign-off, final        162b005     sign-off       +18.6     0         met   366 
 DRC final, seed 2      162b005     sign-off DRC   +18.6     0         met   366        0    n/a        signoff.rst
 release 1.0 rebuild    162b005     GDS            +13.8     0         met   366        0    n/a        signoff.rst
 route scan, gated      fa16b6e     GDS            +5.7      0         met   19         0    n/a        scan-gates.rst
+place gated            cbee84a     placement      +17.3     0         n/a   22         n/a  97,721     outline-1.1.rst
+place step, trial      628181a     placement      +25.4     0         n/a   27         n/a  96,867     outline-1.1.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
