@@ -143,7 +143,7 @@ what it does not measure, each run by `make signoff` together with a fault that 
 
 | check | script | what it holds |
 |---|---|---|
-| floorplan and scan | scripts/check_layout.py | utilization on the L, notch keep-out for cells, pins, grid and wires, pin sides, macro orientation and pairing, routing layers, chains and their clocks |
+| floorplan and scan | scripts/check_layout.py | utilization on the L, notch keep-out for cells, pins, grid and wires, pin sides, macro orientation and pairing, row A to its arrangement, routing layers, chains and their clocks |
 | four-state reset | tools/four_state, tb/four_state_tb.sv | a picture cut by a core reset, a register file reset and both: no control output unknown, readies and valids low in reset, every beat and sum known and equal to the case, on the RTL and the netlists |
 | clock gate test enables | tools/netlist_checks, tb/netlist_checks.py | every clock gate's SE comes from scan_en through buffers and inverter pairs, on the final netlist |
 | scan shift and capture | tools/netlist_checks, tb/scan_shift_tb.sv | every chain of the final netlist shifts at its length and polarity; one capture cycle, with D and the clock gates' enables rebuilt from the netlist (23,229 of 25,689 flops predicted on the gated layout; flops fed by a macro output are not) |
