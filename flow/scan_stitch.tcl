@@ -119,27 +119,98 @@ if { $given != $chain_count } {
   utl::error FLW 921 "scan: $given chains for $chain_count scan ports"
 }
 
+proc scan_compare_y { sign a b } {
+  set ya [lindex [scan_location $a] 1]
+  set yb [lindex [scan_location $b] 1]
+  return [expr {$sign * ($ya < $yb ? -1 : ($ya > $yb ? 1 : 0))}]
+}
+
 # ORDER BY LOCATION
 # A clock's flops are cut into strips by x, equal in count. Each strip runs south along its
 # west half and back north along its east half, so both ends lie near the scan pins on the
-# north edge.
+# north edge. The flops behind one clock gate follow each other, placed as one item at their
+# centre: a chain step between two branches of the tree carries their skew into a shift path
+# that has almost no logic, and each such step needs hold buffers.
+proc scan_gated_net { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return $net
+    }
+  }
+  return ""
+}
+
+proc scan_items { insts } {
+  set groups [dict create]
+  set items {}
+  foreach inst $insts {
+    set net [scan_gated_net $inst]
+    if { $net eq "" } {
+      lappend items [list {*}[scan_location $inst] [list $inst]]
+    } else {
+      dict lappend groups $net $inst
+    }
+  }
+  dict for {net members} $groups {
+    # A gate of the RTL clocks a whole unit, whose flops keep their own places.
+    if { [llength $members] > 64 } {
+      foreach inst $members {
+        lappend items [list {*}[scan_location $inst] [list $inst]]
+      }
+      continue
+    }
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [scan_location $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    lappend items [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  return $items
+}
+
+# Splits items, in order, where the running count of their flops passes each share.
+proc scan_cut { items parts } {
+  set total [tcl::mathop::+ 0 {*}[lmap item $items {llength [lindex $item 2]}]]
+  set cuts {}
+  set current {}
+  set count 0
+  set part 1
+  foreach item $items {
+    if { $part < $parts && $count >= double($total) * $part / $parts && [llength $current] } {
+      lappend cuts $current
+      set current {}
+      incr part
+    }
+    lappend current $item
+    incr count [llength [lindex $item 2]]
+  }
+  lappend cuts $current
+  return $cuts
+}
+
 set chains {}
 dict for {port insts} $domains {
   set strips [dict get $shares $port]
-  set placed {}
-  foreach inst $insts {
-    lappend placed [list {*}[scan_location $inst] $inst]
-  }
-  set placed [lsort -integer -index 0 $placed]
-  set size [expr {int(ceil(double([llength $placed]) / $strips))}]
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set members [lrange $placed [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set down [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 1 [lrange $members $half end]]
+  set placed [lsort -integer -index 0 [scan_items $insts]]
+  foreach members [scan_cut $placed $strips] {
+    lassign [scan_cut $members 2] west east
+    set down [lsort -integer -decreasing -index 1 $west]
+    set up [lsort -integer -increasing -index 1 $east]
     set order {}
-    foreach item [concat $down $up] {
-      lappend order [lindex $item 2]
+    foreach item $down {
+      foreach inst [lsort -command {scan_compare_y -1} [lindex $item 2]] {
+        lappend order $inst
+      }
+    }
+    foreach item $up {
+      foreach inst [lsort -command {scan_compare_y 1} [lindex $item 2]] {
+        lappend order $inst
+      }
     }
 
     # A chain must not end on a synchronizer's first stage.
