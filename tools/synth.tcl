@@ -33,11 +33,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATES
-# Every enable shared by 4 to 8 register bits gets an ICGx2, the cell of the RTL's own gates.
-# Fewer bits keep their multiplexers, and eight is what one ICGx2 drives within the clock slew
-# limit at SS with no tree behind it. An enable that misses the gate's setup with the margin of
-# the constraints keeps its multiplexer too.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 8
+# Every enable shared by at least 4 register bits gets an ICGx2, the cell of the RTL's own gates,
+# one for each 32 bits at most. Fewer bits keep their multiplexers. Thirty-two bits is about one
+# leaf of the clock tree, so a gate takes the place of a tree buffer above its leaf and the leaf
+# is gated with it. An enable that synthesis finds late keeps its multiplexer too.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 32
 
 # DESIGN
 read_rtl -top lanai_dbf {*}$rtl_files
