@@ -50,12 +50,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # CLOCK GATE ENABLES
 # A clock gate is clocked one gate delay ahead of its registers, which ideal clocks do not show.
-# Until the tree is built, each enable check carries that delay: an ICGx2 driving eight register
-# clock pins and their local wire (about 7 fF) takes 38 ps at SS. Synthesis takes it as a gating
-# check margin for the gates that it infers. The layout's timer applies no such margin to a
-# library gate, so there the inferred gates' clock pins carry it as setup uncertainty.
+# Until the tree is built, each enable check carries that delay: an ICGx2 driving the leaf buffer
+# of its registers and the wire to it (about 6 fF) takes 35 ps at SS. Synthesis takes it as a
+# gating check margin for the gates that it infers. The layout's timer applies no such margin to
+# a library gate, so there the inferred gates' clock pins carry it as setup uncertainty.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set gate_lead 40
+    set gate_lead 35
     set_clock_gating_check -setup $gate_lead
     set inferred_gate_clocks [get_pins -quiet -hierarchical *clockgate*/CLK]
     if {[llength $inferred_gate_clocks]} {
