@@ -123,3 +123,38 @@ S-6     serious   Static IR drop on VDD read 3.099% against   The channels' rows
                   on channel rails fed from one side over     each rail end without one within 6 um (5    the final layout (runs,
                   11.4 um.                                    pairs, built after placement).              Sign-off of the final layout)
 ======  ========  ==========================================  ==========================================  ==============================
+
+Release 1.1 plan
+----------------
+
+The release 1.1 part of the plan (clock gates from the register enables) was read once against
+the requirements and the release 1.0 block. The serious findings and what became of them:
+
+======  ========  ==========================================  ==========================================  ==============================
+id      severity  failing case                                fix or reason for none                      test or run that covers it
+======  ========  ==========================================  ==========================================  ==============================
+CG-1    serious   With the registers kept by name (policy     The register policy stays, so names and     trial synthesis (runs, Clock
+                  keep), turning gating on gated nothing.     polarity pair. The first trial gated        gates of release 1.1):
+                  The cause found here was not the policy:    nothing ("no enable can be taken") until    ``make equivalence`` proves
+                  the clock crossing bounds named every       the crossing bounds named the clocks; then  the gated netlist equal,
+                  register of each clock, and synthesis       322 gates over 8,712 bits, policy keep.     ``signoff run --only
+                  keeps the multiplexer of every register                                                 design,equiv,rtl`` passes
+                  that an exception names.
+CG-2    serious   Inferred gates come out of synthesis with   The scan step moves every gate's SE to      ``make netlist-checks`` (gate
+                  SE tied low, so shift misses every flop     ``scan_en`` before stitching (1,141 in the  check and all 16 chains) and
+                  behind one.                                 first trial).                               its fault run with one SE
+                                                                                                          tied low (runs, Scan with
+                                                                                                          the inferred clock gates)
+CG-3    serious   The tree builder balances gated branches    The builder counts a gate's delay into its  ``make signoff-reports`` on
+                  only coarsely, and a gated share moves the  branch and balances it against the          the trial tree and the final
+                  mean arrival away from the ungated port     ungated ones; with at most 32 bits a gate   layout (port registers, SS
+                  registers.                                  stands above a leaf.                        and FF), the whole sign-off
+CG-4    serious   An enable ends at the gate one gate delay   35 ps as a gating check margin in           gate enable slack at
+                  early, which synthesis and placement do     synthesis and as setup uncertainty on the   placement and after the tree
+                  not see with ideal clocks.                  gates' clock pins in placement. The         in the layout reports; the
+                                                              synthesis margin changed no gating          stage report counts enable
+                                                              decision at 40 or 250 ps.                   end points
+CG-5    serious   The capture run skipped every gated flop,   The capture prediction rebuilds D and       ``make netlist-checks-fault``:
+                  and a netlist with the gates' SE on         every gate's enable from the netlist; a     the netlist with every SE on
+                  ``scan_mode`` passed every check.           flop behind a shut gate must hold.          ``scan_mode`` fails capture
+======  ========  ==========================================  ==========================================  ==============================

@@ -347,10 +347,60 @@ Clocks, resets and test
   Datapath registers have no reset.
 * Clock gates (``lanai_clock_gate``, test enable on ``scan_en``): one per slot for its copy and
   sums, one for the source transpose, one for the front-end tables, one for the register file.
-  They close between CTUs and when idle, and each domain's reset opens them.
+  They close between CTUs and when idle, and each domain's reset opens them. Synthesis adds gates
+  below them from the register enables (see Clock gates from the register enables).
 * Full scan with 16 mux-D chains that never mix clock domains, swapped and stitched by location
   in the flow. The reset synchronizers' first stages are left off the chains, and ``scan_mode``
   takes the internal resets from the pins.
+
+Clock gates from the register enables
+-------------------------------------
+
+ASAP7 has no flip-flop with an enable, so in release 1.0 every register that holds its value kept
+a hold multiplexer and was clocked in every cycle that its unit ran. From release 1.1 synthesis
+turns those enables into clock gates. The RTL is the same; only the synthesis settings and the
+layout change.
+
+* Rule. Every enable shared by at least 4 register bits gets an ``ICGx2_ASAP7_75t_L``, the cell of
+  the RTL's own gates, with at most 32 bits behind one gate (``tools/synth.tcl``). Below 4 bits a
+  gate's own clock pin, which toggles in every cycle, and its area outweigh what it saves. Thirty-two
+  bits is about one leaf of the clock tree, so a gate stands where a tree buffer above the leaf
+  would, and the leaf buffer behind it is gated too.
+* Registers that keep their multiplexer: enables of fewer than 4 bits (1 bit), enables that
+  synthesis finds late for the gate's setup (111 bits), and registers without an enable. The
+  filter, sum and broadcast registers load every cycle and get no gate, so the clone step and
+  its report are unchanged.
+* Gates and gated bits by unit (synthesis report ``clock_gates.txt``):
+
+  ===============================  =====  =====
+  unit                             gates  bits
+  ===============================  =====  =====
+  ``u_input``                         79  2,072
+  ``u_window``                        99  2,867
+  ``u_edge_param``                    35    656
+  ``u_regs`` (on ``fab_clk``)          1      9
+  per slot: transpose                 32    960
+  per slot: luma filter                1      4
+  per slot: sums                       3     72
+  total                              322  8,712
+  ===============================  =====  =====
+
+* Exceptions. Synthesis keeps the multiplexer of every register that a timing exception names,
+  so the clock crossing bounds name the two clocks, not lists of their registers.
+* Test enable. Synthesis reads the functional constraints, where ``scan_en`` is 0, and ties each
+  inferred gate's test enable low. The scan step moves it to ``scan_en`` before the chains are
+  stitched, so shift clocks every flop, and capture follows the functional enables. The flops
+  behind one gate follow each other in their chain, which keeps chain steps between branches of
+  the tree, and their hold buffers, few.
+* Enable timing. A gate is clocked one gate delay ahead of its registers, which ideal clocks do
+  not show. Until the tree is built, the constraints carry that delay, 35 ps (an ICGx2 driving a
+  leaf buffer at SS): as a gating check margin in synthesis, and as setup uncertainty on the
+  inferred gates' clock pins in placement, whose timer ignores the gating check margin on a
+  library gate.
+* Tree. The tree builder counts a gate's delay into the branch behind it and balances that branch
+  against the ungated ones. The port registers stay within 30 ps of the mean arrival at SS and FF.
+* Stage balance. A gate's enable counts with the pipeline stage of the registers that it clocks
+  (3 enables in filter stage 3, 9 in sum stage 4).
 
 Clock trees, routing and closure
 --------------------------------
