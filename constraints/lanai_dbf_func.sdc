@@ -4,13 +4,15 @@ create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 
 # MODE
 # Functional mode: scan shift and test mode are off. The layout flow's constraints leave
-# scan_en free.
+# scan_en and scan_mode free.
 if {![info exists scan_enable_free]} {
   # Scan shift is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 }
-# Test mode is off, so the resets come through their synchronizers.
-set_case_analysis 0 [get_ports scan_mode]
+if {![info exists scan_mode_free]} {
+  # Test mode is off, so the resets come through their synchronizers.
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 source [file join [file dirname [info script]] lanai_dbf_common.sdc]
 

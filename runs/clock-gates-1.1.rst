@@ -84,6 +84,8 @@ g2       4 to 32 bits                  328    2,418   64,158  25,100  +14.1    +
 g3       4 to 8, power-priced place    1,147  2,098   51,206  18,498  +8.3     +7.2    2.04   40.3  19.8   1.3   2.9    85.7
 g5       4 to 64 bits                  191    1,923   67,236  26,826  +10.7    +6.4    2.93   40.4  18.2   0.2   3.9    83.0
 g6       4 to 32, gated chain order    328    2,283   64,236  12,785  +13.1    +5.0    2.40   40.8  19.0   0.3   2.9    83.6
+g7       4 to 64, gated chain order    191    1,854   65,969  15,605  +7.8     +4.7    2.66   40.7  18.4   0.2   3.5    84.3
+g8       as g6, gate lead 35 ps        328    2,281   64,105  14,904  +23.2    +4.6    2.09   40.8  18.6   0.3   3.1    84.6
 =======  ============================  =====  ======  ======  ======  =======  ======  =====  ====  =====  ====  =====  =====
 
 Gates count the RTL's six. g3 priced power in placement and repair (``set_opt_config
@@ -93,7 +95,13 @@ failed one electrical item (slew 0.3282 ns at ``u_core_reset.u_bypass/B1`` again
 SS). g6 orders each scan chain so that the flops behind one gate follow each other: the tree
 step's hold buffers fell from 15,082 to 7,535 and global routing's from 8,189 to 4,619, and hold
 buffer power by 0.6 mW, while the tree's power moved up by 0.5 mW, so the total stayed within
-the spread.
+the spread. g7 and g8 repeat g5 and g6 with the chain order and with the gate lead of the
+constraints at 35 ps: they read 1.3 mW and 1.0 mW more than the rows they repeat, which shows a
+spread of about 1 mW between layouts that differ little. g8 placed 14.8% SLVT cells against 9.0%
+on g6, and its other logic drew 1.1 mW more. g8 also failed one electrical item, as g5 did:
+slew 0.3318 ns at ``u_core_reset.u_bypass/B1`` at SS, the inverted ``scan_mode`` at the core
+reset's bypass. The flow held ``scan_mode`` at 0 and so neither timed nor repaired that net;
+its constraints now leave ``scan_mode`` free under the reset pins' bound.
 
 Power
 -----
