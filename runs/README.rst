@@ -36,9 +36,16 @@ route fp7              162b005     sign-off IR    +18.6     0         met   366 
 sign-off, final        162b005     sign-off       +18.6     0         met   366        0    n/a        signoff.rst
 DRC final, seed 2      162b005     sign-off DRC   +18.6     0         met   366        0    n/a        signoff.rst
 release 1.0 rebuild    162b005     GDS            +13.8     0         met   366        0    n/a        signoff.rst
-route scan, gated      fa16b6e     GDS            +5.7      0         met   19         0    n/a        scan-gates.rst
+route scan, gated      cbee84a     GDS            +5.7      0         met   19         0    n/a        scan-gates.rst
 place gated            cbee84a     placement      +17.3     0         n/a   22         n/a  97,721     outline-1.1.rst
-place step, trial      628181a     placement      +25.4     0         n/a   27         n/a  96,867     outline-1.1.rst
+place step, trial      3d67a80+    placement      +25.4     0         n/a   27         n/a  96,867     outline-1.1.rst
+route g1, 4-8 bits     cbee84a     sign-off IR    +6.1      0         met   15         0    n/a        clock-gates-1.1.rst
+route g2, 4-32 bits    cbee84a+    sign-off IR    +14.1     0         met   191        0    n/a        clock-gates-1.1.rst
+route g3, power place  b8ed69c+    sign-off IR    +8.3      0         met   201        0    n/a        clock-gates-1.1.rst
+route g5, 4-64 bits    2da330b+    sign-off IR    +10.7     0         met   219        0    n/a        clock-gates-1.1.rst
+route g6, chain order  8798df7+    sign-off IR    +13.1     0         met   269        0    n/a        clock-gates-1.1.rst
+route g7, 64, chains   8798df7+    sign-off IR    +7.8      0         met   335        0    n/a        clock-gates-1.1.rst
+route g8, lead 35 ps   49e77ca     sign-off IR    +23.2     0         met   375        0    n/a        clock-gates-1.1.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
