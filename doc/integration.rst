@@ -266,9 +266,9 @@ capture mode (``scan_en`` 0 with ``scan_mode`` 1), so at-speed capture is not ti
 Clock gating
 ------------
 
-Six integrated clock gates (``ICGx2_ASAP7_75t_L``) sit inside the block. Each has its test enable
-on ``scan_en``, closes between CTUs and when idle, and is opened by its domain's reset. The top
-drives none of them.
+Six integrated clock gates (``ICGx2_ASAP7_75t_L``) from the RTL sit inside the block. Each has its
+test enable on ``scan_en``, closes between CTUs and when idle, and is opened by its domain's
+reset. The top drives none of them.
 
 =========================================  ========  ==============================
 instance                                   clock     gates
@@ -278,6 +278,15 @@ instance                                   clock     gates
 ``u_edge_param.u_table_gate.u_icg``        core_clk  the front-end tables
 ``u_regs.u_clock_gate.u_icg``              fab_clk   the register file
 =========================================  ========  ==============================
+
+Below them, synthesis turns the register enables into 322 more gates of the same cell
+(instances named ``*.clockgate$_N``), each for 4 to 32 bits that share an enable: 79 in the
+input stage, 99 in the window assembler, 35 in the front end, one in the register file on
+``fab_clk``, and 36 in each slot (32 in the transpose, 3 for the sums, 1 in the luma filter),
+8,712 register bits in all. Their test enables are on ``scan_en`` too, so shift clocks every
+flop, and a register behind one is clocked only in cycles where it loads. The tree builder
+balances the branches behind them against the rest, so the mean arrival and the port budgets
+below count them like any register.
 
 What rests on the typical-only SRAM models
 ------------------------------------------

@@ -74,19 +74,20 @@ it. Power is the sign-off's workload power at TT less the macros' 169.1 mW, spli
 from the sign-off's per-instance listing (tree: clock buffers; hold: hold buffers; other: all
 other logic).
 
-=======  ============================  =====  ======  ======  ======  =======  ======  =====  ====  =====  ====  =====  =====
-variant  settings                      gates  clock   clock   hold    setup    hold    IR %   flop  tree   ICG   hold   power
-                                              bufs    wire um  bufs    SS ps   FF ps          mW    mW     mW    mW     mW
-=======  ============================  =====  ======  ======  ======  =======  ======  =====  ====  =====  ====  =====  =====
-fp7      release 1.0                   6      889     37,226  12,249  +18.6    +2.0    2.14   52.0  18.4   0.0   2.2    94.9
-g1       4 to 8 bits                   1,147  1,776   57,027  21,341  +6.1     +6.7    2.08   40.4  20.1   1.3   3.3    85.8
-g2       4 to 32 bits                  328    2,418   64,158  25,100  +14.1    +7.7    2.55   40.6  18.5   0.3   3.5    83.4
-g3       4 to 8, power-priced place    1,147  2,098   51,206  18,498  +8.3     +7.2    2.04   40.3  19.8   1.3   2.9    85.7
-g5       4 to 64 bits                  191    1,923   67,236  26,826  +10.7    +6.4    2.93   40.4  18.2   0.2   3.9    83.0
-g6       4 to 32, gated chain order    328    2,283   64,236  12,785  +13.1    +5.0    2.40   40.8  19.0   0.3   2.9    83.6
-g7       4 to 64, gated chain order    191    1,854   65,969  15,605  +7.8     +4.7    2.66   40.7  18.4   0.2   3.5    84.3
-g8       as g6, gate lead 35 ps        328    2,281   64,105  14,904  +23.2    +4.6    2.09   40.8  18.6   0.3   3.1    84.6
-=======  ============================  =====  ======  ======  ======  =======  ======  =====  ====  =====  ====  =====  =====
+=======  ==========================  =====  =======  =======  =======  =====  =====  ====  ====  ====  ===  ====  =====
+variant  settings                    gates  clock    clock    hold     setup  hold   IR    flop  tree  ICG  hold  power
+                                            buffers  wire um  buffers  SS ps  FF ps  %     mW    mW    mW   mW    mW
+=======  ==========================  =====  =======  =======  =======  =====  =====  ====  ====  ====  ===  ====  =====
+fp7      release 1.0                 6      889      37,226   12,249   +18.6  +2.0   2.14  52.0  18.4  0.0  2.2   94.9
+g1       4 to 8 bits                 1,147  1,776    57,027   21,341   +6.1   +6.7   2.08  40.4  20.1  1.3  3.3   85.8
+g2       4 to 32 bits                328    2,418    64,158   25,100   +14.1  +7.7   2.55  40.6  18.5  0.3  3.5   83.4
+g3       4 to 8, power-priced place  1,147  2,098    51,206   18,498   +8.3   +7.2   2.04  40.3  19.8  1.3  2.9   85.7
+g5       4 to 64 bits                191    1,923    67,236   26,826   +10.7  +6.4   2.93  40.4  18.2  0.2  3.9   83.0
+g6       4 to 32, gated chain order  328    2,283    64,236   12,785   +13.1  +5.0   2.40  40.8  19.0  0.3  2.9   83.6
+g7       4 to 64, gated chain order  191    1,854    65,969   15,605   +7.8   +4.7   2.66  40.7  18.4  0.2  3.5   84.3
+g8       as g6, gate lead 35 ps      328    2,281    64,105   14,904   +23.2  +4.6   2.09  40.8  18.6  0.3  3.1   84.6
+g9       as g8, ``scan_mode`` free   328    2,175    63,078   14,188   +9.8   +5.6   2.07  40.7  18.3  0.3  2.9   82.9
+=======  ==========================  =====  =======  =======  =======  =====  =====  ====  ====  ====  ===  ====  =====
 
 Gates count the RTL's six. g3 priced power in placement and repair (``set_opt_config
 -area_per_power 1``, which also lines registers up by their gated clock): the tree's wire fell by
@@ -101,20 +102,26 @@ spread of about 1 mW between layouts that differ little. g8 placed 14.8% SLVT ce
 on g6, and its other logic drew 1.1 mW more. g8 also failed one electrical item, as g5 did:
 slew 0.3318 ns at ``u_core_reset.u_bypass/B1`` at SS, the inverted ``scan_mode`` at the core
 reset's bypass. The flow held ``scan_mode`` at 0 and so neither timed nor repaired that net;
-its constraints now leave ``scan_mode`` free under the reset pins' bound.
+its constraints now leave ``scan_mode`` free, with its paths untimed, so the repair sees that
+slew (g9). A first try that bounded ``scan_mode`` by one ``core_clk`` period timed it into the
+register file's outputs behind the reset, whose 1,250 ps output budget left a required time
+below zero (-827.7 ps at the floorplan), and was stopped at placement. g9 passed every item of
+its sign-off run, and its DEF is byte for byte the one that the release's whole sign-off built
+from a clean checkout (SHA-1 76e8bec62d323451b0485d83f91826e0d5f5b3f2).
 
 Power
 -----
 
-The release target is 80.7 mW of standard-cell power. The best layout reads 83.0 mW (g5), and
-the settings kept read 83.4 to 83.6 mW (g2, g6), against 94.9 mW in release 1.0. The saving is
+The release target is 80.7 mW of standard-cell power. The release layout (g9) reads 82.9 mW,
+the best of the nine, against 94.9 mW in release 1.0. The saving is
 in the flops' own power (52.0 to 40.4 mW), which matches the count's 11.7 mW for the held flops'
 clock pins. The count's further 2.5 mW, from the clock tree behind gated flops, did not come: the
 tree itself grew, because the gated branches are balanced by delaying the ungated ones, and the
 scan chains' hold buffers grew with the skew between branches. The held registers are a third of
 the flops (9,007 of 26,795); the other two thirds load in every cycle that their unit runs and
 keep their clock pins busy. Three settings of the gates and two of the layout around them moved
-the figure by at most 2.8 mW, and none reached the target, so it stands in signoff/pending.
+the figure by at most 2.9 mW, about three times the spread between like layouts, and none
+reached the target, so it stands in signoff/pending.
 
 Not run here
 ------------
