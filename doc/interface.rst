@@ -14,41 +14,41 @@ All core ports are sampled and driven on the rising edge of ``core_clk``. AHB-Li
 ``fab_clk``. ``COPIES`` is the slot count, set in the package ``lanai_pkg`` (3 in this
 implementation, see the plan).
 
-================  =====  =====  =========  ==========================================
-port              dir    width  clock      use
-================  =====  =====  =========  ==========================================
-``core_clk``      in     1                 encoder pipeline clock, 709 ps
-``core_rst_n``    in     1      async      core reset, active low
-``fab_clk``       in     1                 register clock, 2.5 ns, asynchronous
-``fab_rst_n``     in     1      async      register reset, active low
-``rec_valid``     in     1      core       reconstructed beat offered
-``rec_data``      in     120    core       reconstructed beat
-``rec_ready``     out    1      core       reconstructed beat accepted
-``src_valid``     in     1      core       source beat offered
-``src_data``      in     120    core       source beat
-``src_ready``     out    1      core       source beat accepted
-``edge_valid``    in     1      core       edge word offered
-``edge_data``     in     32     core       edge word
-``edge_ready``    out    1      core       edge word accepted
-``dbk_valid``     out    1      core       deblocked beat, no backpressure
-``dbk_data``      out    120    core       deblocked beat
-``sse_valid``     out    1      core       sum beat, no backpressure
-``sse_data``      out    72     core       luma sum [35:0], chroma sum [71:36]
-``ahb_hsel``      in     1      fab        slave select
-``ahb_haddr``     in     12     fab        byte address
-``ahb_htrans``    in     2      fab        transfer type
-``ahb_hwrite``    in     1      fab        write
-``ahb_hsize``     in     3      fab        transfer size
-``ahb_hwdata``    in     32     fab        write data
-``ahb_hready``    in     1      fab        previous transfer done on the bus
-``ahb_hrdata``    out    32     fab        read data
-``ahb_hreadyout`` out    1      fab        transfer done
-``ahb_hresp``     out    1      fab        0 OKAY, 1 ERROR
-``scan_en``       in     1      shift      scan shift enable, 0 in functional mode
-``scan_mode``     in     1      shift      test mode, 0 in functional mode
-``scan_in``       in     16     shift      chain inputs
-``scan_out``      out    16     shift      chain outputs, tied low in the RTL
-================  =====  =====  =========  ==========================================
+=================  =====  =====  =========  ==========================================
+port               dir    width  clock      use
+=================  =====  =====  =========  ==========================================
+``core_clk``       in     1                 encoder pipeline clock, 709 ps
+``core_rst_n``     in     1      async      core reset, active low
+``fab_clk``        in     1                 register clock, 2.5 ns, asynchronous
+``fab_rst_n``      in     1      async      register reset, active low
+``rec_valid``      in     1      core       reconstructed beat offered
+``rec_data``       in     120    core       reconstructed beat
+``rec_ready``      out    1      core       reconstructed beat accepted
+``src_valid``      in     1      core       source beat offered
+``src_data``       in     120    core       source beat
+``src_ready``      out    1      core       source beat accepted
+``edge_valid``     in     1      core       edge word offered
+``edge_data``      in     32     core       edge word
+``edge_ready``     out    1      core       edge word accepted
+``dbk_valid``      out    1      core       deblocked beat, no backpressure
+``dbk_data``       out    120    core       deblocked beat
+``sse_valid``      out    1      core       sum beat, no backpressure
+``sse_data``       out    72     core       luma sum [35:0], chroma sum [71:36]
+``ahb_hsel``       in     1      fab        slave select
+``ahb_haddr``      in     12     fab        byte address
+``ahb_htrans``     in     2      fab        transfer type
+``ahb_hwrite``     in     1      fab        write
+``ahb_hsize``      in     3      fab        transfer size
+``ahb_hwdata``     in     32     fab        write data
+``ahb_hready``     in     1      fab        previous transfer done on the bus
+``ahb_hrdata``     out    32     fab        read data
+``ahb_hreadyout``  out    1      fab        transfer done
+``ahb_hresp``      out    1      fab        0 OKAY, 1 ERROR
+``scan_en``        in     1      shift      scan shift enable, 0 in functional mode
+``scan_mode``      in     1      shift      test mode, 0 in functional mode
+``scan_in``        in     16     shift      chain inputs
+``scan_out``       out    16     shift      chain outputs, tied low in the RTL
+=================  =====  =====  =========  ==========================================
 
 A beat moves on ``core_clk`` when ``valid`` and ``ready`` are both high. A sender must hold an
 offered item until it is accepted. The block may hold any ``ready`` low at any time, for

@@ -113,10 +113,10 @@ picture's last CTU held at 1           pictures run               ``e522b09f``),
 ``lanai_sse``: group generate of bit   slot 0's sums worked out   pictures run fails (chroma
 23 at span 4 of slot 0's chroma        by the testbench, and the  8,604,669 against 42,159,101 on
 adder held at 1                        inverted-source replay     inverted source), 11 pass
-``lanai_copy``: slot 0's               proof, ``make              12 pass, as the proof says they
-``queue_valid[3]`` loaded in reset     formal-copy-reset``        must
-``lanai_input``: the source stream's   fetch tag check, ``make    12 pass
-``pending_tag`` loaded on the          fetch-tags``
+``lanai_copy``: slot 0's               proof,                     12 pass, as the proof says they
+``queue_valid[3]`` loaded in reset     ``formal-copy-reset``      must
+``lanai_input``: the source stream's   fetch tag check,           12 pass
+``pending_tag`` loaded on the          ``fetch-tags``
 inverted fetch condition
 =====================================  =========================  ===================================
 

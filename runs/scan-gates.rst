@@ -48,12 +48,13 @@ netlist the trace from the port to a gate passes 5 to 19 repeaters.
 ===============================================  ===============================================
 input (``make netlist-checks-fault``)             result
 ===============================================  ===============================================
-routed netlist                                   ``GATES PASS: 1147 clock gates with SE on
-                                                 scan_en through 5 to 19 buffers or inverters``
-SE of ``g_slot[0].u_copy.u_luma.clockgate$_1``   ``SE from constant 0``, ``GATES FAIL: 1 of
-tied to ``1'b0``                                 1147``
-one inverter added before the same gate's SE     ``SE from scan_en inverted after 13 buffers or
-                                                 inverters``, ``GATES FAIL: 1 of 1147``
+routed netlist                                   ``GATES PASS: 1147 clock gates``, each with
+                                                 SE on scan_en through 5 to 19 buffers or
+                                                 inverters
+SE of ``g_slot[0].u_copy.u_luma.clockgate$_1``   ``SE from constant 0``,
+tied to ``1'b0``                                 ``GATES FAIL: 1 of 1147``
+one inverter added before the same gate's SE     SE from scan_en inverted after 13 buffers or
+                                                 inverters, ``GATES FAIL: 1 of 1147``
 every gate's SE on ``scan_mode``                 ``GATES FAIL: 1147 of 1147``
 ===============================================  ===============================================
 
