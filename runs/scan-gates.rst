@@ -119,6 +119,12 @@ neighbour behind the next gate (``clockgate$_64`` against ``clockgate$_63``). Th
 constraints, which leave ``scan_en`` free, time every one of these shift paths in the layout
 tool, so the constraints were not changed.
 
+On the release layout (variant g9 of runs, Clock gates of release 1.1, 4 to 32 bits a gate and
+the chains ordered by gate), the same target read 8,712 timed scan inputs in the layout tool
+under both constraint files, none failing, worst hold +10.5 ps at FF
+(``u_window.source_rows[1][433]$_DFFE_PP_/SI``), and none timed by OpenSTA under the shift
+constraints.
+
 The two timers disagree on the shift constraints. The layout tool passes the clock through a gate
 whose SE is held at 1, while OpenSTA disables the gate's CLK to GCLK arc (``report_disabled_edges``, run by hand,
 lists ``clockgate$_1 CLK GCLK constant SE=1`` for every gate) and leaves every register behind
