@@ -123,6 +123,37 @@ keep their clock pins busy. Three settings of the gates and two of the layout ar
 the figure by at most 2.9 mW, about three times the spread between like layouts, and none
 reached the target, so it stands in signoff/pending.
 
+Clock slew at the tree's pins
+-----------------------------
+
+The sign-off reads slew at the registers' clock pins at TT. The release asks for 60 ps at every
+pin of the tree, gates included, so we read the slew at every clock pin (registers, gates, macros
+and the tree's buffer inputs) on the routed layouts with the flow's own extraction
+(``flow/clock_slew.tcl``, run in the layout tool with ``REPORTS_CORNER``, ``REPORTS_DATABASE``,
+``REPORTS_SPEF`` and ``REPORTS_SDC`` set; a report, not a check):
+
+===================  ======  ======  =====  =====  =========  ==============
+layout               corner  pins    over   gates  registers  worst pin
+                                     60 ps  ps     ps         ps
+===================  ======  ======  =====  =====  =========  ==============
+release 1.0 (fp7)    SS      27,744  696    56.6   64.5       127.6 (buffer)
+release 1.0 (fp7)    TT      27,744  229    40.4   45.3       87.3 (buffer)
+release layout (g9)  SS      29,332  611    76.4   66.1       101.6 (buffer)
+release layout (g9)  TT      29,332  88     65.4   46.2       84.4 (buffer)
+release layout (g9)  FF      29,332  45     62.8   37.2       76.9 (buffer)
+trial g10            SS      29,820  7      51.1   57.9       70.1 (buffer)
+trial g10            TT      29,820  1      42.9   39.5       61.6 (buffer)
+===================  ======  ======  =====  =====  =========  ==============
+
+The tree builder aims its ``-max_slew`` at the registers' pins only, so the nets inside the
+tree, a gate's clock pin among them, are not held to it, in release 1.0 as now. The trial g10
+gave the flow's constraints ``set_max_transition 60 -clock_path [all_clocks]``, which the
+builder and the repairs read as a limit on every clock pin: 7 pins stayed over at SS, the
+latency rose by about 60 ps (494.6 to 515.9 ps) and the flow's slack after the ECO read +5.4 ps.
+With such a limit in its constraints the project must also read the slew at every pin of the
+tree at each corner and mode and fail ``make signoff`` on any over it; that check and the last
+seven pins were not done in this release, which goes out with the miss listed.
+
 Not run here
 ------------
 
