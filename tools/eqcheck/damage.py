@@ -57,8 +57,15 @@ def drop_inverter(text):
     return text, registers, f"removed {name}; its loads ({loads}) moved from {target} to {source}"
 
 
+def source_name(match):
+    return CLONE.sub("", match.group(2).removeprefix("\\"))
+
+
 def move_data(text):
-    """Give the first clone the data net of the next register whose data net differs."""
+    """Give the first clone the data net of the next register of another source.
+
+    The clone's source and its other clones take the same data, in the netlist maybe through a
+    hold buffer under another net's name, so moving to theirs would leave the netlist equal."""
     registers = [(match, pin_net(match.group(3), "D")) for match in INSTANCE.finditer(text)
                  if REGISTER.match(match.group(1)) and pin_net(match.group(3), "D")]
     for index, (match, data) in enumerate(registers):
@@ -66,7 +73,8 @@ def move_data(text):
             break
     else:
         fail("no register clone in the netlist")
-    other = next((net for _, net in registers[index + 1:] if net != data), None)
+    other = next((net for other_match, net in registers[index + 1:]
+                  if net != data and source_name(other_match) != source_name(match)), None)
     if other is None:
         fail("no other data net to move the clone to")
     block = match.group(0)
