@@ -8,9 +8,9 @@ reference-cache macros. These notes give what the chip needs to place, connect a
 is seen at the ports is given in the Lanai-DBF interface, and these notes repeat it only where
 integration depends on it.
 
-Unless a line says otherwise, figures come from ``make handoff`` on the final layout, built by
-a clean checkout of commit 162b005 (runs, Hand-off views), and figures of the sign-off from its
-whole run on the same build (runs, Sign-off of the final layout), which ended SIGNOFF PASS.
+Unless a line says otherwise, figures come from ``make handoff`` on the layout of release 1.1,
+built by ``make signoff`` in a clean checkout of commit 75c0136, and figures of the sign-off from
+its whole run on the same build (runs, Sign-off of release 1.1), which ended SIGNOFF PASS.
 
 Views
 -----
@@ -48,10 +48,10 @@ Outline and notch
 ================================  ===========================
 item                              final layout
 ================================  ===========================
-bounding box                      483.084 x 241.650 um
-notch (free corner)               x 289.872 to 483.084 um,
-                                  y 132.840 to 241.650 um
-area of the L                     95,713.9 um2
+bounding box                      482.544 x 241.380 um
+notch (free corner)               x 289.548 to 482.544 um,
+                                  y 132.840 to 241.380 um
+area of the L                     95,528.7 um2
 ================================  ===========================
 
 A LEF macro is a rectangle, so ``SIZE`` gives the bounding box and the notch shows only as free
@@ -69,10 +69,10 @@ Every signal pin is a 0.024 by 0.084 um shape on the die edge, away from the not
 =====  =====  =====  ===================================================  ====================
 side   layer  pins   ports                                                span along the edge
 =====  =====  =====  ===================================================  ====================
-west   M4     278    ``rec_*``, ``src_*``, ``edge_*``                     y 86.0 to 155.6 um
-south  M5     121    ``dbk_*``                                            x 248.3 to 260.2 um
-east   M4     73     ``sse_*``                                            y 82.3 to 130.8 um
-north  M5     124    ``ahb_*``, clocks, resets, ``scan_*``                x 273.5 to 287.8 um
+west   M4     278    ``rec_*``, ``src_*``, ``edge_*``                     y 86.0 to 155.4 um
+south  M5     121    ``dbk_*``                                            x 244.2 to 260.2 um
+east   M4     73     ``sse_*``                                            y 88.7 to 130.8 um
+north  M5     124    ``ahb_*``, clocks, resets, ``scan_*``                x 273.5 to 287.5 um
 =====  =====  =====  ===================================================  ====================
 
 The east pins sit on the lower arm, below the notch, and the north pins on the west arm, west
@@ -87,7 +87,7 @@ top connects to:
 =====  ==========  ========  ======================================================
 layer  direction   width um  straps
 =====  ==========  ========  ======================================================
-M9     vertical    1.6       40 of ``VDD``, 41 of ``VSS``, 12 um apart for each net,
+M9     vertical    1.6       40 of ``VDD``, 40 of ``VSS``, 12 um apart for each net,
                              the two nets 6 um apart
 M8     horizontal  0.96      34 rows of ``VDD`` and 35 of ``VSS``, some of them in
                              pieces
@@ -100,22 +100,28 @@ or onto both layers, along their whole length.
 The specification allows 3% of static drop on each rail inside the block. The drop in the top's
 grid comes on top of it.
 
-Static drop inside the block, from the whole sign-off of the final layout (ideal supplies on
-the M9 pin shapes, power from the workload run at TT, 264.0 mW of which the macros' estimate is
-169.1 mW):
+Static drop inside the block, from the whole sign-off of release 1.1 (ideal supplies on the M9
+pin shapes, power from the workload run at TT, 252.0 mW of which the macros' estimate is 169.1
+mW):
 
 ======  ==================  ====================================================
 rail    worst drop          where
 ======  ==================  ====================================================
-VDD     2.140% (15.0 mV)    ``clkbuf_leaf_23_core_clk`` at (57.7, 89.4) um
-VSS     1.730% (12.1 mV)    ``clkbuf_4_7__f_core_clk`` at (137.5, 88.0) um
+VDD     2.069% (14.5 mV)    ``rebuffer23171`` at (161.7, 86.7) um
+VSS     1.872% (13.1 mV)    ``rebuffer15198`` at (115.2, 88.0) um
 ======  ==================  ====================================================
 
-Both worst points are ``core_clk`` tree buffers on the lowest rows of the logic band in the
-west arm, above the south arm's macros. Both rails carry the same current, so the power by rail
-is the block's 264.0 mW on each. The top's drop budget must allow for the block's 2.2% on
-``VDD``. The layout before the last read 3.099% on ``VDD`` at a tree buffer at the end of a
-channel's rails, which were fed from one side (runs, Closure at the smaller outline).
+Both worst points are repair buffers on the lowest rows of the logic band in the west arm,
+above the south arm's macros. Both rails carry the same current, so the power by rail is the
+block's 252.0 mW on each. The top's drop budget must allow for the block's 2.1% on ``VDD``.
+Release 1.0 read 2.140% on ``VDD``, and its layout before the last 3.099% at a tree buffer at
+the end of a channel's rails, which were fed from one side (runs, Closure at the smaller
+outline).
+
+Power on the workload at TT, from the same run: 252.0 mW, of which 169.1 mW is the macros'
+estimate and 82.9 mW the standard cells (release 1.0: 264.0 and 94.9 mW). Of the standard cells,
+the clock tree takes 18.6 mW, the registers 40.7 mW and the other logic 23.6 mW, with 2.8 mW of
+leakage in all.
 
 Clocks
 ------
@@ -128,12 +134,12 @@ the top's registers that talk to the block should be clocked at the block's mean
 clock       corner  register arrival, ps       mean arrival    model's tree delay
                     (earliest to latest)       ps              min / max, ps
 ==========  ======  =========================  ==============  =====================
-core_clk    SS      379.8 to 425.7             404.3           358.4 / 418.7
-core_clk    TT      not timed                  not timed       260.7 / 305.3
-core_clk    FF      208.3 to 239.9             229.5           200.8 / 240.4
-fab_clk     SS      156.9 to 168.8             166.9           144.7 / 162.5
-fab_clk     TT      not timed                  not timed       105.8 / 117.7
-fab_clk     FF      85.7 to 92.7               91.0            82.5 / 91.0
+core_clk    SS      380.7 to 441.3             410.8           357.0 / 437.0
+core_clk    TT      not timed                  not timed       266.1 / 320.5
+core_clk    FF      215.6 to 254.0             233.8           208.7 / 256.5
+fab_clk     SS      105.5 to 110.4             109.0           82.0 / 96.8
+fab_clk     TT      not timed                  not timed       60.1 / 71.3
+fab_clk     FF      53.4 to 61.4               59.1            46.6 / 56.5
 ==========  ======  =========================  ==============  =====================
 
 The arrivals come from our own routed reports (``make signoff-reports``) and the mean from the
@@ -144,7 +150,7 @@ written from a copy of the SDC without that driver, so their tree delays start a
 itself, and the top's own clock driver takes the driver's place. The table gives the models'
 rising tree delay at 20 ps of slew at the pin.
 
-Note that the insertion delay of ``core_clk`` is 175 ps shorter at FF than at SS. A top tree that
+Note that the insertion delay of ``core_clk`` is 177 ps shorter at FF than at SS. A top tree that
 balances the block's pin against its own registers at one corner will be off by the difference
 in the two trees' scaling at the other, and hold at FF is where the block has least margin.
 
@@ -165,13 +171,13 @@ Port budgets, from the SDC, with the latest data arrival they allow at the block
 ports                                           dir   clock      budget  latest at   latest at
                                                                  ps      SS, ps      FF, ps
 ==============================================  ====  =========  ======  ==========  ==========
-``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     684.3       509.5
-``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     812.3       637.5
-``scan_out[0]`` to ``[14]``                     out   core_clk   280     812.3       637.5
-``dbk_*``                                       out   core_clk   320     772.3       597.5
-``sse_*``                                       out   core_clk   390     702.3       527.5
-``ahb_*``                                       in    fab_clk    1,250   1,416.9     1,341.0
-``ahb_*``                                       out   fab_clk    1,250   1,395.9     1,320.0
+``rec_*``, ``src_*``, ``edge_*``, ``scan_*``    in    core_clk   280     690.8       513.8
+``rec_ready``, ``src_ready``, ``edge_ready``    out   core_clk   280     818.8       641.8
+``scan_out[0]`` to ``[14]``                     out   core_clk   280     818.8       641.8
+``dbk_*``                                       out   core_clk   320     778.8       601.8
+``sse_*``                                       out   core_clk   390     708.8       531.8
+``ahb_*``                                       in    fab_clk    1,250   1,359.0     1,309.1
+``ahb_*``                                       out   fab_clk    1,250   1,338.0     1,288.1
 ==============================================  ====  =========  ======  ==========  ==========
 
 An input budget is the time after the clock edge, counted at the block's mean arrival, by which
@@ -182,11 +188,11 @@ from the edge at the block's clock pin. ``scan_in[15]`` and ``scan_out[15]`` bel
 ``fab_clk`` chain and are timed on ``fab_clk`` with 280 ps. Every port has a hold budget of
 0 ps. In shift mode every budget is 3,000 ps on a 10 ns clock.
 
-The final layout met every group in our own timing runs (runs, Hand-off views). The narrowest
-margins there were +13.6 ps of setup at SS and +5.1 ps of hold at FF, both inside the core. The
-sign-off's slack check on the same layout passed with +18.6 ps of setup at SS and +2.0 ps of
-hold at FF, the latter into a line macro's write data, whose hold comes from the macro's
-typical-only view (runs, Sign-off of the final layout). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
+The layout met every group in our own timing runs of the hand-off (``build/handoff/timing``).
+The narrowest margins there were +5.1 ps of setup at SS and +6.8 ps of hold at FF, both inside
+the core. The sign-off's slack check on the same layout passed with +9.8 ps of setup at SS and
++5.6 ps of hold at FF, the latter into a tile macro's write data, whose hold comes from the
+macro's typical-only view (runs, Sign-off of release 1.1). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
 so the top should time hold into and out of the block flat at FF at least once.
 
 The registers behind the ports sit close to the mean arrival, so the budgets hold for each of
@@ -195,14 +201,17 @@ them (our own routed reports, ``make signoff-reports``, limit 30 ps):
 ==========  ======  =================  ==========================  ======================
 clock       corner  port registers     arrival min / mean / max    farthest from the mean
 ==========  ======  =================  ==========================  ======================
-core_clk    SS      1,004              381.0 / 397.1 / 410.7 ps    23.3 ps
-core_clk    FF      1,004              209.2 / 226.3 / 238.1 ps    20.3 ps
-fab_clk     SS      85                 164.5 / 167.4 / 168.8 ps    2.4 ps
-fab_clk     FF      85                 88.5 / 91.1 / 92.5 ps       2.5 ps
+core_clk    SS      1,003              390.1 / 399.6 / 420.9 ps    20.6 ps
+core_clk    FF      1,003              216.1 / 229.0 / 240.5 ps    17.7 ps
+fab_clk     SS      85                 105.5 / 108.7 / 110.4 ps    3.5 ps
+fab_clk     FF      85                 53.4 / 58.6 / 61.4 ps       5.7 ps
 ==========  ======  =================  ==========================  ======================
 
-The sign-off measured at most 43.4 ps of slew at the clock pins (TT, limit 60 ps), and its own
-port-register check at most 21.8 ps from the mean arrival (``core_clk`` at FF, against 35.45 ps).
+The sign-off measured at most 43.8 ps of slew at the registers' clock pins (TT, limit 60 ps),
+and its own port-register check at most 20.2 ps from the mean arrival (``core_clk`` at SS,
+against 35.45 ps). Inside the tree the slew is higher: on the flow's extraction 611 of the
+29,332 clock pins read over 60 ps at SS, the gates' clock pins up to 76.4 ps and the tree's
+buffer inputs up to 101.6 ps (runs, Clock gates of release 1.1; signoff/pending).
 
 Resets
 ------
@@ -239,19 +248,20 @@ The block has 16 mux-D chains, stitched by location in the flow, and no chain mi
 The reset synchronizers' first stages and the broadcast clones are left off the chains (a clone
 takes its register's scan input and so holds the same value).
 
-========  ==========  ======  ============================  ============================
-chains    clock       length  inputs                        outputs
-========  ==========  ======  ============================  ============================
-0 to 13   core_clk    1,704   ``scan_in[0]`` to ``[13]``    ``scan_out[0]`` to ``[13]``
-14        core_clk    1,691   ``scan_in[14]``               ``scan_out[14]``
-15        fab_clk     142     ``scan_in[15]``               ``scan_out[15]``
-========  ==========  ======  ============================  ============================
+========  ==========  ============  ============================  ============================
+chains    clock       length        inputs                        outputs
+========  ==========  ============  ============================  ============================
+0 to 14   core_clk    1,677-1,729   ``scan_in[0]`` to ``[14]``    ``scan_out[0]`` to ``[14]``
+15        fab_clk     142           ``scan_in[15]``               ``scan_out[15]``
+========  ==========  ============  ============================  ============================
 
-The lengths are from the final layout's chain list. ASAP7's scan flop has only an inverted
-output, so the chains invert from stage to stage. The polarity of each chain from pin to pin is
-what the scan shift testbench measures on a netlist. On the final netlist (whole sign-off run)
-chains 0 to 13 and 15 passed with their length and a true polarity from pin to pin, and chain 14
-with its length and an inverted one.
+The lengths are from the final layout's chain list (chain 0 1,714, 1 1,719, 2 1,677, 3 1,703,
+4 1,703, 5 1,705, 6 1,701, 7 1,704, 8 1,726, 9 1,680, 10 1,729, 11 1,680, 12 1,713, 13 1,690,
+14 1,703); the flops behind one clock gate follow each other in their chain. ASAP7's scan flop
+has only an inverted output, so the chains invert from stage to stage. The polarity of each
+chain from pin to pin is what the scan shift testbench measures on a netlist. On the final
+netlist (whole sign-off run) chains 0, 7, 8, 9, 11, 13 and 15 passed with their length and a
+true polarity from pin to pin, and the others with their length and an inverted one.
 
 =========  ===========  =============  ==========================================
 mode       ``scan_en``  ``scan_mode``  clocks
@@ -297,24 +307,27 @@ late) and 10% added to its setup checks. Everything that the macros set is there
 estimate:
 
 * the paths from macro outputs into their read registers and from the write registers into
-  the macros, and the models' minimum period of ``core_clk`` (695.4 ps at SS) where these
-  paths set it;
+  the macros, and the models' minimum period of ``core_clk`` where these paths set it (695.4 ps
+  at SS in release 1.0; not read for release 1.1);
 * hold into the macros at FF, where the sign-off found the block's least hold slack;
 * the macros' share of power and of IR drop (6.0 mW for a line macro and 3.0 mW for a tile macro,
   as estimated in the specification's limits);
 * the TT and FF models, inside which the macros keep their typical timing.
 
-No port path starts or ends at a macro, in a timing run of the layout before the last (fp4) at
-SS; the final layout has the same placement and netlist up to the clock tree. The macros'
-outputs are registered inside the block, the line macros' through one 2-to-1 select (the Lanai-DBF
+No port path started or ended at a macro in a timing run of release 1.0's layout before its
+last (fp4) at SS; this was not run again on release 1.1's layout. The macros' outputs are registered inside the block, the line macros' through one 2-to-1 select (the Lanai-DBF
 plan, section Implementation notes).
 
 Open items
 ----------
 
-* DRC passed on two draws of 245 of the die's 1,225 windows each; the rest have not been judged.
-* Global routing leaves 366 tracks over its stated reserves at the L's inner corner, with no
+* DRC passed on one draw of 245 of the die's 1,225 windows (release 1.0: two draws); the rest
+  have not been judged.
+* Global routing leaves 265 tracks over its stated reserves west of the L's inner corner, with no
   violation after detailed routing (signoff/pending).
+* Slew inside the clock tree exceeds 60 ps at 611 pins at SS on the flow's extraction, the gates'
+  clock pins included (signoff/pending); the registers' clock pins meet the sign-off's limit.
+* Standard-cell power is 82.9 mW against the release's target of 80.7 mW (signoff/pending).
 * The models hold the functional mode only. Shift-mode timing at the top must use the block's
   SDC and its own timing reports.
 * The LEF's obstructions cover M4 and M5 up to the die edge, over the pins' own shapes, as the

@@ -1,6 +1,15 @@
 Hand-off views
 ==============
 
+Release 1.1's views were built by the ``make signoff`` run of commit 75c0136 in its clean clone,
+on the signed-off layout (482.5 x 241.4 um, 4 to 32 bits a clock gate): ``make handoff`` took
+66 s, ``make handoff-check`` 2 s and passed, and ``make handoff-check-fault`` 3 s and saw each
+damaged view fail. The timing summary of those views reads every group met in both modes at SS
+and FF (worst setup +5.1 ps at SS and worst hold +6.8 ps at FF, both inside the core), with the
+mean arrival of ``core_clk`` at 410.8 ps at SS and 233.8 ps at FF; the clone report reads 1,104
+clones, at most 14 loads and none beyond its copy, and a stage spread of 65.6 ps. The Lanai-DBF
+integration notes carry these views' figures. The rest of this record is release 1.0's.
+
 ``make handoff`` writes the views that chip integration takes into ``build/handoff/``, and
 ``make handoff-check`` reads them back. We ran both, and ``make handoff-check-fault``, in the clean
 clone of commit 162b005 whose ``make signoff`` built and signed off the final layout (483.1 x

@@ -1,6 +1,59 @@
 Sign-off
 ========
 
+Sign-off of release 1.1
+-----------------------
+
+From a clean clone of commit 75c0136, ``make signoff SIGNOFF_ARGS=--record`` synthesized the
+frozen RTL with the clock gates of release 1.1, built the layout in the base variant (6_final.def
+byte for byte that of variant g9, runs, Clock gates of release 1.1, SHA-1
+76e8bec62d323451b0485d83f91826e0d5f5b3f2) and judged it in full, in both modes at SS, TT and
+FF; the project's own checks, the equivalence faults, the hand-off views and the two RTL checks
+followed on the same build. Synthesis took 21 s, the layout 259 s and the sign-off 4,003 s.
+Other jobs shared the machine during the sign-off: a run of slack, electrical, power and IR on
+the same DEF (variant g9) in its first minutes, one trial layout (g10) and report scripts. Its
+figures are in runs/signoff.csv, and runs/layout.png is its routed picture.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  crossings    7 of 7 items passed, 157 s
+   PASS  lvs          7 of 7 items passed, 354 s
+   PASS  macros       11 of 11 items passed, 1043 s
+   PASS  coverage     3 of 3 items passed, 1097 s
+   PASS  electrical   13 of 13 items passed, 1230 s
+   PASS  parasitics   3 of 3 items passed, 1234 s
+   PASS  slack        36 of 36 items passed, 1240 s
+   PASS  corners      11 of 11 items passed, 1240 s
+   PASS  power        4 of 4 items passed, 1348 s
+   PASS  equiv        6 of 6 items passed, 1350 s
+   PASS  ir           2 of 2 items passed, 1588 s
+           note: static, with ideal supplies: VDD over its 40 pin shapes on M9; VSS over its 40 pin shapes on M9
+   PASS  bench        16 of 16 items passed, 1624 s
+   PASS  exceptions   3 of 3 items passed, 2097 s
+   PASS  constrained  19 of 19 items passed, 2097 s
+   PASS  clocks       16 of 16 items passed, 2097 s
+   PASS  sdc          21 of 21 items passed, 2097 s
+   PASS  routing      6 of 6 items passed, 2107 s
+   PASS  gatesim      24 of 24 items passed, 2317 s
+   PASS  rtl          7 of 7 items passed, 2975 s
+   PASS  mutants      2 of 2 items passed, 3563 s
+   PASS  drc          3 of 3 items passed, 3983 s
+           note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Sign-off of the final layout
 ----------------------------
 

@@ -8,19 +8,22 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Routed layout: macros, logic band and the clock tree](runs/layout.png)
 
-The block is **signed off**: `make signoff --record` from a clean checkout of commit 162b005
-ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same layout passed
-(runs, Sign-off of the final layout). The RTL is frozen at commit 2369f37 (plan, RTL freeze),
-and the layout flow takes it from synthesis through placement, clock trees, routing, a timing
-ECO on the routed database and the GDS merge in about six minutes. One own target is not met
-and is listed in signoff/pending: the global router's overflow over the reserves it states.
+Release 1.1 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 75c0136 ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same
+layout passed (runs, Sign-off of release 1.1). It is a new implementation of the RTL frozen at
+commit 2369f37 (plan, RTL freeze), with clock gates that synthesis infers from the register
+enables. The layout flow takes it from synthesis through placement, clock trees, routing, a
+timing ECO on the routed database and the GDS merge in about five minutes. Four targets of the
+project's own are not met and are listed in signoff/pending: the release's standard-cell power,
+the starting utilization, slew at every pin of the clock tree, and the global router's overflow
+over the reserves it states. Release 1.0 (commit 162b005) stays buildable, below.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Whole sign-off" is `make signoff --record` from a clean checkout of commit 162b005 (runs,
-Sign-off of the final layout); its layout is variant fp7 of runs, Closure at the smaller outline,
-byte for byte, 483.1 x 241.7 um.
+"Whole sign-off" is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 75c0136
+(runs, Sign-off of release 1.1); its layout is variant g9 of runs, Clock gates of release 1.1,
+byte for byte, 482.5 x 241.4 um.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -30,27 +33,55 @@ byte for byte, 483.1 x 241.7 um.
 | window latency | 32 cycles | 29 on the final netlist, over three bench runs (workload, pictures, stalls) | whole sign-off, own checks |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (92,067 cells in synthesis) | whole sign-off; runs, First synthesis and the copy count |
-| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,701 of 27,001 registers' next states and rests 1,300 of 84,860 compare points on 64 random runs of 20,000 cycles with no difference, not on a proof (it names three, slot 0's chroma stage-2 offsets `g_slot[0].u_copy.u_chroma.stage2_offset`, and 1,297 more). Our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock). Its reports do not show those registers proved against the RTL, because the step against the RTL compares only outputs, macro pins and 18 unnamed register inputs, with the registers free, and the second step pairs the offset registers with those of the synthesized netlist | whole sign-off; `make equivalence-final` in it and in CI; `make equivalence` and `make equivalence-final` on the release 1.0 rebuild (runs, Equivalence of the rebuild) |
-| setup and hold, SS/TT/FF, both modes | no negative slack | setup +18.6 ps (func SS), hold +2.0 ps (FF), shift setup +499.0 ps | whole sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps | 21.8 ps at most (sign-off), 23.3 ps at most (our own check) | whole sign-off |
-| clock slew at the clock pins | 60 ps | 43.4 ps | whole sign-off |
-| stage balance, filter and sums | within 100 ps | 68.6 ps (+13.6 to +82.2 ps) | whole sign-off, own checks |
-| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 15 loads, none reaches two copies | whole sign-off, own checks |
-| SLVT share | 25% of cells | 8.3% | whole sign-off, own checks |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (81,329 cells in synthesis with the clock gates; 92,067 in release 1.0) | whole sign-off; runs, First synthesis and the copy count |
+| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,692 of 27,001 registers' next states and rests 1,309 of 84,860 compare points on 64 random runs of 20,000 cycles with no difference, not on a proof (it names three, slot 0's chroma stage-2 offsets `g_slot[0].u_copy.u_chroma.stage2_offset`, and 1,306 more). Our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock). Its reports do not show those registers proved against the RTL, because the step against the RTL compares only outputs, macro pins and a few unnamed register inputs, with the registers free, and the second step pairs the offset registers with those of the synthesized netlist | whole sign-off; `make equivalence-final` in it and in CI; `make equivalence` and `make equivalence-final` on the release 1.0 rebuild (runs, Equivalence of the rebuild) |
+| setup and hold, SS/TT/FF, both modes | no negative slack | setup +9.8 ps (func SS), hold +5.6 ps (FF), shift setup +496.3 ps | whole sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 20.2 ps at most (sign-off), 20.6 ps at most (our own check) | whole sign-off |
+| clock slew at the clock pins | 60 ps | 43.8 ps at the registers' pins at TT (sign-off); at every pin of the tree, gates included, 611 pins over 60 ps at SS on the flow's extraction (open, signoff/pending) | whole sign-off; runs, Clock gates of release 1.1 |
+| stage balance, filter and sums | within 100 ps, enables of clock gates included | 65.6 ps (+5.1 to +70.7 ps; 3 gate enables in filter stage 3, 9 in sum stage 4) | whole sign-off, own checks |
+| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 17 loads, none reaches two copies | whole sign-off, own checks |
+| SLVT share | 25% of cells | 9.7% | whole sign-off, own checks |
 | outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | whole sign-off, own checks; CI |
-| die area | at most 117,000 um2 | 116,737 um2 (483.084 x 241.650 um) | whole sign-off (goals) |
-| starting utilization | 62% | 62.8% on the L at placement | runs, Closure at the smaller outline, fp4 (fp7 has the same placement) |
-| static IR drop | 3% per rail | VDD 2.140% (15.0 mV), VSS 1.730% (12.1 mV) | whole sign-off |
-| power on the workload | none | 264.0 mW at TT, of which the macros' estimate is 169.1 mW | whole sign-off |
-| routing | no overflow, no violation | router: 0 violations; global route 366 tracks over the stated reserves at the L's inner corner (open, signoff/pending) | fp7 |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows, in each of two draws; LVS: 0 shorts, 0 opens | whole sign-off; `signoff run --only drc --seed 2` on the same build |
+| die area | at most 117,000 um2 | 116,476 um2 (482.544 x 241.380 um) | whole sign-off (goals) |
+| starting utilization | 62% | 61.5% on the L at placement (open, signoff/pending) | runs, Outline of release 1.1 |
+| cell area | below release 1.0's 19,200.8 um2 | 18,203.5 um2 | whole sign-off |
+| static IR drop | 3% per rail | VDD 2.069% (14.5 mV), VSS 1.872% (13.1 mV) | whole sign-off |
+| standard-cell power on the workload | at most 80.7 mW (release 1.0's 94.9 mW less 15%) | 82.9 mW at TT (252.0 mW less the macros' estimate of 169.1 mW) (open, signoff/pending) | whole sign-off |
+| routing | no overflow, no violation | router: 0 violations; global route 265 tracks over the stated reserves west of the L's inner corner (open, signoff/pending) | g9 |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows; LVS: 0 shorts, 0 opens | whole sign-off |
 
-Two earlier whole sign-offs failed one check each: commit 85afe36 (502.5 x 251.4 um) DRC, on the
-grid's via stacks, and commit ffd1492 (the present outline) static IR drop, 3.099% on `VDD` at a
-tree buffer on channel rails that were fed from one side. The outline, the stacks, the strap
-pairs at the notch and in the channels, and the reserves have changed since (runs, Closure at
-the smaller outline; runs, Sign-off of the fp4 layout; runs, Sign-off of the previous layout).
+## Release 1.1
+
+Release 1.1 is a new implementation of the same frozen RTL (plan, RTL freeze). Synthesis turns
+every register enable shared by at least 4 bits into a clock gate, at most 32 bits a gate (322
+gates over 8,712 bits, plan, Clock gates from the register enables). The scan step puts every
+gate's test enable on `scan_en`, and the chains keep each gate's flops together. The crossing
+bounds name the clocks instead of every register, which synthesis needs in order to take an
+enable, and the layout constraints carry the gate's lead until the tree stands and leave
+`scan_mode` free so that the nets behind the reset bypasses are repaired. The function, the ports,
+COPIES = 3 and both latencies are those of release 1.0. Against release 1.0, on the release
+layout (variant g9 of runs, Clock gates of release 1.1, the release build byte for byte):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| synthesized cells | 92,067 | 81,329 |
+| cell area | 19,200.8 um2 | 18,203.5 um2 |
+| standard-cell power on the workload at TT | 94.9 mW | 82.9 mW (target 80.7 mW, missed) |
+| flops' own power | 52.0 mW | 40.7 mW |
+| clock tree power | 18.4 mW | 18.3 mW |
+| hold buffers | 12,249 | 14,188 |
+
+What stays open in release 1.1, all listed in signoff/pending:
+
+- Standard-cell power is 82.9 mW against the release's 80.7 mW. The flops' clock pins saved what
+  the count foresaw, but the tree did not shrink and the held registers are a third of the flops;
+  five settings read 82.9 to 85.8 mW (runs, Clock gates of release 1.1).
+- The starting utilization is 61.5% on the L against 62%: row A's line pairs set the box, and one
+  other arrangement that let the area set it was tried and not kept (runs, Outline of release 1.1).
+- Slew at every pin of the clock tree, gates included, is over 60 ps at 611 pins at SS on the
+  flow's own extraction (gates up to 76.4 ps). The sign-off reads the registers' pins at TT; a
+  trial with a clock-path slew limit in the flow's constraints left 7 pins over.
+- Global routing leaves 265 tracks over its stated reserves, west of the L's inner corner.
 
 ## Release 1.0
 
@@ -64,7 +95,8 @@ and documents; CI's clean build of commit 926acf7 gave the signed-off final DEF 
 (compared by checksum). What stays open, none of it judged by the sign-off:
 
 - Global routing leaves 366 tracks over the reserves it states per layer, at the L's inner
-  corner below the notch; the detailed router leaves no violation (signoff/pending).
+  corner below the notch; the detailed router leaves no violation (signoff/pending at that
+  commit).
 - DRC ran on two draws of 245 of the 1,225 windows each (the whole sign-off's, and `--seed 2`
   on the same build); both pass, and the other windows have not been judged.
 - The least hold margin, +2.0 ps at FF, is into a line macro's write data and rests on the
