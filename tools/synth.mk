@@ -76,7 +76,7 @@ equivalence-final:
 
 # FAULTS FOR THE LAID-OUT NETLIST
 # The layout proof must find each fault: one clone inverter in front of a register taken out,
-# and one clone's D pin moved to another register's data.
+# and one clone's D pin moved to the data of a register of another source.
 EQCHECK_FAULTS := inverter data
 
 equivalence-final-fault:
