@@ -54,6 +54,22 @@ figures are in runs/signoff.csv, and runs/layout.png is its routed picture.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The pending list at that commit held the global router's overflow; it names no check of the
+command, so nothing was judged under it. The steps that followed ran on the same build, in 16
+minutes: 18 passed and one failed (``make signoff`` ended ``18 passed, 1 failed``, 83 minutes in
+all). Four-state and its fault, the clock gate check, scan shift and capture (23,229 of 25,689
+flops predicted, 19,700 behind gates) and window latency (29 cycles over three runs) on the final
+netlist and their faults, the routed reports and their faults (stage spread 65.6 ps, port
+registers 20.6 ps from the mean at SS and 17.7 ps at FF), the floorplan check on the routed DEF
+and its fault, equivalence of the final netlist, the hand-off views, their checks and faults,
+the picture, the reset proof and the fetch tag check passed. ``make equivalence-final-fault``
+failed: its data fault moved the first clone's D to the next register's data, which on this
+netlist was a sibling clone of the same source, whose data reached the first clone through a hold
+buffer under another net's name. The damaged netlist stayed equal, eqcheck proved it so (exit 0),
+and the fault judge rightly failed the run. The fault now takes the data of a register of another
+source (commit 64c58d6); run again in the same clean clone on the same build with that script,
+both faults were found (exit 2, the register map broken at the damaged register), in 313 s.
+
 Sign-off of the final layout
 ----------------------------
 

@@ -151,10 +151,8 @@ project's own checks (below), the equivalence proof of the final netlist and its
 reads them back (`make handoff`, `make handoff-check`). Last come the proof of the beat queue's
 reset mutant (`make formal-copy-reset`) and the fetch tag check (`make fetch-tags`), which read
 only the RTL and run even when the layout was not built. It ends with the same kind of line and
-runs outside CI. It took 91 minutes on commit 162b005, before the fault run, the hand-off and
-the two RTL checks were added. On the release 1.0 layout, with other jobs sharing the machine,
-the fault run took 471 s, the hand-off 108 s and its checks 2 s, the reset proof 15 s and the
-fetch tag check 79 s, about 11 minutes more.
+runs outside CI. It took 83 minutes on commit 75c0136 (release 1.1), of which the sign-off
+command took 67 and the steps after it 16.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
