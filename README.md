@@ -10,7 +10,8 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 Release 1.1 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 commit 75c0136 ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same
-layout passed (runs, Sign-off of release 1.1). It is a new implementation of the RTL frozen at
+layout passed, but for one fault run whose injected fault changed nothing; with the fault made
+real (commit 64c58d6) it found both faults on the same build (runs, Sign-off of release 1.1). It is a new implementation of the RTL frozen at
 commit 2369f37 (plan, RTL freeze), with clock gates that synthesis infers from the register
 enables. The layout flow takes it from synthesis through placement, clock trees, routing, a
 timing ECO on the routed database and the GDS merge in about five minutes. Four targets of the
@@ -59,7 +60,10 @@ gate's test enable on `scan_en`, and the chains keep each gate's flops together.
 bounds name the clocks instead of every register, which synthesis needs in order to take an
 enable, and the layout constraints carry the gate's lead until the tree stands and leave
 `scan_mode` free so that the nets behind the reset bypasses are repaired. The function, the ports,
-COPIES = 3 and both latencies are those of release 1.0. Against release 1.0, on the release
+COPIES = 3 and both latencies are those of release 1.0. Its whole sign-off from a clean checkout
+of commit 75c0136 ended `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, with the hand-off views built and read back in the same run.
+Against release 1.0, on the release
 layout (variant g9 of runs, Clock gates of release 1.1, the release build byte for byte):
 
 | figure | release 1.0 | release 1.1 |
