@@ -46,6 +46,8 @@ route g5, 4-64 bits    2da330b+    sign-off IR    +10.7     0         met   219 
 route g6, chain order  8798df7+    sign-off IR    +13.1     0         met   269        0    n/a        clock-gates-1.1.rst
 route g7, 64, chains   8798df7+    sign-off IR    +7.8      0         met   335        0    n/a        clock-gates-1.1.rst
 route g8, lead 35 ps   49e77ca     sign-off IR    +23.2     0         met   375        0    n/a        clock-gates-1.1.rst
+route g9, release      75c0136     sign-off IR    +9.8      0         met   265        0    n/a        clock-gates-1.1.rst
+sign-off, release 1.1  75c0136     sign-off       +9.8      0         met   265        0    112,039    signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
