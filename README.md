@@ -11,9 +11,9 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 Release 1.1 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 commit 75c0136 ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same
 layout passed, but for one fault run whose injected fault changed nothing; with the fault made
-real (commit 64c58d6) it found both faults on the same build (runs, Sign-off of release 1.1). It is a new implementation of the RTL frozen at
-commit 2369f37 (plan, RTL freeze), with clock gates that synthesis infers from the register
-enables. The layout flow takes it from synthesis through placement, clock trees, routing, a
+real (commit 64c58d6) it found both faults on the same build (runs, Sign-off of release 1.1).
+It is a new implementation of the RTL frozen at commit 2369f37 (plan, RTL freeze), with clock
+gates that synthesis infers from the register enables. The layout flow takes it from synthesis through placement, clock trees, routing, a
 timing ECO on the routed database and the GDS merge in about five minutes. Four targets of the
 project's own are not met and are listed in signoff/pending: the release's standard-cell power,
 the starting utilization, slew at every pin of the clock tree, and the global router's overflow
