@@ -143,10 +143,10 @@ and the GDS, the floorplan checks on the routed design with a fault of their own
 of the final netlist, and two groups of the sign-off on the routed design, both started as soon
 as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
 takes about 20 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
-side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 35 minutes on
-926acf7 (15 passed, 0 failed; the path audit, 29 minutes from the route's end, sets its
-length), against 44 to 49 minutes before the routed sign-off was split in two groups. It ends
-with a line `N passed, N failed`.
+side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 32 minutes on
+b2fb285, the release 1.1 layout (15 passed, 0 failed; the path audit, 25 minutes from the
+route's end, sets its length; the final DEF was the signed-off one byte for byte). It ends with
+a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
 which must have the machine to itself. Then, one after the other on the same layout, it runs the
