@@ -4,6 +4,8 @@ set chain_count $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 set fanout $::env(SCAN_ENABLE_FANOUT)
 
+source [file join [file dirname [info script]] scan_nets.tcl]
+
 proc scan_location { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -60,22 +62,6 @@ proc scan_output_net { inst pin } {
     $iterm connect $net
   }
   return $net
-}
-
-# Removes the cells that drove a net which now has no load, back to the tie cell.
-proc scan_remove_dangling { net } {
-  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 } {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set input "NULL"
-    foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] } {
-        set input [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
 }
 
 # SCAN FLOPS BY CLOCK

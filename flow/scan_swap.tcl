@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
+source [file join [file dirname [info script]] scan_nets.tcl]
 
 # RESET SYNCHRONIZERS STAY PLAIN
 # A synchronizer's first stage whose D comes straight from a port is a reset synchronizer;
@@ -93,19 +94,14 @@ foreach inst $gates {
 
 # A tie cell goes with its last load.
 foreach net [dict keys $old_nets] {
-  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if { [string match TIE* [[$driver getMaster] getName]] } {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-  }
+  scan_remove_dangling $net
 }
 puts "scan: $moved clock gates' test enables moved to scan_en"
 
 # CONSTRAINTS AGAIN
-# The timer drops every exception that names a destroyed flop, which took the clock-crossing
-# bounds off 28,000 registers. The synthesis SDC names cells by path, so it binds to the new flops.
+# The timer drops every constraint that names a destroyed flop, so the synthesis SDC, which
+# names cells by path, is read again and binds to the new flops. (The clock-crossing bounds once
+# named all 28,000 registers; they now name the clocks.)
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
 # RESET BYPASS STAYS AS BUILT
