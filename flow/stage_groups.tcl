@@ -83,21 +83,12 @@ proc pipeline_stages { block } {
 # CLOCK GATE ENABLES
 # Every clock gate's enable: the count, the count that fail and the worst setup slack.
 proc gate_enables { block } {
-  set count 0
-  set failing 0
-  set worst INF
+  set totals [dict create all {0 0 INF 0}]
   foreach inst [$block getInsts] {
-    if { ![string match ICG* [[$inst getMaster] getName]] } {
-      continue
-    }
-    incr count
-    set slack [get_property [sta::db_to_sta_pin [$inst findITerm ENA]] slack_max]
-    if { $slack ne "INF" && $slack < 0 } {
-      incr failing
-    }
-    if { $slack ne "INF" && ($worst eq "INF" || $slack < $worst) } {
-      set worst $slack
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      stage_add totals all [get_property [sta::db_to_sta_pin [$inst findITerm ENA]] slack_max] 0 1
     }
   }
+  lassign [dict get $totals all] registers failing worst count
   return [list $count $failing $worst]
 }
