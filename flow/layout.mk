@@ -138,6 +138,9 @@ signoff-reports-fault:
 	  --fast $(REPORTS_DIR)/fast.txt | grep "^FAIL  stage balance: missing \['sum_stage4'\]"
 	$(REPORTS_CHECK) --arrival-ps 0 | grep '^FAIL  port registers slow core_clk'
 	$(REPORTS_CHECK) --arrival-ps 0 | grep '^FAIL  port registers fast fab_clk'
+	sed -E 's/^gates ([0-9]+) [0-9]+ \S+$$/gates \1 1 -5.0/' $(REPORTS_DIR)/slow.txt > $(REPORTS_DIR)/fault/gates.txt
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/fault/gates.txt \
+	  --fast $(REPORTS_DIR)/fast.txt | grep -E '^FAIL  gate enables: [0-9]+ clock gates, 1 enables failing setup, worst -5.0 ps$$'
 	head -n 100 $(REPORTS_DIR)/fast.txt > $(REPORTS_DIR)/fault/cut.txt
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/slow.txt \
 	  --fast $(REPORTS_DIR)/fault/cut.txt | grep '^FAIL  fast report'
