@@ -149,7 +149,7 @@ The tree builder aims its ``-max_slew`` at the registers' pins only, so the nets
 tree, a gate's clock pin among them, are not held to it, in release 1.0 as now. The trial g10
 gave the flow's constraints ``set_max_transition 60 -clock_path [all_clocks]``, which the
 builder and the repairs read as a limit on every clock pin: 7 pins stayed over at SS, the
-latency rose by about 60 ps (494.6 to 515.9 ps) and the flow's slack after the ECO read +5.4 ps.
+latency rose by 21.3 ps (494.6 to 515.9 ps) and the flow's slack after the ECO read +5.4 ps.
 With such a limit in its constraints the project must also read the slew at every pin of the
 tree at each corner and mode and fail ``make signoff`` on any over it; that check and the last
 seven pins were not done in this release, which goes out with the miss listed.
