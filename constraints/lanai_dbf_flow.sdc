@@ -6,6 +6,12 @@ set scan_enable_free 1
 set scan_mode_free 1
 source [file join [file dirname [info script]] lanai_dbf_func.sdc]
 
+# CLOCK PATHS
+# Every pin of both trees, gates and buffers included, stays within 60 ps at every corner. The
+# tree and the repairs aim at 50 ps at SS, because a limit of 60 ps left pins over it once the
+# routes were extracted.
+set_max_transition 50 -clock_path [all_clocks]
+
 # SCAN ENABLE
 # scan_en only changes between shift and capture, at the 100 MHz shift clock. It reaches
 # registers of both clocks, so its core_clk budget goes, and its paths are bounded by one

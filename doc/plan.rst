@@ -406,10 +406,19 @@ Clock trees, routing and closure
 --------------------------------
 
 * Trees. ``core_clk`` and ``fab_clk`` each get one tree from their north pins, with the memory
-  macros as sinks of the register tree. The tree aims at 60 ps of slew at the clock pins at SS
-  (the sign-off limit holds at TT) and a skew limit of 25 ps, so the port registers stay within
-  30 ps of the mean arrival, where the port budgets count from. Clock wires are routed on M4 and
-  above and estimated with M4's resistance.
+  macros as sinks of the register tree. The skew limit is 25 ps, so the port registers stay
+  within 30 ps of the mean arrival, where the port budgets count from. Clock wires are routed on
+  M4 and above and estimated with M4's resistance.
+* Clock slew. Every pin of both trees, buffer inputs and clock gates included, must stay within
+  60 ps at SS, TT and FF in both modes on the routed layout. The tree builder's slew aim binds
+  only the sinks, so the flow's constraints also limit every clock path
+  (``set_max_transition -clock_path``), which the builder and every repair read. Extraction after
+  routing adds a few picoseconds to what the tree step sees, and a limit of 60 ps left 7 pins over
+  at SS (70.1 ps at a buffer input), so both limits are 50 ps. A trial at 50 ps without spares
+  (layout s1) read at most 56.1 ps at SS, 49.3 ps at TT and 47.0 ps at FF on the flow's
+  extraction, for 32.7 ps more insertion delay at SS than release 1.1 (mean register arrival
+  443.5 ps against 410.8 ps) and the port registers within 20.5 ps of the mean at SS and
+  12.6 ps at FF.
 * Constraints after the tree. The SDC is read again once the tree stands, so the port delays
   count from the new mean arrival, before the first repair of the tree step.
 * Repair. Setup after detailed placement, then setup and hold at SS and FF after the tree and

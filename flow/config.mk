@@ -91,10 +91,10 @@ export CLONE_MAX_LOADS = 24
 export CLONE_INVERTER = INVx2_ASAP7_75t_L
 
 # CLOCK TREE
-# Trees for core_clk and fab_clk grow from their north pins. The slew aim is the sign-off limit
-# at the clock pins (60 ps), taken at SS, and the skew limit keeps the port registers near the
-# mean arrival. The memory macros are sinks of the register tree like any flop, and the
-# constraints are read again once the tree stands.
+# Trees for core_clk and fab_clk grow from their north pins. The slew aim is 50 ps at SS, 10 ps
+# under the limit at every clock pin, which extraction after routing eats into, and the skew
+# limit keeps the port registers near the mean arrival. The memory macros are sinks of the
+# register tree like any flop, and the constraints are read again once the tree stands.
 # With LAYOUT_CHANNEL_PAIRS=1 (the default) the step first builds the grid again with the
 # channel pairs (flow/channel_pairs.tcl), which feed the channels' rails at their ends; without
 # them the static drop reached 3.1% at a tree buffer at a channel's rail end (runs, Closure at
@@ -102,7 +102,7 @@ export CLONE_INVERTER = INVx2_ASAP7_75t_L
 export LAYOUT_CHANNEL_PAIRS ?= 1
 export PRE_CTS_TCL = $(LANAI_ROOT)/flow/$(if $(filter 1,$(LAYOUT_CHANNEL_PAIRS)),cts_channels.tcl,cts_prepare.tcl)
 export POST_CTS_TCL = $(LANAI_ROOT)/flow/cts_repair.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 25
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
