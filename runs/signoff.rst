@@ -162,6 +162,28 @@ GDS (1,020 s), passed as well::
             note: the deck ran on 245 of the die's 1225 windows; --seed draws others
             note: 111154 markers lie in 13 rules that stock blocks break too, and are not judged
 
+Rebuild of release 1.1
+----------------------
+
+We built release 1.1 again from a clean clone of the repository at commit 75c0136, with an
+empty build folder and an empty HOME, by the commands of Lanai-DBF, Building release 1.1:
+
+.. code-block:: text
+
+   git checkout 75c0136
+   make synth
+   make layout-final LAYOUT_THREADS=5 LAYOUT_CPUS=7-11
+
+Synthesis and layout took 6 minutes 13 seconds together. The final DEF of the base variant has
+the checksum of the signed-off layout, so five threads give the layout of six (the sign-off) and
+eight (CI). The timing ECO ended at +5.4 ps setup and +6.7 ps hold on its own extracted wires, as
+in g9. The sign-off command did not run on this build.
+
+.. code-block:: text
+
+   route_eco: after wns 5.354156494140625 hold 6.7138519287109375
+   76e8bec62d323451b0485d83f91826e0d5f5b3f2  build/flow/results/asap7/lanai_dbf/base/6_final.def
+
 Rebuild of release 1.0
 ----------------------
 

@@ -124,6 +124,21 @@ A rebuild from a clean clone gave that checksum in 7 minutes with four threads (
 of release 1.0). `make signoff SIGNOFF_ARGS=--record` at the same commit rebuilds the same
 layout and judges it in full.
 
+### Building release 1.1
+
+Release 1.1 is built the same way from commit 75c0136:
+
+    git clone REPOSITORY lanai-dbf
+    cd lanai-dbf
+    git checkout 75c0136
+    make synth
+    make layout-final LAYOUT_THREADS=4
+
+Its final DEF, build/flow/results/asap7/lanai_dbf/base/6_final.def, must have the SHA-1
+76e8bec62d323451b0485d83f91826e0d5f5b3f2, that of the signed-off layout. A rebuild from a clean
+clone with an empty HOME gave that checksum in 6 minutes with five threads (runs, Sign-off,
+Rebuild of release 1.1).
+
 ## Using it
 
 Required tools, all installed on the build machine: `signoff` (the project's sign-off, the only
