@@ -11,6 +11,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 
 -include tools/synth.mk
 -include flow/layout.mk
+-include flow/slew.mk
 -include flow/handoff.mk
 -include tb/checks.mk
 

@@ -16,6 +16,8 @@ if [ ${#failures[@]} -eq 0 ]; then
   step netlist-checks-fault make netlist-checks-fault
   step signoff-reports make signoff-reports
   step signoff-reports-fault make signoff-reports-fault
+  step clock-slew make clock-slew
+  step clock-slew-fault make clock-slew-fault
   step layout-check-routed make layout-check-routed
   step layout-check-routed-fault make layout-check-routed-fault
   step equivalence-final make equivalence-final
