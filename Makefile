@@ -14,6 +14,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 -include flow/slew.mk
 -include flow/handoff.mk
 -include tb/checks.mk
+-include eco/eco.mk
 
 PYTHON ?= /usr/bin/python3
 
