@@ -15,6 +15,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 -include flow/handoff.mk
 -include tb/checks.mk
 -include eco/eco.mk
+-include eco/route.mk
 
 PYTHON ?= /usr/bin/python3
 
