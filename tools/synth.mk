@@ -63,6 +63,8 @@ EQCHECK_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
 EQCHECK_FINAL_CLONES ?= $(LAYOUT_REPORTS)/clone_loads.txt
 EQCHECK_FINAL_DIR ?= $(SYNTH_WORK)/eqcheck-final
+# Spare cells of the layout, whose flops stay unpaired.
+EQCHECK_SPARES ?= spare_
 
 equivalence-final equivalence-final-fault: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
 
@@ -71,7 +73,8 @@ equivalence-final:
 	    $(EQCHECK_BUDGET_S) $$(cat $(RTL_COPY)/files.txt)
 	cd $$(realpath $(EQCHECK_FINAL_DIR)/rtl) && $(CURDIR)/tools/equivalence --config job.yaml
 	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/layout $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
-	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) --clones $(EQCHECK_FINAL_CLONES)
+	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) --clones $(EQCHECK_FINAL_CLONES) \
+	    --spares $(EQCHECK_SPARES)
 	cd $$(realpath $(EQCHECK_FINAL_DIR)/layout) && $(CURDIR)/tools/equivalence --config job.yaml
 
 # FAULTS FOR THE LAID-OUT NETLIST
@@ -85,7 +88,7 @@ equivalence-final-fault:
 	    --cells $(EQCHECK_FINAL_DIR)/damaged/$$fault.cells || exit 1; \
 	  tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/$$fault $(EQCHECK_FINAL_DIR)/damaged/$$fault.v \
 	    $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) \
-	    --clones $(EQCHECK_FINAL_CLONES) || exit 1; \
+	    --clones $(EQCHECK_FINAL_CLONES) --spares $(EQCHECK_SPARES) || exit 1; \
 	  (cd $$(realpath $(EQCHECK_FINAL_DIR)/$$fault) && $(CURDIR)/tools/equivalence --config job.yaml); \
 	  tools/eqcheck/judge_fault.py $(EQCHECK_FINAL_DIR)/$$fault/report.json \
 	    $(EQCHECK_FINAL_DIR)/damaged/$$fault.cells $$? || exit 1; \

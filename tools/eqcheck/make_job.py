@@ -38,6 +38,7 @@ def main():
     parser.add_argument("rtl", nargs="*")
     parser.add_argument("--golden", help="a netlist proved against the RTL, in place of the RTL")
     parser.add_argument("--clones", help="the layout's clone report, with --golden")
+    parser.add_argument("--spares", help="name prefix of the layout's spare cells, with --golden")
     args = parser.parse_args()
     if not args.golden and not args.rtl:
         sys.exit("make_job.py: give the RTL or --golden")
@@ -100,6 +101,8 @@ def main():
                    str(inputs / "netlist.v"), args.clones, str(inputs / "map" / "hints.lec")]
         for library in libraries:
             command += ["--lib", library]
+        if args.spares:
+            command += ["--spares", args.spares]
         subprocess.run(command, check=True)
 
     job = TEMPLATE.read_text()

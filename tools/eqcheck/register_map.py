@@ -69,12 +69,17 @@ def report_clones(report):
     return clones
 
 
-def pair_cells(golden, candidate, clones):
-    """Golden partner of each candidate storage cell: its own name, or for a clone its source."""
+def pair_cells(golden, candidate, clones, spares):
+    """Golden partner of each candidate storage cell: its own name, or for a clone its source.
+    Spare flops, named by their prefix, have no partner and drive nothing."""
     pairs = {}
     problems = []
     for name in sorted(candidate):
         match = CLONE.match(name)
+        if spares and name.startswith(spares):
+            if name in golden:
+                problems.append(f"{name}: a spare of that name is in the golden")
+            continue
         if name in clones:
             source = clones[name]
             if not match or match.group("source") != source:
@@ -125,17 +130,20 @@ def main():
     parser.add_argument("clone_report")
     parser.add_argument("hints")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--spares", help="name prefix of the spare cells, which stay unpaired")
     args = parser.parse_args()
 
     masters = storage_masters(args.lib)
     golden = storage_cells(args.golden, masters)
     candidate = storage_cells(args.candidate, masters)
     clones = report_clones(args.clone_report)
-    pairs = pair_cells(golden, candidate, clones)
+    pairs = pair_cells(golden, candidate, clones, args.spares)
     write_hints(pairs, args.hints)
     unread = len(set(golden) - set(pairs.values()))
+    spares = [name for name in candidate if args.spares and name.startswith(args.spares)]
     print(f"register_map.py: {len(pairs)} storage cells paired, {len(clones)} of them clones; "
-          f"{unread} golden storage cells have no partner")
+          f"{unread} golden storage cells have no partner; {len(spares)} spare flops "
+          f"({args.spares or 'no prefix'}*) left unpaired")
 
 
 if __name__ == "__main__":
