@@ -21,7 +21,7 @@ PYTHON ?= /usr/bin/python3
 
 .PHONY: help cases model-test bench signoff-function layout-check-fault layout-check-routed \
   layout-check-routed-fault ci four-state four-state-fault netlist-checks netlist-checks-fault \
-  signoff-routed signoff
+  signoff-routed signoff layout-check-spare-fault
 
 help:
 	@echo "make cases             regenerate tests/cases from the reference model"
@@ -88,8 +88,10 @@ signoff:
 
 # FAULTS FOR THE FLOORPLAN CHECK
 # The check must fail on a placed design with one macro rotated, on a placed design held to the
-# other arrangement of row A, and on a routed design with one wire moved into the notch.
+# other arrangement of row A, on a design without one spare group, and on a routed design with
+# one wire moved into the notch.
 OTHER_ARRANGEMENT = $(if $(filter step,$(LAYOUT_ARRANGEMENT)),gap,step)
+SPARE_FAULT_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 
 layout-check-fault:
 	mkdir -p build/layout-fault
@@ -100,6 +102,31 @@ layout-check-fault:
 	if $(MAKE) --no-print-directory layout-check LAYOUT_ARRANGEMENT=$(OTHER_ARRANGEMENT); then \
 	  echo "check_layout.py passed row A in the $(OTHER_ARRANGEMENT) arrangement"; exit 1; \
 	fi
+	$(MAKE) --no-print-directory layout-check-spare-fault
+
+# The spare items must fail on a design without one group, on one spare cell moved off the site
+# grid, and on a spare report that gives no group to the grid.
+layout-check-spare-fault:
+	mkdir -p build/layout-fault
+	$(PYTHON) scripts/layout_fault.py --spares $(LAYOUT_REPORTS)/spare_groups.txt $(SPARE_FAULT_DEF) \
+	  build/layout-fault/spare_group.def
+	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/spare_group.def \
+	  > build/layout-fault/spare_group.txt; then \
+	  echo "check_layout.py passed a design without a spare group"; exit 1; \
+	fi
+	grep '^FAIL  spare groups: missing' build/layout-fault/spare_group.txt
+	$(PYTHON) scripts/layout_fault.py --spare-shift $(SPARE_FAULT_DEF) build/layout-fault/spare_shift.def
+	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/spare_shift.def \
+	  > build/layout-fault/spare_shift.txt; then \
+	  echo "check_layout.py passed a spare cell off the site grid"; exit 1; \
+	fi
+	grep '^FAIL  spare places: 1 cells' build/layout-fault/spare_shift.txt
+	sed 's/ kind grid / kind input /' $(LAYOUT_REPORTS)/spare_groups.txt > build/layout-fault/spare_kinds.txt
+	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(SPARE_FAULT_DEF) \
+	  LAYOUT_CHECK_SPARES=build/layout-fault/spare_kinds.txt > build/layout-fault/spare_kinds_check.txt; then \
+	  echo "check_layout.py passed extra groups in the band west of the inner corner"; exit 1; \
+	fi
+	grep '^FAIL  spare corner' build/layout-fault/spare_kinds_check.txt
 
 layout-check-routed:
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def

@@ -402,6 +402,127 @@ layout change.
 * Stage balance. A gate's enable counts with the pipeline stage of the registers that it clocks
   (3 enables in filter stage 3, 9 in sum stage 4).
 
+Spare cells
+-----------
+
+Release 1.2 is a new implementation of the frozen RTL with groups of spare cells in its base
+layers, so that a later functional change (release 1.3) needs new metal only. The groups are made
+after global placement, once the scan chains are stitched, so no spare flop joins a chain
+(``flow/spares.tcl``). Detailed placement then legalizes them with the rest.
+
+Every group holds the same cells, all in LVT, with every input on the group's tie cell and every
+output open:
+
+===========  =====  ==================================================================
+cell         count  use
+===========  =====  ==================================================================
+NAND2x1      2      general logic
+NOR2x1       2      general logic
+INVx1        2      either polarity, and the select below
+AOI21x1      1      an AND-OR term in one stage
+OAI21x1      1      an OR-AND term in one stage
+XOR2x1       1      compares and parity
+BUFx2        1      a repeater for a wire beyond an x1 gate's reach
+SDFHx1       1      a new stage, with the scan flop that the chains use
+TIELOx1      1      holds all 23 inputs of the group low
+===========  =====  ==================================================================
+
+* ASAP7 has no multiplexer cell. A 2-to-1 select fits in one group. The first inverter takes the
+  input that a low select chooses, and the NOR2 of the select and that inverter gives its term.
+  The AOI21 adds the select's AND with the other input, and the second inverter restores the
+  polarity.
+* No pin needs a 1, so there is no TIEHIx1. The flop's CLK, D, SE and SI are tied low too, so it
+  stays unclocked and off the chains until an ECO uses it, which must then hang it on a leaf
+  of the tree and decide its scan.
+* The gates, the tie cells and the tie nets are dont_touch, so repair and buffer removal leave
+  them alone. The flop is not, because a dont_touch flop stops the tree builder (ODB-0370).
+* Names are ``spare_<group>_<kind><n>`` (``spare_g12_nand0``), the tie net
+  ``spare_<group>_low``. The stage lists every group, its cells and its net in
+  ``spare_groups.txt`` beside the scan chains.
+
+Reach
+~~~~~
+
+A change costs time as well as cells: a spare gate in a path adds its own delay and a wire out to
+its group and back. We measured the cost on release 1.1's routed layout (variant g9) at SS with
+``make spare-budget``, over 3,390 single-load nets of 5 to 95 um driven by an x1 NAND2, NOR2,
+INV, AOI21, OAI21 or XOR2:
+
+* Gate and wire: 27.6 ps + 1.43 ps per um of routed wire. Slew at the load: 28.0 ps + 2.74 ps
+  per um.
+* A change in the path, with a group at distance d from the register, adds 27.6 + 2.86 d ps, so
+  the region's worst setup slack S gives d = (S - 27.6) / 2.86.
+* Where that leaves less than 10 um, a group would be needed beside nearly every register, so
+  the change takes a stage of its own with the group's flop. That stage has one cycle for the
+  wire from a register, two spare gates and the flop: 709 - 21 (uncertainty) - 76.1 (SDFHx1
+  clock to QN) - 25.2 (setup) - 2 x 27.6 = 531 ps, or 372 um. The x1 gate reaches the library's
+  320 ps slew limit first, at 106 um, so a stage reaches 106 um and a longer connection takes
+  the BUFx2 of a group on the way.
+* A functional change lands most often in control logic, so the control units are held to 25 um
+  at most, a little under the 27 um that the grid alone leaves at worst, and get one more group
+  for every 200 registers as well.
+* No group may stand in a macro channel, so a register in a channel is held to the reach of a
+  stage (106 um). Line channels are 84 um deep and 24 um wide, so a group at the mouth of each
+  reaches all of it.
+
+The worst slacks are those of the paths that end at each region's registers, with regions taken
+by register name in the order below:
+
+=====================================  =========  ==========  ===============  =========  =====
+region                                 registers  worst (ps)  change           by timing  reach
+=====================================  =========  ==========  ===============  =========  =====
+broadcast clones                           1,104       100.2  with its source        106    106
+input stage ``u_input``                    2,319        71.2  in the path             15     15
+output ``u_output``                          197        79.4  in the path             18     18
+sum control in ``u_sse``                      16       112.8  in the path             29     25
+register file ``u_regs``                     232       145.1  in the path             41     25
+edge front end ``u_edge_param``              886        34.5  stage                  106     25
+window ``u_window``                        8,172        16.0  stage                  106    106
+copies and sums ``g_slot``                13,726         5.1  stage                  106    106
+reset synchronizers                            4       531.6  in the path            106    106
+=====================================  =========  ==========  ===============  =========  =====
+
+Reaches are in um. Note the following:
+
+* A clone shares D with its source, so a change before it is made before the source in the window
+  or the edge front end, and takes a stage like them.
+* The edge front end's slack leaves 2 um for a change in the path, so it takes a stage.
+* The reset synchronizers' slack gives 176 um, beyond the x1 gate's slew limit, so they keep to
+  106 um.
+* The register file's worst register is on the ``core_clk`` side (the picture count), and sets
+  its reach.
+* The sum control is each slot's ``stageN_first``, ``stageN_last`` and ``stage4_valid``
+  registers of ``u_sse``, which mark a CTU's first and last beats down the sum pipeline.
+* ``SPARE_REGION_*`` in ``flow/config.mk`` hold these reaches and patterns, for the stage and
+  the floorplan check alike.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+* The total is about 1% of the standard cells, and is not sized to the utilization. Release
+  1.1's routed layout holds 112,039 standard cells, so 1% is 1,120 cells, or 93 groups of 12.
+* Groups stand first on a square grid over the band, then where a control unit or a region's
+  reach asks for more. A lattice point that falls on a macro, its halo, a channel or the notch
+  moves up to a quarter pitch to a legal place, or is dropped.
+* A pitch of 27 um puts three grid rows across the west arm's band (y 94.5, 121.5 and 148.5 um)
+  and gives 59 grid groups. The control units add 17. The reaches add 23 more, of which 16 are
+  in the input stage and 3 at the output (the two regions whose reach is shorter than the
+  grid's), 2 in the edge front end and 2 at channel mouths. That makes 99 groups with 1,188
+  cells and 131.4 um2, 1.06% of release 1.1's count (variant sp2 of runs, Spare cells).
+* The extra groups are placed against the registers' places after global placement, with a
+  margin of 4 um for legalization, and the check holds the final places.
+* The band west of the L's inner corner (50 um west to 10 um east of it, up to 75 um below it)
+  takes the grid's groups and no others, because the global router is over its reserves
+  there (the pending item global_route_overflow).
+
+``scripts/check_layout.py`` holds the placed and the routed DEF to this plan. It checks each
+group's cells and masters, that every spare cell is legal and outside the channels and the notch,
+that every input is on its group's tie net and every output open, that every register lies within
+its region's reach, and that only grid groups stand west of the inner corner. ``make
+layout-check-spare-fault``, run by ``make layout-check-fault``, sees it fail on a design without
+one group, on a spare cell moved off its site grid, and on a spare list that gives the grid no
+group.
+
 Clock trees, routing and closure
 --------------------------------
 

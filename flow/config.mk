@@ -78,7 +78,9 @@ export PRE_DETAIL_PLACE_TCL = $(if $(filter 1,$(LAYOUT_REGIONS)),$(LANAI_ROOT)/f
 ifeq ($(LAYOUT_REGIONS),1)
 export GPL_KEEP_OVERFLOW = 0
 endif
-export POST_GLOBAL_PLACE_TCL = $(LANAI_ROOT)/flow/scan_stitch.tcl
+# The scan stitch and then the spare groups (SPARE CELLS below). LAYOUT_SPARES=0 leaves the spares
+# out for a comparison run, whose floorplan check then fails for want of them.
+export POST_GLOBAL_PLACE_TCL = $(LANAI_ROOT)/flow/$(if $(filter 0,$(LAYOUT_SPARES)),scan_stitch.tcl,global_place_post.tcl)
 export PRE_RESIZE_TCL = $(LANAI_ROOT)/flow/clone.tcl
 export POST_DETAIL_PLACE_TCL = $(LANAI_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS = 16
@@ -89,6 +91,36 @@ export CLONE_PATTERN = *.broadcast_*
 export CLONE_COPY_PATTERN = ^g_slot\[[0-9]+\]
 export CLONE_MAX_LOADS = 24
 export CLONE_INVERTER = INVx2_ASAP7_75t_L
+
+# SPARE CELLS
+# Groups of spare gates for metal-only changes, made after the scan stitch so that no spare flop
+# joins a chain. A grid covers the band, and extra groups bring every register within the reach
+# of its region (in um). A register belongs to the first region whose pattern matches its name.
+export SPARE_PREFIX = spare_
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_MIX = nand:NAND2x1_ASAP7_75t_L:2 nor:NOR2x1_ASAP7_75t_L:2 inv:INVx1_ASAP7_75t_L:2 \
+  aoi:AOI21x1_ASAP7_75t_L:1 oai:OAI21x1_ASAP7_75t_L:1 xor:XOR2x1_ASAP7_75t_L:1 \
+  buf:BUFx2_ASAP7_75t_L:1 flop:SDFHx1_ASAP7_75t_L:1
+# Three grid rows across the west arm's band.
+export SPARE_PITCH = 27
+# Legalization and repair move registers and groups after the groups are placed.
+export SPARE_MARGIN = 4
+# An x1 gate reaches the library's 320 ps slew limit at SS over 106 um of wire.
+export SPARE_STAGE_REACH = 106
+# West, east and south extent from the L's inner corner of the box that takes grid groups only.
+export SPARE_CORNER_BOX = 50 10 75
+export SPARE_REGIONS = clones input output sum_control regs edge_param window copies other
+export SPARE_REGION_input = 15 ^u_input\.
+export SPARE_REGION_output = 18 ^u_output\.
+export SPARE_REGION_sum_control = 25 ^g_slot\[[0-9]+\]\.u_sse\.stage[0-9]_(first|last|valid)
+export SPARE_REGION_regs = 25 ^u_regs\.
+export SPARE_REGION_edge_param = 25 ^u_edge_param\.
+export SPARE_REGION_clones = 106 \.broadcast_.*_clone[0-9]*_[0-9]+
+export SPARE_REGION_window = 106 ^u_window\.
+export SPARE_REGION_copies = 106 ^g_slot\[
+export SPARE_REGION_other = 106 .
+export SPARE_CONTROL = input edge_param regs sum_control
+export SPARE_CONTROL_REGISTERS = 200
 
 # CLOCK TREE
 # Trees for core_clk and fab_clk grow from their north pins. The slew aim is 50 ps at SS, 10 ps

@@ -28,7 +28,7 @@ LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
 .PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
   early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault \
-  layout-picture-routed gated-hold layout-ports
+  layout-picture-routed gated-hold layout-ports spare-budget spare-map
 
 place: layout-place layout-reports layout-picture layout-map layout-check
 
@@ -91,13 +91,30 @@ layout-map:
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) --congestion $(LAYOUT_REPORTS)/placement_congestion.rpt \
 	  --out $(LAYOUT_REPORTS)/placement > $(LAYOUT_REPORTS)/placement_map.log
 
+# SPARE MAP
+# The spare groups of a DEF as runs/spares.png and runs/spares.rst, with the run's placement and
+# final figures and, given SPARE_MAP_BASELINE, those of a variant built with LAYOUT_SPARES=0.
+SPARE_MAP_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+SPARE_MAP_BASELINE ?=
+SPARE_MAP_BASELINE_REPORTS = $(LAYOUT_WORK)/reports/asap7/lanai_dbf/$(SPARE_MAP_BASELINE)
+
+spare-map:
+	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/spare_map.py --def $(SPARE_MAP_DEF) \
+	  --config $(LAYOUT_ROOT)/flow/config.mk --spares $(LAYOUT_REPORTS)/spare_groups.txt \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --run "variant $(LAYOUT_VARIANT) ($(notdir $(SPARE_MAP_DEF)))" \
+	  --summary $(LAYOUT_REPORTS)/placement_summary.txt --finish $(LAYOUT_REPORTS)/6_finish.rpt \
+	  $(if $(SPARE_MAP_BASELINE),--baseline $(SPARE_MAP_BASELINE_REPORTS)/placement_summary.txt \
+	    --baseline-finish $(SPARE_MAP_BASELINE_REPORTS)/6_finish.rpt --baseline-run "variant $(SPARE_MAP_BASELINE)") \
+	  --png $(LAYOUT_ROOT)/runs/spares.png --rst $(LAYOUT_ROOT)/runs/spares.rst
+
 # The same check serves the placed and the routed DEF, and the faulty copies of each.
 LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+LAYOUT_CHECK_SPARES ?= $(LAYOUT_REPORTS)/spare_groups.txt
 
 layout-check:
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_layout.py \
 	  --def $(LAYOUT_CHECK_DEF) --config $(LAYOUT_ROOT)/flow/config.mk \
-	  --chains $(LAYOUT_REPORTS)/scan_chains.txt \
+	  --chains $(LAYOUT_REPORTS)/scan_chains.txt --spares $(LAYOUT_CHECK_SPARES) \
 	  $(if $(LINE_MACRO_CHANNEL),--setting LINE_MACRO_CHANNEL=$(LINE_MACRO_CHANNEL)) \
 	  $(if $(LAYOUT_ARRANGEMENT),--setting LAYOUT_ARRANGEMENT=$(LAYOUT_ARRANGEMENT))
 
@@ -144,6 +161,20 @@ signoff-reports-fault:
 	head -n 100 $(REPORTS_DIR)/fast.txt > $(REPORTS_DIR)/fault/cut.txt
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_reports.py --slow $(REPORTS_DIR)/slow.txt \
 	  --fast $(REPORTS_DIR)/fault/cut.txt | grep '^FAIL  fast report'
+
+# SPARE BUDGET
+# Worst setup slack of each spare region, the wire cost of an x1 gate and the spare flop's timing
+# at SS on a routed design, which set the spares' reach.
+SPARE_BUDGET_DIR ?= $(LAYOUT_REPORTS)
+
+spare-budget:
+	mkdir -p $(SPARE_BUDGET_DIR)
+	LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+	  REPORTS_DATABASE=$(REPORTS_DATABASE) REPORTS_SPEF=$(REPORTS_SPEF) \
+	  REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_func.sdc \
+	  REPORTS_OUT=$(SPARE_BUDGET_DIR)/spare_budget.txt \
+	  $(LAYOUT_TOOL) $(LAYOUT_ROOT)/flow/spare_budget.tcl > $(SPARE_BUDGET_DIR)/spare_budget.log 2>&1
+	cat $(SPARE_BUDGET_DIR)/spare_budget.txt
 
 # SHIFT HOLD BEHIND CLOCK GATES
 # Hold at FF on the scan inputs of the flops behind inferred clock gates: in the layout tool on

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed Lanai-DBF DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed Lanai-DBF DEF and the flow's settings to the floorplan, scan and spare targets."""
 
 import argparse
 import fnmatch
@@ -16,16 +16,19 @@ LAYER_LEVEL = {f"M{n}": n for n in range(1, 10)}
 RAIL_HALF_WIDTH = 0.009  # the last full row's rail on the notch's lower edge
 CHANNEL_TOLERANCE = 0.1  # place_macro may move a macro onto the track grid
 PHYSICAL_ONLY = ("FILLER", "DECAP")  # fillers of the routed design, left out of utilization
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 
 
 # CONFIGURATION
 def read_config(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = re.sub(r"\s+", " ", match.group(2))
     return settings
 
 
@@ -42,6 +45,26 @@ def read_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+# LEF PIN DIRECTIONS
+def read_directions(paths, masters):
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1] if words[1] in masters else None
+                    if macro:
+                        directions[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[macro][pin] = words[1]
+    return directions
 
 
 # LIBERTY REPEATERS
@@ -90,7 +113,7 @@ def repeater_kind(cell, pins):
 
 # DEF
 def read_def(path):
-    design = {"components": {}, "pins": {}, "special": [], "wires": [], "nets": {}}
+    design = {"components": {}, "pins": {}, "special": [], "wires": [], "nets": {}, "rows": []}
     section = None
     statement = []
     with open(path) as handle:
@@ -102,6 +125,13 @@ def read_def(path):
                 elif stripped.startswith("DIEAREA"):
                     numbers = [int(value) for value in re.findall(r"-?\d+", stripped)]
                     design["die"] = numbers
+                elif stripped.startswith("ROW "):
+                    match = re.match(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+1\s+"
+                                     r"STEP\s+(\d+)\s+0\s*;", stripped)
+                    if not match:
+                        raise ValueError(f"unread row: {stripped[:80]}")
+                    x, y, orient, count, step = match.groups()
+                    design["rows"].append((int(x), int(y), orient, int(count), int(step)))
                 else:
                     match = re.match(r"(COMPONENTS|PINS|SPECIALNETS|NETS)\s+\d+", stripped)
                     if match:
@@ -179,6 +209,15 @@ def segments(layer, width, points):
     return shapes
 
 
+def notch_of(design, settings):
+    """The notch's corner in um and its box in database units, as floorplan.tcl snaps them."""
+    die = design["die"]
+    dbu = design["dbu"]
+    notch_x = round((1 - float(settings["NOTCH_WIDTH_FRACTION"])) * die[2] / dbu / SITE_WIDTH) * SITE_WIDTH
+    notch_y = round((1 - float(settings["NOTCH_HEIGHT_FRACTION"])) * die[3] / dbu / ROW_HEIGHT) * ROW_HEIGHT
+    return notch_x, notch_y, (round(notch_x * dbu), round(notch_y * dbu), die[2], die[3])
+
+
 def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]), min(a[3], b[3]) - max(a[1], b[1])
 
@@ -188,13 +227,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.txt of scan_stitch.tcl")
+    parser.add_argument("--spares", required=True, help="spare_groups.txt of spares.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
     parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
                         help="a setting given on make's command line, over config.mk's")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_path, arguments.config, arguments.chains):
+    for path in (arguments.def_path, arguments.config, arguments.chains, arguments.spares):
         if not os.path.isfile(path):
             print(f"FAIL  input: {path} is missing")
             return 1
@@ -208,7 +248,11 @@ def main():
     liberty = os.path.join(arguments.platform, "lib", "NLDM")
     repeaters = read_repeaters([os.path.join(liberty, name) for name in sorted(os.listdir(liberty))
                                 if re.match(r"asap7sc7p5t_\w+_SS_nldm_\d+\.lib\.gz$", name)])
-    design = read_def(arguments.def_path)
+    try:
+        design = read_def(arguments.def_path)
+    except ValueError as error:
+        print(f"FAIL  input: {arguments.def_path}: {error}")
+        return 1
     dbu = design["dbu"]
     check = Check()
 
@@ -219,10 +263,7 @@ def main():
     height = die[3] / dbu
     aspect = float(settings["OUTLINE_ASPECT"])
     check.item("aspect", abs(width / height - aspect) < 0.01 * aspect, f"{width:.3f} x {height:.3f} um")
-    site_width, row_height = 0.054, 0.27
-    notch_x = round((1 - float(settings["NOTCH_WIDTH_FRACTION"])) * width / site_width) * site_width
-    notch_y = round((1 - float(settings["NOTCH_HEIGHT_FRACTION"])) * height / row_height) * row_height
-    notch = (round(notch_x * dbu), round(notch_y * dbu), die[2], die[3])
+    notch_x, notch_y, notch = notch_of(design, settings)
     l_area = width * height - (width - notch_x) * (height - notch_y)
     print(f"INFO  notch from x {notch_x:.3f} um and y {notch_y:.3f} um, L area {l_area:.1f} um2")
 
@@ -298,7 +339,7 @@ def main():
         5 * (2 * tile_width + channel) + south_gap + 2 * (2 * line_width + line_channel) + end_gap,
         aspect * west_height,
         aspect * (macro_height + band) / (1 - notch_fraction_y))
-    set_by_rows = rows_width - 0.01 <= width <= rows_width + site_width + 0.01
+    set_by_rows = rows_width - 0.01 <= width <= rows_width + SITE_WIDTH + 0.01
     if set_by_rows:
         floor = 0.0
     check.item("utilization", floor <= utilization <= ceiling,
@@ -475,8 +516,257 @@ def main():
     check.item("reset synchronizers", not reset_stages, f"on chains: {reset_stages[:3]}" if reset_stages else
                "no reset synchronizer's first stage on a chain")
 
+    if not check_spares(check, arguments.spares, design, settings, sizes, lef, notch, macros, chains):
+        return 1
+
     print(f"{check.misses} misses")
     return 1 if check.misses else 0
+
+
+# SPARE CELLS
+def read_spare_groups(path):
+    groups = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"group (\S+) kind (\S+) at (\S+) (\S+) net (\S+)$", line.rstrip())
+            if match:
+                name, kind, x, y, net = match.groups()
+                groups[name] = {"kind": kind, "target": (float(x), float(y)), "net": net, "cells": {}}
+                continue
+            match = re.match(r"  (\S+) (\S+)$", line.rstrip())
+            if match and groups:
+                groups[name]["cells"][match.group(1)] = match.group(2)
+                continue
+            if line.strip():
+                raise ValueError(f"unread line {line.strip()[:60]}")
+    return groups
+
+
+def macro_channels(macros, sizes, dbu):
+    """Boxes in um between facing pin edges: the west macro mirrored (pins east), the east one not."""
+    boxes = []
+    for name, (master, _, x, y, orient) in macros.items():
+        if orient != "FN":
+            continue
+        width, height = sizes[master]
+        edge = x / dbu + width
+        facing = None
+        for other, (other_master, _, other_x, other_y, other_orient) in macros.items():
+            other_height = sizes[other_master][1]
+            if other == name or other_x / dbu < edge - 0.001:
+                continue
+            if other_y / dbu >= y / dbu + height or other_y / dbu + other_height <= y / dbu:
+                continue
+            if facing is None or other_x < facing[1]:
+                facing = (other, other_x, other_y, other_orient, other_height)
+        if facing and facing[3] == "N":
+            boxes.append((edge, max(y, facing[2]) / dbu, facing[1] / dbu,
+                          min(y / dbu + height, facing[2] / dbu + facing[4])))
+    return boxes
+
+
+def group_centres(groups, components, sizes, dbu):
+    """The mean of each group's cell centres, in um, over the cells that the DEF holds."""
+    centres = {}
+    for name, group in groups.items():
+        points = [(components[cell][2] / dbu + sizes[components[cell][0]][0] / 2,
+                   components[cell][3] / dbu + sizes[components[cell][0]][1] / 2)
+                  for cell in group["cells"] if cell in components and components[cell][0] in sizes]
+        if points:
+            centres[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    return centres
+
+
+def register_reach(design, settings, sizes, centres, channels):
+    """Each register with its region, the region's reach, its distance to the nearest group centre,
+    that group and its own centre. A register in a macro channel is held to the reach of a stage
+    of its own."""
+    dbu = design["dbu"]
+    prefix = settings["SPARE_PREFIX"]
+    regions = []
+    for region in settings["SPARE_REGIONS"].split():
+        reach, pattern = settings[f"SPARE_REGION_{region}"].split(" ", 1)
+        regions.append((region, float(reach), re.compile(pattern)))
+    stage_reach = float(settings["SPARE_STAGE_REACH"])
+    points = list(centres.items())
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if not re.match(r"(SDF|DFF)", master) or name.startswith(prefix) or master not in sizes:
+            continue
+        plain = name.replace("\\", "")
+        region, reach = next(((region, reach) for region, reach, pattern in regions if pattern.search(plain)),
+                             (None, None))
+        if region is None:
+            yield plain, None, None, None, None, None
+            continue
+        rx = x / dbu + sizes[master][0] / 2
+        ry = y / dbu + sizes[master][1] / 2
+        if any(x0 <= rx <= x1 and y0 <= ry <= y1 for x0, y0, x1, y1 in channels):
+            region, reach = "channel", stage_reach
+        distance, nearest = min((abs(rx - cx) + abs(ry - cy), group) for group, (cx, cy) in points)
+        yield plain, region, reach, distance, nearest, (rx, ry)
+
+
+def check_spares(check, path, design, settings, sizes, lef, notch, macros, chains):
+    dbu = design["dbu"]
+    components = design["components"]
+    prefix = settings["SPARE_PREFIX"]
+    try:
+        groups = read_spare_groups(path)
+    except ValueError as error:
+        print(f"FAIL  input: {path}: {error}")
+        return False
+    if not groups:
+        print(f"FAIL  input: {path} lists no spare group")
+        return False
+    mix = {}
+    for item in settings["SPARE_MIX"].split():
+        kind, master, count = item.split(":")
+        mix[master] = mix.get(master, 0) + int(count)
+    mix[settings["SPARE_TIE"]] = mix.get(settings["SPARE_TIE"], 0) + 1
+    directions = read_directions([os.path.join(lef, name) for name in os.listdir(lef)
+                                  if re.match(r"asap7sc7p5t_28_\w+_1x_\d+a\.lef$", name)], set(mix))
+    missing_masters = sorted(set(mix) - set(directions))
+    if missing_masters:
+        print(f"FAIL  input: no LEF pins for {missing_masters}")
+        return False
+
+    # PRESENCE AND MIX
+    listed = {cell for group in groups.values() for cell in group["cells"]}
+    absent = []
+    changed = []
+    unmixed = []
+    for name, group in groups.items():
+        masters = {}
+        for cell, master in group["cells"].items():
+            masters[master] = masters.get(master, 0) + 1
+        if masters != mix:
+            unmixed.append(name)
+        lost = [cell for cell in group["cells"] if cell not in components]
+        if lost:
+            absent.append(f"{name} lacks {len(lost)} of {len(group['cells'])} cells")
+        changed += [f"{cell} is {components[cell][0]}" for cell, master in group["cells"].items()
+                    if cell in components and components[cell][0] != master]
+    strays = sorted(name for name in components if name.startswith(prefix) and name not in listed)
+    cell_count = sum(len(group["cells"]) for group in groups.values())
+    faults = [f"{label} {items[:3]}" for label, items in (("missing", absent), ("masters changed", changed),
+                                                           ("mix off in", unmixed), ("unlisted", strays)) if items]
+    check.item("spare groups", not faults, ", ".join(faults) if faults else
+               f"{len(groups)} groups, {cell_count} cells, each cell with its listed master and each group "
+               f"with the mix of SPARE_MIX and one {settings['SPARE_TIE']}")
+
+    # LEGAL PLACES
+    rows = defaultdict(list)
+    for x, y, orient, count, step in design["rows"]:
+        rows[y].append((x, x + count * step, orient, step))
+    by_row = defaultdict(list)
+    macro_boxes = []
+    for name, (master, status, x, y, orient) in components.items():
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if master.startswith("fakeram"):
+            macro_boxes.append((x, y, x + round(width * dbu), y + round(height * dbu)))
+        else:
+            by_row[y].append((x, x + round(width * dbu), name))
+    channels = macro_channels(macros, sizes, dbu)
+    illegal = []
+    for cell in sorted(listed):
+        if cell not in components:
+            continue
+        master, status, x, y, orient = components[cell]
+        width = round(sizes[master][0] * dbu)
+        box = (x, y, x + width, y + round(sizes[master][1] * dbu))
+        flips = {"N": ("N", "FN"), "FS": ("FS", "S")}
+        on_row = any(x0 <= x and x + width <= x1 and (x - x0) % step == 0 and orient in flips.get(row_orient, ())
+                     for x0, x1, row_orient, step in rows.get(y, []))
+        overlaps = [name for x0, x1, name in by_row.get(y, []) if name != cell and x0 < x + width and x < x1]
+        where = []
+        if status not in ("PLACED", "FIXED"):
+            where.append(status)
+        if not on_row:
+            where.append(f"off the rows at ({x / dbu:.3f}, {y / dbu:.3f}) {orient}")
+        if overlaps:
+            where.append(f"over {overlaps[0]}")
+        if any(min(overlap(box, macro)) > 0 for macro in macro_boxes):
+            where.append("over a macro")
+        if min(overlap(box, notch)) > 0:
+            where.append("on the notch")
+        if any(min(overlap(box, tuple(round(v * dbu) for v in channel))) > 0 for channel in channels):
+            where.append("in a macro channel")
+        if where:
+            illegal.append(f"{cell} {' '.join(where)}")
+    check.item("spare places", not illegal, f"{len(illegal)} cells, first {illegal[:3]}" if illegal else
+               f"every spare cell placed on a row and its site grid, over no other cell, outside "
+               f"{len(channels)} macro channels and the notch")
+
+    # TIES AND OPEN OUTPUTS
+    pin_net = {}
+    members = defaultdict(set)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            members[net].add(inst)
+    miswired = []
+    for name, group in groups.items():
+        net = group["net"]
+        foreign = sorted(members.get(net, set()) - set(group["cells"]))
+        if net not in design["nets"] or foreign:
+            miswired.append(f"{name} net {net} {'missing' if net not in design['nets'] else f'reaches {foreign[:2]}'}")
+            continue
+        for cell, master in group["cells"].items():
+            if cell not in components:
+                continue
+            for pin, direction in directions[master].items():
+                if direction == "INPUT" and pin_net.get((cell, pin)) != net:
+                    miswired.append(f"{cell}/{pin} on {pin_net.get((cell, pin))}")
+                elif direction == "OUTPUT" and master == settings["SPARE_TIE"] and pin_net.get((cell, pin)) != net:
+                    miswired.append(f"{cell}/{pin} drives {pin_net.get((cell, pin))}")
+                elif direction == "OUTPUT" and master != settings["SPARE_TIE"] and (cell, pin) in pin_net:
+                    miswired.append(f"{cell}/{pin} drives {pin_net[(cell, pin)]}")
+    chained = sorted(flop for chain in chains for flop in chain["flops"] if flop.startswith(prefix))
+    faults = [f"{label} {items[:3]}" for label, items in (("miswired", miswired), ("on chains", chained)) if items]
+    check.item("spare ties", not faults, ", ".join(faults) if faults else
+               "every input on its group's tie net, every other output open, no spare flop on a chain")
+
+    # REACH
+    centres = group_centres(groups, components, sizes, dbu)
+    worst = {}
+    beyond = []
+    for plain, region, reach, distance, nearest, _ in register_reach(design, settings, sizes, centres,
+                                                                      channels):
+        if region is None:
+            beyond.append(f"{plain} in no region")
+            continue
+        if region not in worst or distance > worst[region][0]:
+            worst[region] = (distance, plain, nearest, reach)
+        if distance > reach:
+            beyond.append(f"{plain} {distance:.1f} um from {nearest} ({region}, {reach:g} um)")
+    for region, (distance, register, nearest, reach) in sorted(worst.items()):
+        print(f"INFO  spare reach {region}: farthest register {distance:.1f} um from group {nearest} "
+              f"against {reach:g} um ({register})")
+    check.item("spare reach", not beyond and bool(worst), f"{len(beyond)} registers beyond their region's reach, "
+               f"first {beyond[:3]}" if beyond or not worst else
+               f"every register within its region's reach of a group's centre ({len(worst)} regions)")
+
+    # INNER CORNER
+    west, east, south = (float(value) for value in settings["SPARE_CORNER_BOX"].split())
+    notch_x, notch_y = notch[0] / dbu, notch[1] / dbu
+    corner = (notch_x - west, notch_y - south, notch_x + east, notch_y)
+    pitch = float(settings["SPARE_PITCH"])
+
+    def lattice(low, high):
+        return sum(1 for k in range(int(high / pitch) + 2) if low <= pitch / 2 + k * pitch <= high)
+
+    share = lattice(corner[0], corner[2]) * lattice(corner[1], corner[3])
+    inside = [name for name, (cx, cy) in centres.items()
+              if corner[0] <= cx <= corner[2] and corner[1] <= cy <= corner[3]]
+    others = [name for name in inside if groups[name]["kind"] != "grid"]
+    box = f"x {corner[0]:.1f} to {corner[2]:.1f} um, y {corner[1]:.1f} to {corner[3]:.1f} um"
+    check.item("spare corner", not others and len(inside) <= share,
+               f"{len(inside)} groups in {box} against {share} lattice points, not of the grid: {others[:3]}"
+               if others or len(inside) > share else
+               f"{len(inside)} grid groups and no other in {box}, against {share} lattice points there")
+    return True
 
 
 if __name__ == "__main__":
