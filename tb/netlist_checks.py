@@ -4,6 +4,7 @@
        netlist_checks.py capture CHAINS NETLIST LIBERTY_FOLDER OUT.svh
        netlist_checks.py gates NETLIST
        netlist_checks.py list-fault swap|short CHAINS OUT
+       netlist_checks.py list-fault spare CHAINS OUT NETLIST
        netlist_checks.py netlist-fault bypass|capture|no-read|no-beat|se-low|se-inverted|se-mode NETLIST CHAINS LIBERTY_FOLDER OUT.v
 """
 
@@ -18,6 +19,9 @@ CLOCKS = ("core_clk", "fab_clk")
 HEADER = re.compile(r"chain (\d+) clock (\S+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]$")
 FLOP = re.compile(r"  (\S+)$")
 SCAN_FLOP = re.compile(r"^\s*(SDF\w+)\s+(\\\S+|\w+)\s*\(")
+CLONE = re.compile(r"_clone\d*_\d+$")
+# Spare cells of the layout: their flops stay off the chains with clock and data tied.
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -118,7 +122,19 @@ def write_include(chains, netlist, out):
     if missing:
         raise CheckError(f"{len(missing)} listed flops are not scan flops of {netlist}, first {missing[0]}")
 
-    # Register clones share D and SI with their register and stay off the chains.
+    # Register clones share D and SI with their register and stay off the chains, as do the spare
+    # flops. Any other scan flop off the list is a fault.
+    listed_names = {netlist_name(name) for chain in chains for name in chain["flops"]}
+    spares_listed = sorted(name for name in listed_names if name.startswith(SPARE_PREFIX))
+    if spares_listed:
+        raise CheckError(f"{len(spares_listed)} spare flops are on the chains, first {spares_listed[0]}")
+    off_list = flops - listed_names
+    spares = {name for name in off_list if name.startswith(SPARE_PREFIX)}
+    clones = {name for name in off_list if CLONE.search(name)}
+    others = sorted(off_list - spares - clones)
+    if others:
+        raise CheckError(f"{len(others)} scan flops are on no chain and neither clones nor spares, "
+                         f"first {others[0]}")
     listed = sum(len(chain["flops"]) for chain in chains)
     longest = max(chain["length"] for chain in chains)
     lines = [
@@ -136,7 +152,8 @@ def write_include(chains, netlist, out):
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"{out}: {CHAIN_COUNT} chains, {listed} flops, longest {longest}, "
-          f"{len(flops) - listed} scan flops of the netlist off the list")
+          f"{len(flops) - listed} scan flops of the netlist off the list ({len(clones)} clones, "
+          f"{len(spares)} spares named {SPARE_PREFIX}*)")
 
 
 # CAPTURE
@@ -547,8 +564,15 @@ def check_gates(netlist):
 
 
 # FAULTY COPIES
-def list_fault(kind, chains):
-    if kind == "swap":
+def list_fault(kind, chains, netlist=None):
+    if kind == "spare":
+        # A spare flop takes the place of chain 0's first flop.
+        with open(netlist) as handle:
+            spares = sorted(name for name in scan_flops(handle.read()) if name.startswith(SPARE_PREFIX))
+        if not spares:
+            raise CheckError(f"{netlist}: no spare flop named {SPARE_PREFIX}*")
+        chains[0]["flops"][0] = spares[0]
+    elif kind == "swap":
         # Two chains of the same length, so only the flops' order can tell them apart.
         chains[3]["flops"], chains[4]["flops"] = chains[4]["flops"], chains[3]["flops"]
     elif kind == "short":
@@ -663,8 +687,8 @@ def main(arguments):
             write_capture(read_chains(arguments[2]), arguments[3], arguments[4], arguments[5])
         elif len(arguments) == 3 and arguments[1] == "gates":
             return 0 if check_gates(arguments[2]) else 1
-        elif len(arguments) == 5 and arguments[1] == "list-fault":
-            write_chains(list_fault(arguments[2], read_chains(arguments[3])), arguments[4])
+        elif len(arguments) in (5, 6) and arguments[1] == "list-fault":
+            write_chains(list_fault(arguments[2], read_chains(arguments[3]), *arguments[5:]), arguments[4])
         elif len(arguments) == 7 and arguments[1] == "netlist-fault":
             with open(arguments[3]) as handle:
                 text = handle.read()
