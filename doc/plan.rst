@@ -540,6 +540,14 @@ Clock trees, routing and closure
   extraction, for 32.7 ps more insertion delay at SS than release 1.1 (mean register arrival
   443.5 ps against 410.8 ps) and the port registers within 20.5 ps of the mean at SS and
   12.6 ps at FF.
+* Tree wires. With the spares the same settings put one port register 32.4 ps from the mean at
+  SS, and a skew limit of 15 ps brought it to 28.8 ps but left a 66 um wire between two tree
+  buffers across the band at 62.1 ps. The builder therefore keeps every wire between two cells
+  of the tree within 60 um (``-distance_between_buffers``). That layout reads at most 55.0 ps
+  at SS, the port registers within 22.5 ps of the mean at SS and 18.4 ps at FF, and a mean
+  register arrival of 495.8 ps at SS. A limit of 50 um also passed, but added 41 ps more
+  insertion delay and brought the global router's overflow back from 34 to 285 tracks
+  (runs, Release 1.2).
 * Constraints after the tree. The SDC is read again once the tree stands, so the port delays
   count from the new mean arrival, before the first repair of the tree step.
 * Repair. Setup after detailed placement, then setup and hold at SS and FF after the tree and

@@ -134,7 +134,10 @@ export SPARE_CONTROL_REGISTERS = 200
 export LAYOUT_CHANNEL_PAIRS ?= 1
 export PRE_CTS_TCL = $(LANAI_ROOT)/flow/$(if $(filter 1,$(LAYOUT_CHANNEL_PAIRS)),cts_channels.tcl,cts_prepare.tcl)
 export POST_CTS_TCL = $(LANAI_ROOT)/flow/cts_repair.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25
+# No tree wire runs over 60 um between two cells of the tree: a 66 um wire from a level-one
+# buffer across the band read 62.1 ps at SS once extracted, over the limit at every pin.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25 \
+  -distance_between_buffers 60
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

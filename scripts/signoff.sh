@@ -18,6 +18,7 @@ if [ ${#failures[@]} -eq 0 ]; then
   step signoff-reports-fault make signoff-reports-fault
   step clock-slew make clock-slew
   step clock-slew-fault make clock-slew-fault
+  step layout-check-fault make layout-check-fault
   step layout-check-routed make layout-check-routed
   step layout-check-routed-fault make layout-check-routed-fault
   step equivalence-final make equivalence-final
