@@ -86,3 +86,55 @@ eco-layout: eco-map
 	  $(ECO_HOLD_RUN) > $(ECO_LAYOUT)/hold_patched.log 2>&1
 	grep -H '^worst' $(ECO_LAYOUT)/hold_base.txt $(ECO_LAYOUT)/hold_patched.txt
 	awk '$$1 == "worst" { exit !($$2 >= 0) }' $(ECO_LAYOUT)/hold_patched.txt
+
+# OWN CHECKS OF THE ECO'S NETLIST
+# The four-state run, the scan shift and latency checks and the equivalence proof read the
+# ECO's final netlist with the patched benches, and the locked testbench run on it must fail
+# exactly as it fails on the patched RTL: on the ID reads and the narrow reads, nothing else.
+ECO_NETLIST = $(ECO_LAYOUT)/lanai_dbf.v
+ECO_BASE_REPORTS = $(LAYOUT_WORK)/reports/asap7/lanai_dbf/$(ECO_BASE_VARIANT)
+ECO_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ECO_CHANGED_KINDS = "ahb read" "ahb case" "ahb response" "ahb error data"
+
+.PHONY: eco-four-state eco-netlist-checks eco-equivalence-final eco-locked-bench
+
+eco-four-state:
+	RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_BENCH=$(ECO_SOURCE)/tb/four_state_tb.sv \
+	  XSTATE_BUILD=$(ECO_DIR)/xstate tools/four_state $(ECO_DIR)/synth/lanai_dbf.v $(ECO_NETLIST)
+
+eco-netlist-checks:
+	NETLIST_BUILD=$(ECO_DIR)/scanlat tools/netlist_checks $(ECO_NETLIST) $(ECO_BASE_REPORTS)/scan_chains.txt
+
+eco-equivalence-final:
+	$(MAKE) --no-print-directory equivalence-final $(ECO_SYNTH_DIRS) \
+	  EQCHECK_FINAL_NETLIST=$(ECO_NETLIST) EQCHECK_FINAL_GOLDEN=$(ECO_DIR)/synth/lanai_dbf.v \
+	  EQCHECK_FINAL_CLONES=$(ECO_BASE_REPORTS)/clone_loads.txt EQCHECK_FINAL_DIR=$(ECO_DIR)/eqcheck-final
+
+eco-locked-bench:
+	rm -rf $(ECO_DIR)/locked-rtl $(ECO_DIR)/locked-netlist $(ECO_DIR)/cells
+	mkdir -p $(ECO_DIR)/cells
+	-RTL_FILES="$(ECO_RTL_FILES)" BENCH_BUILD=$(ECO_DIR)/locked-rtl bash tb/run.sh
+	python3 tb/netlist_checks.py cells $(ECO_KIT) tb/models $(ECO_DIR)/cells > $(ECO_DIR)/cells/files.txt
+	-RTL_FILES="rtl/lanai_pkg.sv $(ECO_DIR)/cells/cells_L.v $(ECO_DIR)/cells/cells_SL.v \
+	  $$(tr '\n' ' ' < $(ECO_DIR)/cells/files.txt) $(ECO_NETLIST)" BENCH_BUILD=$(ECO_DIR)/locked-netlist bash tb/run.sh
+	python3 scripts/compare_bench.py --expected $(ECO_DIR)/locked-rtl --actual $(ECO_DIR)/locked-netlist \
+	  --kinds $(ECO_CHANGED_KINDS)
+
+# HAND-OFF VIEWS OF RELEASE 1.3
+ECO_HANDOFF_DIR ?= $(LAYOUT_ROOT)/build/handoff-1.3
+ECO_HANDOFF = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DATABASE=$(abspath $(ECO_LAYOUT))/lanai_dbf.odb \
+  HANDOFF_DEF=$(abspath $(ECO_LAYOUT))/lanai_dbf.def HANDOFF_GDS=$(abspath $(ECO_LAYOUT))/lanai_dbf.gds \
+  HANDOFF_CLONE_LOADS=$(ECO_BASE_REPORTS)/clone_loads.txt
+
+.PHONY: eco-database eco-handoff eco-handoff-check
+
+eco-database:
+	ECO_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)" \
+	  ECO_DEF=$(ECO_LAYOUT)/lanai_dbf.def ECO_DB=$(ECO_LAYOUT)/lanai_dbf.odb \
+	  $(call eco_run,eco_odb.tcl,$(ECO_LAYOUT)/database.log,database)
+
+eco-handoff: eco-database
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)

@@ -29,6 +29,25 @@ if [ ${#failures[@]} -eq 0 ]; then
   step picture make layout-picture-routed
 fi
 
+# RELEASE 1.3
+# The metal-only ECO on the release 1.2 layout just judged: the patched RTL's synthesis, proof and
+# bench, the ECO's layout, its own sign-off, and the project's checks on its netlist and views.
+if [ -f build/flow/results/asap7/lanai_dbf/base/6_final.def ]; then
+  step eco-synth make eco-synth
+  step eco-equivalence make eco-equivalence
+  step eco-bench make eco-bench
+  step eco-layout make eco-layout
+  step eco-route-fault make eco-route-fault ECO_BASE_DEF=build/flow/results/asap7/lanai_dbf/base/6_final.def \
+    ECO_OUT=$PWD/build/eco/layout/lanai_dbf.def
+  step eco-signoff signoff run signoff/lanai_dbf_eco.toml --out build/signoff-eco -j 4 "$@"
+  step eco-four-state make eco-four-state
+  step eco-netlist-checks make eco-netlist-checks
+  step eco-equivalence-final make eco-equivalence-final
+  step eco-locked-bench make eco-locked-bench
+  step eco-handoff make eco-handoff
+  step eco-handoff-check make eco-handoff-check
+fi
+
 # RTL CHECKS
 # These read only the RTL, so they run whether or not the layout was built.
 step formal-copy-reset make formal-copy-reset
