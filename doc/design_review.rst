@@ -158,3 +158,34 @@ CG-5    serious   The capture run skipped every gated flop,   The capture predic
                   and a netlist with the gates' SE on         every gate's enable from the netlist; a     the netlist with every SE on
                   ``scan_mode`` passed every check.           flop behind a shut gate must hold.          ``scan_mode`` fails capture
 ======  ========  ==========================================  ==========================================  ==============================
+
+Releases 1.2 and 1.3 plan
+-------------------------
+
+The plan for spare cells in release 1.2 and the metal-only change of release 1.3 was read once
+against the requirements, the release 1.1 block and the sign-off command's notes on frozen checks
+and ECOs. The serious findings and what became of them:
+
+======  ========  ==========================================  ==========================================  ==============================
+id      severity  failing case                                fix or reason for none                      test or run that covers it
+======  ========  ==========================================  ==========================================  ==============================
+EC-1    serious   A frozen table that holds the grid's        The ECO's table holds the wires and vias    the ECO's ``signoff run --only
+                  layers holds M1, M2 and M5 too, and every   of M1 to M9 and excepts exactly the ECO's   frozen``: passes on the ECO
+                  signal route uses M2, so the first new      19 nets and the tie nets that it touches,   layout and fails on a copy
+                  net fails it.                               with the reason.                            with one other net moved by a
+                                                                                                          track (runs, Release 1.3)
+EC-2    serious   An incremental route moves neighbours and   Only the ECO's nets are routed, in a        ``make eco-layout``: the
+                  clock trunks next to the register file,     scratch layout where every other net is     compare of every net's wires
+                  where no cell is left to repair what they   special wiring, and spliced back into the   and vias and its faults
+                  break.                                      patched DEF.                                (``make eco-route-fault``);
+                                                                                                          the frozen run above
+EC-3    serious   A clock-path slew limit of 60 ps left 7     The constraints and the builder aim at      ``make clock-slew`` at SS, TT
+                  pins over at SS after routing, so a check   50 ps, and tree wires stay within 60 um     and FF in both modes (passes
+                  of every pin at 60 ps fails release 1.2.    (a 66 um wire read 62.1 ps).                on release 1.2, fails on 1.1)
+                                                                                                          and its faults
+EC-4    serious   Every release 1.1 target cannot hold,       Release 1.1's misses stay listed with       the whole sign-off's power of
+                  since release 1.1 misses three, and the     their new figures; the power bound is       release 1.2 against the bound,
+                  spares and the tree add power.              82.9 mW plus what the trials showed the     signoff/pending read again
+                                                              spares (0.001 mW) and the tree (nothing)
+                                                              to cost.
+======  ========  ==========================================  ==========================================  ==============================
