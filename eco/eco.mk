@@ -91,6 +91,7 @@ eco-layout: eco-map
 # The four-state run, the scan shift and latency checks and the equivalence proof read the
 # ECO's final netlist with the patched benches, and the locked testbench run on it must fail
 # exactly as it fails on the patched RTL: on the ID reads and the narrow reads, nothing else.
+# A run on the netlist takes minutes where the RTL takes a second, so four run at once.
 ECO_NETLIST = $(ECO_LAYOUT)/lanai_dbf.v
 ECO_BASE_REPORTS = $(LAYOUT_WORK)/reports/asap7/lanai_dbf/$(ECO_BASE_VARIANT)
 ECO_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -116,7 +117,8 @@ eco-locked-bench:
 	-RTL_FILES="$(ECO_RTL_FILES)" BENCH_BUILD=$(ECO_DIR)/locked-rtl bash tb/run.sh
 	python3 tb/netlist_checks.py cells $(ECO_KIT) tb/models $(ECO_DIR)/cells > $(ECO_DIR)/cells/files.txt
 	-RTL_FILES="rtl/lanai_pkg.sv $(ECO_DIR)/cells/cells_L.v $(ECO_DIR)/cells/cells_SL.v \
-	  $$(tr '\n' ' ' < $(ECO_DIR)/cells/files.txt) $(ECO_NETLIST)" BENCH_BUILD=$(ECO_DIR)/locked-netlist bash tb/run.sh
+	  $$(tr '\n' ' ' < $(ECO_DIR)/cells/files.txt) $(ECO_NETLIST)" BENCH_BUILD=$(ECO_DIR)/locked-netlist \
+	  BENCH_PARALLEL=4 BENCH_TIMEOUT=3600 bash tb/run.sh
 	python3 scripts/compare_bench.py --expected $(ECO_DIR)/locked-rtl --actual $(ECO_DIR)/locked-netlist \
 	  --kinds $(ECO_CHANGED_KINDS)
 

@@ -2,6 +2,7 @@
 # Usage: tb/run.sh [PLUSARGS ...]   e.g. tb/run.sh "+test=stalls +seed=2"
 # With no arguments every plusargs entry of design.json is run. RTL_FILES, if set, replaces the
 # RTL file list of design.json, BENCH_BUILD the build folder and BENCH_JOBS the build threads.
+# BENCH_PARALLEL runs that many at once, BENCH_TIMEOUT bounds each run in seconds.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,18 +41,37 @@ if [ ! -x "$build/obj/bench" ]; then
 fi
 
 # RUNS
+# Each run leaves its log and its exit status; the verdicts follow in the order of the runs.
+run_one() {
+  local plusargs=$1 log=$2
+  local start
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout "${BENCH_TIMEOUT:-300}" "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
+  local status=$?
+  echo "$status $(echo "$(date +%s.%N) - $start" | bc)" > "$log.status"
+}
+
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^ *+//; s/  *+/,/g')
+  rm -f "$build/run.$name.log.status"
+  run_one "$plusargs" "$build/run.$name.log" &
+  while [ "$(jobs -rp | wc -l)" -ge "${BENCH_PARALLEL:-1}" ]; do
+    wait -n
+  done
+done
+wait
+
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^ *+//; s/  *+/,/g')
   log="$build/run.$name.log"
-  start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  status=1
+  seconds=0
+  [ -s "$log.status" ] && read -r status seconds < "$log.status"
   last=$(grep -v '^- ' "$log" | grep -v '^ *$' | tail -1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
      ! grep -q 'BENCH FAIL\|%Error\|%Fatal\|Assertion failed' "$log"; then
     passed=$((passed + 1))
     verdict=pass
