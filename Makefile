@@ -33,6 +33,8 @@ help:
 	@echo "make layout-final      clock tree, routing, ECO and GDS in build/flow"
 	@echo "make signoff           rebuild to GDS, full sign-off and the project's own checks"
 	@echo "make handoff           hand-off views of the layout; handoff-check reads them back"
+	@echo "make clock-slew        slew at every clock pin at SS, TT and FF in both modes"
+	@echo "make eco-layout        the release 1.3 change on spare cells of the release 1.2 layout"
 	@echo "make ci                what CI runs"
 
 # MODEL AND CASES

@@ -192,10 +192,10 @@ what it does not measure, each run by `make signoff` together with a fault that 
 
 | check | script | what it holds |
 |---|---|---|
-| floorplan and scan | scripts/check_layout.py | utilization on the L, notch keep-out for cells, pins, grid and wires, pin sides, macro orientation and pairing, row A to its arrangement, routing layers, chains and their clocks |
+| floorplan and scan | scripts/check_layout.py | utilization on the L, notch keep-out for cells, pins, grid and wires, pin sides, macro orientation and pairing, row A to its arrangement, routing layers, chains and their clocks, spare groups (cells and masters, ties, legal places outside channels and the notch, every register within its region's reach, only grid groups west of the inner corner) |
 | four-state reset | tools/four_state, tb/four_state_tb.sv | a picture cut by a core reset, a register file reset and both: no control output unknown, readies and valids low in reset, every beat and sum known and equal to the case, on the RTL and the netlists |
 | clock gate test enables | tools/netlist_checks, tb/netlist_checks.py | every clock gate's SE comes from scan_en through buffers and inverter pairs, on the final netlist |
-| scan shift and capture | tools/netlist_checks, tb/scan_shift_tb.sv | every chain of the final netlist shifts at its length and polarity; one capture cycle, with D and the clock gates' enables rebuilt from the netlist (23,229 of 25,689 flops predicted on the gated layout; flops fed by a macro output are not) |
+| scan shift and capture | tools/netlist_checks, tb/scan_shift_tb.sv | every scan flop off the chains is a clone or a spare flop, and no spare flop is on a chain; every chain of the final netlist shifts at its length and polarity; one capture cycle, with D and the clock gates' enables rebuilt from the netlist (23,229 of 25,689 flops predicted on the gated layout; flops fed by a macro output are not) |
 | window latency | tools/netlist_checks, tb/window_latency_tb.sv | at most 32 cycles from a unit's first tile read to its last beat, on the final netlist |
 | clock slew at every pin | flow/clock_slew.tcl, flow/slew.mk | both trees traced from the clock ports by connection through buffers, inverters, gates and any other cell, every pin's slew at SS, TT and FF in both modes on the routed parasitics, at most 60 ps, and no pin left unread |
 | routed reports | flow/signoff_reports.tcl, scripts/check_reports.py | SLVT share, clone loads and reach, stage balance with the clock gates' enables, every gate's enable slack, clock arrival at the port registers at SS and FF |
