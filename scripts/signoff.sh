@@ -18,7 +18,8 @@ if [ ${#failures[@]} -eq 0 ]; then
   step signoff-reports-fault make signoff-reports-fault
   step clock-slew make clock-slew
   step clock-slew-fault make clock-slew-fault
-  step layout-check-fault make layout-check-fault
+  step layout-check-spare-fault make layout-check-spare-fault \
+    SPARE_FAULT_DEF=build/flow/results/asap7/lanai_dbf/base/6_final.def
   step layout-check-routed make layout-check-routed
   step layout-check-routed-fault make layout-check-routed-fault
   step equivalence-final make equivalence-final
