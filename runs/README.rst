@@ -48,6 +48,12 @@ route g7, 64, chains   8798df7+    sign-off IR    +7.8      0         met   335 
 route g8, lead 35 ps   49e77ca     sign-off IR    +23.2     0         met   375        0    n/a        clock-gates-1.1.rst
 route g9, release      75c0136     sign-off IR    +9.8      0         met   265        0    n/a        clock-gates-1.1.rst
 sign-off, release 1.1  75c0136     sign-off       +9.8      0         met   265        0    112,039    signoff.rst
+route s1, slew 50      b876379     sign-off pwr   +6.2      0         met   352        0    n/a        release-1.2.rst
+route sp2 (r12)        76af840     sign-off       +17.2     0         met   33         0    115,380    release-1.2.rst
+route r14, skew 15     76af840+    GDS            +8.6      0         met   32         0    n/a        release-1.2.rst
+route r17, 50 um       76af840+    GDS            +5.4      0         met   285        0    n/a        release-1.2.rst
+route r19, 60 um       f843f11     GDS            +5.5      0         met   34         0    n/a        release-1.2.rst
+sign-off, release 1.2  f843f11     sign-off       +11.4     0         met   34         0    114,679    signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

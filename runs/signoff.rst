@@ -1,6 +1,89 @@
 Sign-off
 ========
 
+Sign-off of release 1.2
+-----------------------
+
+From a clean clone of commit f843f11 with an empty HOME, ``make signoff SIGNOFF_ARGS=--record``
+synthesized the frozen RTL (release 1.1's netlist byte for byte), built the layout with the spare
+cells and the slew-limited tree in the base variant (6_final.def byte for byte that of variant
+r19 of runs, Release 1.2, SHA-1 82ab5873e7e81a9e9fdf121f7f5dd819724fcd6b) and judged it in full,
+in both modes at SS, TT and FF. The project's own checks, the equivalence faults, the hand-off
+views and the two RTL checks followed on the same build. Synthesis took 25 s, the layout 277 s
+and the sign-off 4,150 s, 89 minutes in all. A check of the ECO's frozen table and a bench build
+shared the machine in the sign-off's first half hour; the bench build was stopped before the
+sign-off's timing runs. Its figures are in runs/signoff.csv, and runs/layout.png is its routed
+picture.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  lvs          7 of 7 items passed, 286 s
+   PASS  crossings    7 of 7 items passed, 403 s
+   PASS  grid         7 of 7 items passed, 454 s
+   PASS  equiv        6 of 6 items passed, 1127 s
+   PASS  macros       11 of 11 items passed, 1127 s
+   PASS  coverage     3 of 3 items passed, 1129 s
+   PASS  bench        16 of 16 items passed, 1167 s
+   PASS  electrical   13 of 13 items passed, 1235 s
+   PASS  parasitics   3 of 3 items passed, 1237 s
+   PASS  slack        36 of 36 items passed, 1241 s
+   PASS  corners      11 of 11 items passed, 1241 s
+   PASS  routing      6 of 6 items passed, 1611 s
+   PASS  power        4 of 4 items passed, 1684 s
+   PASS  ir           2 of 2 items passed, 2146 s
+   PASS  exceptions   3 of 3 items passed, 2484 s
+   PASS  constrained  19 of 19 items passed, 2484 s
+   PASS  clocks       16 of 16 items passed, 2485 s
+   PASS  sdc          21 of 21 items passed, 2487 s
+   PASS  gatesim      24 of 24 items passed, 2503 s
+   PASS  rtl          7 of 7 items passed, 2900 s
+   PASS  mutants      2 of 2 items passed, 3868 s
+   PASS  drc          3 of 3 items passed, 4130 s
+   SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==============================  ===================
+figure                                 release 1.2                     release 1.1
+=====================================  ==============================  ===================
+setup, func SS / TT / FF               +11.4 / +134.5 / +179.4 ps      +9.8 / +160.5 /
+                                                                       +195.5 ps
+hold, func FF / SS / TT                +4.4 / +15.0 / +11.0 ps         +5.6 ps at FF
+setup, shift SS                        +532.1 ps                       +496.3 ps
+port registers from the mean (SS)      23.8 ps of 35.45 ps             20.2 ps
+clock slew at the registers (TT)       37.2 ps                         43.8 ps
+mean clock arrival, core_clk SS        501.4 ps                        410.8 ps (own)
+static IR drop VDD / VSS               2.236% / 2.032%                 2.069% / 1.872%
+power / macros / standard cells        255.7 / 169.1 / 86.6 mW         252.0 / 169.1 / 82.9
+clock tree / flops / logic             22.1 / 40.5 / 23.9 mW           18.6 / 40.7 / 23.6
+cell area                              18,560.4 um2                    18,203.5 um2
+placed cells / synthesized cells       114,679 / 81,329                112,039 / 81,329
+mutants, all / control                 29 of 30 / 19 of 20             the same
+coverage, lines / branches             100% / 99.37%                   the same
+=====================================  ==============================  ===================
+
+The IR drop's worst points are a tree leaf buffer (``clkbuf_leaf_327_core_clk`` at (163.0,
+87.2) um) on both rails. The pending list at that commit held the global router's overflow, the
+starting utilization and the standard-cell power; none names a check of the command.
+
+The steps that followed ran on the same build in 19 minutes: 21 passed and one failed. Four-state
+and its fault, the clock gate check, scan shift and capture (23,229 of 25,689 flops predicted,
+19,700 behind gates), window latency (29 cycles over three runs) and their 12 faults, the routed
+reports and their faults (stage spread 53.1 ps from +6.0 to +59.1 ps, port registers 22.5 ps
+from the mean at SS and 18.4 ps at FF, SLVT 9.1%, 1,104 clones of at most 17 loads), the clock
+slew at every pin (33,191 pins, worst 55.0 ps at SS, 47.1 ps at TT and 43.9 ps at FF, in both
+modes) and its faults, the floorplan check on the routed DEF with its spare items and its fault,
+equivalence of the final netlist (99 spare flops left unpaired) and its two faults, the hand-off
+views, their checks and faults, the picture, the reset proof and the fetch tag check passed.
+``make layout-check-fault`` failed for want of the placed DEF, which ``make place`` writes and
+``make signoff`` does not run. ``make signoff`` now runs the spare faults on the final DEF instead
+(commit bdd3697); run so in the same clean clone on the same build, all three spare faults were
+caught (a group removed, a spare cell off its site grid, a group beyond the grid west of the
+inner corner). The macro rotation and row A faults run in CI on the placed DEF.
+
 Sign-off of release 1.1
 -----------------------
 
