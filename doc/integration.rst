@@ -8,9 +8,11 @@ reference-cache macros. These notes give what the chip needs to place, connect a
 is seen at the ports is given in the Lanai-DBF interface, and these notes repeat it only where
 integration depends on it.
 
-Unless a line says otherwise, figures come from ``make handoff`` on the layout of release 1.1,
-built by ``make signoff`` in a clean checkout of commit 75c0136, and figures of the sign-off from
-its whole run on the same build (runs, Sign-off of release 1.1), which ended SIGNOFF PASS.
+Unless a line says otherwise, figures come from ``make handoff`` on the layout of release 1.2,
+built by ``make signoff`` in a clean checkout of commit f843f11, and figures of the sign-off from
+its whole run on the same build (runs, Sign-off of release 1.2), which ended SIGNOFF PASS. Release
+1.2 carries 99 groups of spare cells in its base layers for metal-only changes (plan, Spare
+cells); they are tied off and draw 0.001 mW.
 
 Views
 -----
@@ -100,28 +102,28 @@ or onto both layers, along their whole length.
 The specification allows 3% of static drop on each rail inside the block. The drop in the top's
 grid comes on top of it.
 
-Static drop inside the block, from the whole sign-off of release 1.1 (ideal supplies on the M9
-pin shapes, power from the workload run at TT, 252.0 mW of which the macros' estimate is 169.1
+Static drop inside the block, from the whole sign-off of release 1.2 (ideal supplies on the M9
+pin shapes, power from the workload run at TT, 255.7 mW of which the macros' estimate is 169.1
 mW):
 
 ======  ==================  ====================================================
 rail    worst drop          where
 ======  ==================  ====================================================
-VDD     2.069% (14.5 mV)    ``rebuffer23171`` at (161.7, 86.7) um
-VSS     1.872% (13.1 mV)    ``rebuffer15198`` at (115.2, 88.0) um
+VDD     2.236% (15.7 mV)    ``clkbuf_leaf_327_core_clk`` at (163.0, 87.2) um
+VSS     2.032% (14.2 mV)    ``clkbuf_leaf_327_core_clk`` at (163.0, 86.9) um
 ======  ==================  ====================================================
 
-Both worst points are repair buffers on the lowest rows of the logic band in the west arm,
-above the south arm's macros. Both rails carry the same current, so the power by rail is the
-block's 252.0 mW on each. The top's drop budget must allow for the block's 2.1% on ``VDD``.
-Release 1.0 read 2.140% on ``VDD``, and its layout before the last 3.099% at a tree buffer at
+Both worst points are one leaf buffer of the tree on the lowest rows of the logic band in the
+west arm, above the south arm's macros. Both rails carry the same current, so the power by rail
+is the block's 255.7 mW on each. The top's drop budget must allow for the block's 2.3% on
+``VDD``. Release 1.1 read 2.069% on ``VDD``, release 1.0 2.140%, and its layout before the last 3.099% at a tree buffer at
 the end of a channel's rails, which were fed from one side (runs, Closure at the smaller
 outline).
 
-Power on the workload at TT, from the same run: 252.0 mW, of which 169.1 mW is the macros'
-estimate and 82.9 mW the standard cells (release 1.0: 264.0 and 94.9 mW). Of the standard cells,
-the clock tree takes 18.6 mW, the registers 40.7 mW and the other logic 23.6 mW, with 2.8 mW of
-leakage in all.
+Power on the workload at TT, from the same run: 255.7 mW, of which 169.1 mW is the macros'
+estimate and 86.6 mW the standard cells (release 1.1: 252.0 and 82.9 mW; release 1.0: 264.0 and
+94.9 mW). Of the standard cells, the clock tree takes 22.1 mW, the registers 40.5 mW and the
+other logic 23.9 mW, with 2.8 mW of leakage in all.
 
 Clocks
 ------
@@ -134,12 +136,12 @@ the top's registers that talk to the block should be clocked at the block's mean
 clock       corner  register arrival, ps       mean arrival    model's tree delay
                     (earliest to latest)       ps              min / max, ps
 ==========  ======  =========================  ==============  =====================
-core_clk    SS      380.7 to 441.3             410.8           357.0 / 437.0
-core_clk    TT      not timed                  not timed       266.1 / 320.5
-core_clk    FF      215.6 to 254.0             233.8           208.7 / 256.5
-fab_clk     SS      105.5 to 110.4             109.0           82.0 / 96.8
-fab_clk     TT      not timed                  not timed       60.1 / 71.3
-fab_clk     FF      53.4 to 61.4               59.1            46.6 / 56.5
+core_clk    SS      473.3 to 517.4             495.7           463.0 / 526.9
+core_clk    TT      not timed                  not timed       334.8 / 380.8
+core_clk    FF      261.7 to 294.1             280.3           258.5 / 301.6
+fab_clk     SS      130.0 to 139.0             137.9           114.5 / 127.9
+fab_clk     TT      not timed                  not timed       85.6 / 95.0
+fab_clk     FF      71.2 to 77.9               75.9            65.5 / 75.3
 ==========  ======  =========================  ==============  =====================
 
 The arrivals come from our own routed reports (``make signoff-reports``) and the mean from the
@@ -150,7 +152,9 @@ written from a copy of the SDC without that driver, so their tree delays start a
 itself, and the top's own clock driver takes the driver's place. The table gives the models'
 rising tree delay at 20 ps of slew at the pin.
 
-Note that the insertion delay of ``core_clk`` is 177 ps shorter at FF than at SS. A top tree that
+Note that the insertion delay of ``core_clk`` is 215 ps shorter at FF than at SS, and 85 ps
+longer at SS than in release 1.1, because the tree of release 1.2 keeps every pin within 60 ps of
+slew and its wires within 60 um. A top tree that
 balances the block's pin against its own registers at one corner will be off by the difference
 in the two trees' scaling at the other, and hold at FF is where the block has least margin.
 
@@ -189,10 +193,9 @@ from the edge at the block's clock pin. ``scan_in[15]`` and ``scan_out[15]`` bel
 0 ps. In shift mode every budget is 3,000 ps on a 10 ns clock.
 
 The layout met every group in our own timing runs of the hand-off (``build/handoff/timing``).
-The narrowest margins there were +5.1 ps of setup at SS and +6.8 ps of hold at FF, both inside
-the core. The sign-off's slack check on the same layout passed with +9.8 ps of setup at SS and
-+5.6 ps of hold at FF, the latter into a tile macro's write data, whose hold comes from the
-macro's typical-only view (runs, Sign-off of release 1.1). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
+The narrowest margins there were +3.3 ps of setup at SS on the output ports and +1.0 ps of hold
+at FF on the input ports. The sign-off's slack check on the same layout passed with +11.4 ps of
+setup at SS and +4.4 ps of hold at FF (runs, Sign-off of release 1.2). Flat timing can read hold inside a block a few picoseconds worse than the block alone,
 so the top should time hold into and out of the block flat at FF at least once.
 
 The registers behind the ports sit close to the mean arrival, so the budgets hold for each of
@@ -201,17 +204,17 @@ them (our own routed reports, ``make signoff-reports``, limit 30 ps):
 ==========  ======  =================  ==========================  ======================
 clock       corner  port registers     arrival min / mean / max    farthest from the mean
 ==========  ======  =================  ==========================  ======================
-core_clk    SS      1,003              390.1 / 399.6 / 420.9 ps    20.6 ps
-core_clk    FF      1,003              216.1 / 229.0 / 240.5 ps    17.7 ps
-fab_clk     SS      85                 105.5 / 108.7 / 110.4 ps    3.5 ps
-fab_clk     FF      85                 53.4 / 58.6 / 61.4 ps       5.7 ps
+core_clk    SS      1,003              473.3 / 490.4 / 504.2 ps    22.5 ps
+core_clk    FF      1,003              262.0 / 279.0 / 287.4 ps    18.4 ps
+fab_clk     SS      85                 136.8 / 138.0 / 139.0 ps    1.1 ps
+fab_clk     FF      85                 71.3 / 75.4 / 77.9 ps       4.6 ps
 ==========  ======  =================  ==========================  ======================
 
-The sign-off measured at most 43.8 ps of slew at the registers' clock pins (TT, limit 60 ps),
-and its own port-register check at most 20.2 ps from the mean arrival (``core_clk`` at SS,
-against 35.45 ps). Inside the tree the slew is higher: on the flow's extraction 611 of the
-29,332 clock pins read over 60 ps at SS, the gates' clock pins up to 76.4 ps and the tree's
-buffer inputs up to 101.6 ps (runs, Clock gates of release 1.1; signoff/pending).
+The sign-off measured at most 37.2 ps of slew at the registers' clock pins (TT, limit 60 ps),
+and its own port-register check at most 23.8 ps from the mean arrival (``core_clk`` at SS,
+against 35.45 ps). Our own check reads every pin of both trees, gates and buffers included, on
+the flow's extraction: 33,191 pins, at most 55.0 ps at SS, 47.1 ps at TT and 43.9 ps at FF, in
+both modes (runs, Release 1.2).
 
 Resets
 ------
@@ -240,6 +243,17 @@ The register file is an AHB-Lite slave on ``fab_clk``. Its map, responses, wait 
 configuration handoff to the core are given in the Lanai-DBF interface, section Registers, with
 its subsections Responses and Configuration handoff. For integration, the bus ports need their
 1,250 ps budgets above, and a write costs one wait state.
+
+Release 1.3 changes the register file in metal alone: a read of a listed register with
+``ahb_hsize`` 0 or 1, at an address aligned to that size, gets a zero-wait OKAY with the whole
+register on ``ahb_hrdata`` (the master takes its byte lanes), and the ``ID`` register's version
+field reads 2. Releases up to 1.2 answer such reads with the two-cycle ERROR and read version 1,
+so software tells them apart by ``ID[15:8]``. Writes must still be words at aligned addresses.
+The ports, pins, outline, base layers and clock tree are release 1.2's. An integrator takes again
+the GDS (masks M1 to M7 and V1 to V6 change), both netlists, the SPEF and the timing models at
+each corner, since ``ahb_hrdata[8]``, ``ahb_hrdata[9]`` and the address-phase path from
+``ahb_hsize``, ``ahb_haddr[0]`` and ``ahb_hwrite`` have new gates. The LEF and the SDC are
+unchanged. The views of release 1.3 have not been built yet.
 
 Scan
 ----
@@ -321,13 +335,10 @@ plan, section Implementation notes).
 Open items
 ----------
 
-* DRC passed on one draw of 245 of the die's 1,225 windows (release 1.0: two draws); the rest
-  have not been judged.
-* Global routing leaves 265 tracks over its stated reserves west of the L's inner corner, with no
+* DRC ran on two draws of 245 of the die's 1,225 windows; the rest have not been judged.
+* Global routing leaves 34 tracks over its stated reserves west of the L's inner corner, with no
   violation after detailed routing (signoff/pending).
-* Slew inside the clock tree exceeds 60 ps at 611 pins at SS on the flow's extraction, the gates'
-  clock pins included (signoff/pending); the registers' clock pins meet the sign-off's limit.
-* Standard-cell power is 82.9 mW against the release's target of 80.7 mW (signoff/pending).
+* Standard-cell power is 86.6 mW against release 1.2's bound of 82.9 mW (signoff/pending).
 * The models hold the functional mode only. Shift-mode timing at the top must use the block's
   SDC and its own timing reports.
 * The LEF's obstructions cover M4 and M5 up to the die edge, over the pins' own shapes, as the

@@ -84,6 +84,18 @@ views, their checks and faults, the picture, the reset proof and the fetch tag c
 caught (a group removed, a spare cell off its site grid, a group beyond the grid west of the
 inner corner). The macro rotation and row A faults run in CI on the placed DEF.
 
+A second window draw, ``signoff run --only drc --seed 2`` in the same clean clone on the same
+build, passed as well (2,036 s, beside CI and other runs):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2036 s
+           note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+           note: 113098 markers lie in 14 rules that stock blocks break too, and are not judged
+
+CI from a clean clone of commit bdd3697 with an empty HOME passed (15 passed, 0 failed in 33
+minutes), and its final DEF had the release's SHA-1.
+
 Sign-off of release 1.1
 -----------------------
 

@@ -8,23 +8,25 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Routed layout: macros, logic band and the clock tree](runs/layout.png)
 
-Release 1.1 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 75c0136 ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same
-layout passed, but for one fault run whose injected fault changed nothing; with the fault made
-real (commit 64c58d6) it found both faults on the same build (runs, Sign-off of release 1.1).
-It is a new implementation of the RTL frozen at commit 2369f37 (plan, RTL freeze), with clock
-gates that synthesis infers from the register enables. The layout flow takes it from synthesis through placement, clock trees, routing, a
-timing ECO on the routed database and the GDS merge in about five minutes. Four targets of the
-project's own are not met and are listed in signoff/pending: the release's standard-cell power,
-the starting utilization, slew at every pin of the clock tree, and the global router's overflow
-over the reserves it states. Release 1.0 (commit 162b005) stays buildable, below.
+Release 1.2 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit f843f11 ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same
+layout passed, but for one step that looked for the placed DEF, which `make signoff` does not
+build; its spare faults, run on the final DEF, were caught (runs, Sign-off of release 1.2). It is
+a new implementation of the RTL frozen at commit 2369f37 (plan, RTL freeze), with clock gates
+that synthesis infers from the register enables, 99 groups of spare cells in the base layers
+for metal-only changes, and a clock tree held to 60 ps of slew at every pin. The layout flow
+takes it from synthesis through placement, clock trees, routing, a timing ECO on the routed
+database and the GDS merge in about five minutes. Three targets of the project's own are not
+met and are listed in signoff/pending: standard-cell power, the starting utilization and the
+global router's overflow over the reserves it states. Releases 1.0 and 1.1 stay buildable,
+below. Release 1.3, a metal-only change on release 1.2's database, is in progress (below).
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Whole sign-off" is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 75c0136
-(runs, Sign-off of release 1.1); its layout is variant g9 of runs, Clock gates of release 1.1,
-byte for byte, 482.5 x 241.4 um.
+"Whole sign-off" is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f843f11
+(runs, Sign-off of release 1.2); its layout is variant r19 of runs, Release 1.2, byte for byte,
+482.5 x 241.4 um.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -35,21 +37,77 @@ byte for byte, 482.5 x 241.4 um.
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
 | copy count | nearest 80,000 cells, 3 to 8 | 3 (81,329 cells in synthesis with the clock gates; 92,067 in release 1.0) | whole sign-off; runs, First synthesis and the copy count |
-| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,692 of 27,001 registers' next states and rests 1,309 of 84,860 compare points on 64 random runs of 20,000 cycles with no difference, not on a proof (it names three, slot 0's chroma stage-2 offsets `g_slot[0].u_copy.u_chroma.stage2_offset`, and 1,306 more). Our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock). Its reports do not show those registers proved against the RTL, because the step against the RTL compares only outputs, macro pins and a few unnamed register inputs, with the registers free, and the second step pairs the offset registers with those of the synthesized netlist | whole sign-off; `make equivalence-final` in it and in CI; `make equivalence` and `make equivalence-final` on the release 1.0 rebuild (runs, Equivalence of the rebuild) |
-| setup and hold, SS/TT/FF, both modes | no negative slack | setup +9.8 ps (func SS), hold +5.6 ps (FF), shift setup +496.3 ps | whole sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps | 20.2 ps at most (sign-off), 20.6 ps at most (our own check) | whole sign-off |
-| clock slew at the clock pins | 60 ps | 43.8 ps at the registers' pins at TT (sign-off); at every pin of the tree, gates included, 611 pins over 60 ps at SS on the flow's extraction (open, signoff/pending) | whole sign-off; runs, Clock gates of release 1.1 |
-| stage balance, filter and sums | within 100 ps, enables of clock gates included | 65.6 ps (+5.1 to +70.7 ps; 3 gate enables in filter stage 3, 9 in sum stage 4) | whole sign-off, own checks |
+| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,679 of 27,001 registers' next states and rests the rest on 64 random runs of 20,000 cycles with no difference, not on a proof (release 1.1: 1,309 of 84,860 compare points, among them slot 0's chroma stage-2 offsets `g_slot[0].u_copy.u_chroma.stage2_offset`). Our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock) and the 99 spare flops unpaired. Its reports do not show those registers proved against the RTL, because the step against the RTL compares only outputs, macro pins and a few unnamed register inputs, with the registers free, and the second step pairs the offset registers with those of the synthesized netlist | whole sign-off; `make equivalence-final` in it and in CI; `make equivalence` and `make equivalence-final` on the release 1.0 rebuild (runs, Equivalence of the rebuild) |
+| setup and hold, SS/TT/FF, both modes | no negative slack | setup +11.4 ps (func SS), hold +4.4 ps (FF), shift setup +532.1 ps | whole sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 23.8 ps at most (sign-off, against its 35.45 ps), 22.5 ps at SS and 18.4 ps at FF (our own check, against 30 ps) | whole sign-off |
+| clock slew at the clock pins | 60 ps | 37.2 ps at the registers' pins at TT (sign-off); at every pin of both trees, gates and buffers included, in both modes: 55.0 ps at SS, 47.1 ps at TT, 43.9 ps at FF (our own check, 33,191 pins) | whole sign-off, own checks |
+| stage balance, filter and sums | within 100 ps, enables of clock gates included | 53.1 ps (+6.0 to +59.1 ps; 3 gate enables in filter stage 3, 9 in sum stage 4) | whole sign-off, own checks |
 | broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 17 loads, none reaches two copies | whole sign-off, own checks |
-| SLVT share | 25% of cells | 9.7% | whole sign-off, own checks |
+| SLVT share | 25% of cells | 9.1% | whole sign-off, own checks |
 | outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | whole sign-off, own checks; CI |
 | die area | at most 117,000 um2 | 116,476 um2 (482.544 x 241.380 um) | whole sign-off (goals) |
-| starting utilization | 62% | 61.5% on the L at placement (open, signoff/pending) | runs, Outline of release 1.1 |
-| cell area | below release 1.0's 19,200.8 um2 | 18,203.5 um2 | whole sign-off |
-| static IR drop | 3% per rail | VDD 2.069% (14.5 mV), VSS 1.872% (13.1 mV) | whole sign-off |
-| standard-cell power on the workload | at most 80.7 mW (release 1.0's 94.9 mW less 15%) | 82.9 mW at TT (252.0 mW less the macros' estimate of 169.1 mW) (open, signoff/pending) | whole sign-off |
-| routing | no overflow, no violation | router: 0 violations; global route 265 tracks over the stated reserves west of the L's inner corner (open, signoff/pending) | g9 |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows; LVS: 0 shorts, 0 opens | whole sign-off |
+| starting utilization | 62% | 61.7% on the L at placement (open, signoff/pending) | runs, Release 1.2; runs, Outline of release 1.1 |
+| cell area | below release 1.0's 19,200.8 um2 | 18,560.4 um2 (release 1.1: 18,203.5) | whole sign-off |
+| static IR drop | 3% per rail | VDD 2.236% (15.7 mV), VSS 2.032% (14.2 mV) | whole sign-off |
+| standard-cell power on the workload | release 1.2: at most 82.9 mW (release 1.1's figure, plus the spares' 0.001 mW); release 1.1: at most 80.7 mW | 86.6 mW at TT (255.7 mW less the macros' estimate of 169.1 mW; the tree 22.1 mW against 18.6) (open, signoff/pending) | whole sign-off; runs, Release 1.2 |
+| routing | no overflow, no violation | router: 0 violations; global route 34 tracks over the stated reserves west of the L's inner corner (open, signoff/pending) | r19 |
+| spare cells | about 1% of the standard cells, every register of the band within its region's reach | 99 groups, 1,188 cells (1.04% of 114,679 placed cells), 131.4 um2; farthest registers 10.0 to 27.0 um against reaches of 15 to 106 um | own checks; runs, Spare cells |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows (a second draw: below); LVS: 0 shorts, 0 opens | whole sign-off |
+
+## Release 1.2
+
+Release 1.2 is a new implementation of the same frozen RTL, with release 1.1's netlist byte for
+byte. Its layout adds two things (plan, Spare cells; plan, Clock trees, routing and closure):
+
+- 99 spare groups in the base layers, each of two NAND2, two NOR2, two inverters, an AOI21, an
+  OAI21, an XOR2, a BUFx2 and a scan flop on one tie cell, placed after global placement on a
+  27 um grid over the logic band and beside the control units, none in a channel or on the
+  notch, inputs tied, outputs open, gates kept from repair, flops off the chains (runs, Spare
+  cells has the picture and the table by region).
+- A clock tree held to 60 ps of slew at every pin, gates and buffers included, in both modes
+  and at SS, TT and FF: a 50 ps limit on every clock path in the layout constraints and the tree
+  builder, and no tree wire over 60 um between two tree cells. Our own check traces both trees
+  by connection and fails `make signoff` on any pin over 60 ps or left unread.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| setup at SS / hold at FF | +9.8 / +5.6 ps | +11.4 / +4.4 ps |
+| worst clock pin at SS, TT, FF | 101.6, 84.4, 76.9 ps (644 pins over 60 ps at SS) | 55.0, 47.1, 43.9 ps |
+| mean clock arrival at SS (core_clk) | 410.8 ps | 490.4 ps at the port registers, 501.4 ps (sign-off) |
+| standard-cell power on the workload at TT | 82.9 mW | 86.6 mW (bound 82.9 mW, missed) |
+| clock tree power | 18.6 mW | 22.1 mW |
+| cell area | 18,203.5 um2 | 18,560.4 um2 |
+| global route overflow after the tree | 265 tracks | 34 tracks |
+
+What stays open in release 1.2, all listed in signoff/pending:
+
+- Standard-cell power is 86.6 mW against the release's bound of 82.9 mW (release 1.1's figure,
+  since the trials showed the spares at 0.001 mW and the 50 ps tree at no cost). The tree whose
+  wires are held to 60 um takes 3.8 mW more than the trials' trees, and it was not judged for
+  power before the release (runs, Release 1.2).
+- The starting utilization is 61.7% on the L against 62%; row A's line pairs set the box.
+- Global routing leaves 34 tracks over its stated reserves, west of the L's inner corner.
+
+DRC was judged on two window draws, the sign-off's and `--seed 2` on the same build (runs,
+Sign-off of release 1.2).
+
+### Building release 1.2
+
+As for release 1.1, from commit f843f11: `make synth`, then `make layout-final`. The final DEF,
+build/flow/results/asap7/lanai_dbf/base/6_final.def, has the SHA-1
+82ab5873e7e81a9e9fdf121f7f5dd819724fcd6b.
+
+## Release 1.3, in progress
+
+Release 1.3 changes the register file in metal alone on release 1.2's routed database: a read
+of a listed register with `ahb_hsize` 0 or 1, aligned to its size, gets a zero-wait OKAY with the
+whole register, and the `ID` register's version field reads 2. The RTL, bench and document
+changes stand as patches in eco/, which `make eco-source` applies to a copy in build/eco, and
+`make eco-layout` maps the change onto eight gates of two spare groups by the register file, reads
+hold at FF before routing, and routes only the ECO's 19 nets with every other wire held. Its own
+sign-off configuration is signoff/lanai_dbf_eco.toml. `make signoff` on the current commit builds
+and judges release 1.2 and then release 1.3; that run has not been made yet, so release 1.3 is not
+signed off (runs, Release 1.3).
 
 ## Release 1.1
 
@@ -158,10 +216,9 @@ and the GDS, the floorplan checks on the routed design with a fault of their own
 of the final netlist, and two groups of the sign-off on the routed design, both started as soon
 as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
 takes about 20 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
-side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 32 minutes on
-b2fb285, the release 1.1 layout (15 passed, 0 failed; the path audit, 25 minutes from the
-route's end, sets its length; the final DEF was the signed-off one byte for byte). It ends with
-a line `N passed, N failed`.
+side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 33 minutes on
+bdd3697, the release 1.2 layout (15 passed, 0 failed; the final DEF was the signed-off one byte
+for byte). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
 which must have the machine to itself. Then, one after the other on the same layout, it runs the
@@ -170,8 +227,11 @@ project's own checks (below), the equivalence proof of the final netlist and its
 reads them back (`make handoff`, `make handoff-check`). Last come the proof of the beat queue's
 reset mutant (`make formal-copy-reset`) and the fetch tag check (`make fetch-tags`), which read
 only the RTL and run even when the layout was not built. It ends with the same kind of line and
-runs outside CI. It took 83 minutes on commit 75c0136 (release 1.1), of which the sign-off
-command took 67 and the steps after it 16.
+runs outside CI. It took 89 minutes on commit f843f11 (release 1.2), of which the sign-off
+command took 69 and the steps after it 19. From commit 8a5dabe on, `make signoff` then applies
+the release 1.3 change to the same layout and judges it with signoff/lanai_dbf_eco.toml and the
+project's checks on the ECO's netlist (the ECO's steps below); that whole run has not been made,
+and should take about three and a half hours.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
