@@ -131,8 +131,12 @@ ECO_HANDOFF = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DATABASE=$(abspath $(ECO_LA
 .PHONY: eco-database eco-handoff eco-handoff-check
 
 eco-database:
-	ECO_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)" \
+	ECO_STEP=properties ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb \
+	  ECO_PROPERTIES=$(abspath $(ECO_LAYOUT))/properties.tcl \
+	  $(call eco_run,eco_odb.tcl,$(ECO_LAYOUT)/properties.log,properties)
+	ECO_STEP=database ECO_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)" \
 	  ECO_DEF=$(ECO_LAYOUT)/lanai_dbf.def ECO_DB=$(ECO_LAYOUT)/lanai_dbf.odb \
+	  ECO_PROPERTIES=$(abspath $(ECO_LAYOUT))/properties.tcl \
 	  $(call eco_run,eco_odb.tcl,$(ECO_LAYOUT)/database.log,database)
 
 eco-handoff: eco-database
