@@ -15,7 +15,9 @@ def read_runs(folder):
         lines = log.read_text(errors="replace").splitlines()
         errors = [ERROR.match(line).group(1) for line in lines if ERROR.match(line)]
         totals = [int(TOTAL.match(line).group(1)) for line in lines if TOTAL.match(line)]
-        passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not errors
+        # The simulator's own statistics follow the bench's last line, marked with "- ".
+        own = [line for line in lines if line.strip() and not line.startswith("- ")]
+        passed = bool(own) and own[-1].strip() == "BENCH PASS" and not errors
         runs[log.name[4:-4]] = (passed, errors, totals[0] if totals else None)
     return runs
 
