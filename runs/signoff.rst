@@ -160,7 +160,7 @@ and its fault, equivalence of the final netlist, the hand-off views, their check
 the picture, the reset proof and the fetch tag check passed. ``make equivalence-final-fault``
 failed: its data fault moved the first clone's D to the next register's data, which on this
 netlist was a sibling clone of the same source, whose data reached the first clone through a hold
-buffer under another net's name. The damaged netlist stayed equal, eqcheck proved it so (exit 0),
+buffer under another net's name. The damaged netlist stayed equal, the equivalence checker proved it so (exit 0),
 and the fault judge rightly failed the run. The fault now takes the data of a register of another
 source (commit 64c58d6); run again in the same clean clone on the same build with that script,
 both faults were found (exit 2, the register map broken at the damaged register), in 313 s.

@@ -1,0 +1,124 @@
+Release 1.3
+===========
+
+Release 1.3 changes the register file in metal alone on release 1.2's routed database (the
+layout of commit f843f11, variant r19 byte for byte). A read of a listed register with
+``ahb_hsize`` 0 or 1, at an address aligned to its size, gets a zero-wait OKAY with the whole
+register on ``ahb_hrdata``, and the ``ID`` register's version field reads 2. Writes other than
+words, misaligned accesses and sizes above 2 still get the two-cycle ERROR. This page records the
+runs of the ECO on the release 1.2 database in the working build; the release's own run of ``make
+signoff`` from a clean checkout has not been made.
+
+The change
+----------
+
+The RTL, bench and document changes are patches in eco/ (``rtl.patch``, ``bench.patch``,
+``four_state.patch``, ``doc.patch``), applied by ``make eco-source`` to a copy in build/eco. Only
+the address-phase fault term of ``lanai_regs`` and the ID constant change. With the old size and
+alignment term S, the new one is S' = S & (hwrite | hsize[2] | hsize[1] | (hsize[0] & haddr[0])),
+so writes keep S. Read-data bit 8 loses the ID read's term and bit 9 gains it.
+
+* ``make eco-synth`` synthesized the patched RTL (81,677 cells against 81,329 of the frozen RTL,
+  the register file's 695 cells among them), and ``make eco-equivalence`` proved it equal to the
+  patched RTL (EQUIVALENT, 4,309 of 4,309 points). The same job on the frozen netlist failed at
+  exactly ``ahb_hrdata[8]``, ``ahb_hrdata[9]`` and the D input of ``u_regs.data_fault``.
+* ``make eco-bench``: the patched bench on the patched RTL passed all 12 runs. The locked bench
+  on the patched RTL failed ``+test=ahb`` alone, with 11 errors: 5 ``ahb read`` (the ID reads
+  0x4C44_0203 where 0x4C44_0103 is expected), and 2 each of ``ahb case``, ``ahb response`` and
+  ``ahb error data`` (the byte and halfword reads of ``PICTURE`` now get OKAY). The patched bench
+  on the frozen RTL failed ``+test=ahb`` alone as well, with 145 errors, all on the new checks.
+
+Mapping and hold
+----------------
+
+``scripts/eco_map.py`` finds the cells of the old cones by the names that synthesis gave them
+and the AHB inputs where the old cone reads them behind their port buffers, takes the nearest
+spare groups with free cells, and writes the edits:
+
+.. code-block:: text
+
+   fault term: group input26, 3.1 um from u_regs._0778_
+   read data: group regs0, 7.1 um from _12115_
+   size term u_regs._0178_ into u_regs._0778_/B
+   read bit 8 net927, bit 9 net928, ID read inverted _10257_
+   tied _12114_/A to spare_regs0_low; its Y is open
+   edits 52
+
+The size term takes five gates of group input26 (NAND2 of hsize[0] and haddr[0], NOR2 of hwrite
+and hsize[2], NAND2 of the two, OAI21 with hsize[1] and S, and an inverter). Read-data bit 8 keeps
+its driver behind a NAND2 with the ID read's inverse and an inverter; bit 9 is driven by a NAND2
+of its old source and the ID read's inverse, and its old inverter is tied as a spare. That is
+eight spare cells and no cell added, moved or resized.
+
+Hold at FF was read before any wire was drawn (``flow/eco_hold.tcl``, placement estimates, 0 ns
+minimum input delay on the AHB inputs). On the base the worst path into ``data_fault`` started at
+``ahb_haddr[3]`` with +21.3 ps. After the mapping the shortest new branch, ``ahb_hsize[1]``
+through the OAI21 and the inverter, read +15.7 ps, about 10 ps less than its old path through an
+inverter and the OR5, and every other input of the change gained. Bits 8 and 9 read +74.0 and
++76.9 ps. No delay cell was needed.
+
+Routing
+-------
+
+``make eco-layout`` routed only the ECO's 19 nets: the 7 new nets, the 5 AHB input nets and the
+old size term that gained loads, the ID read's inverse and bit 9's old source, the two read-data
+nets that got new drivers, and the two groups' tie nets. Every other net was held as special
+wiring in a scratch layout and the routed nets were spliced back (runs, in the route step's
+compare):
+
+.. code-block:: text
+
+   PASS  cells, their masters and places: 280814 the same
+   PASS  nets outside the ECO: 122312 nets (2 special) keep their wires, vias and pins
+   PASS  router DRC: 0 violations on lanai_dbf.def
+   INFO  layers the ECO touched: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+The masks that change are M1 to M7 and V1 to V6; M8, M9, V7 and V8 are release 1.2's.
+
+The ECO's sign-off configuration (signoff/lanai_dbf_eco.toml) holds the ports, pins and their
+order, the outline, the placement, the base layers and the clock tree, and the wires and vias of
+M1 to M9 with exactly those 19 nets excepted. Its frozen check passed (25 of 25 items). On a copy
+of the ECO's DEF in which one other net (``_00001_``) was moved by a track, it failed:
+
+.. code-block:: text
+
+   FAIL  frozen       20 of 25 items passed, 181 s
+           fail layer/M1: 1 changes: _00001_ (VIA12 new at 278.163 225.405)
+           fail layer/V2: 1 changes: _00001_ (VIA23 new at 278.757 225.063)
+
+(That fault ran on the trial layout r12, whose ECO edits and nets are those of r19.)
+
+Checks on the ECO's netlist
+---------------------------
+
+* Equivalence, our own two steps: the patched RTL's netlist against the patched RTL, then the
+  ECO's netlist against that netlist with every clone paired to its source and the 99 spare flops
+  left unpaired. Both EQUIVALENT.
+* Four-state, with the patched four-state bench: 6 passed, 0 failed (the patched RTL, its netlist
+  and the ECO's netlist, each with both bus variants).
+* Scan shift, capture and window latency (``make eco-netlist-checks``, release 1.2's chain
+  list): 5 passed, 0 failed; window latency 29 cycles over three runs.
+* Hand-off views of release 1.3 (``make eco-handoff``, from a database made from the ECO's DEF
+  with the notch's properties of the base): built, and ``make eco-handoff-check`` read them back
+  with no miss (LEF against the DEF, each corner's model against the block's own port paths,
+  both netlists linked). The hand-off's own timing runs on that database met every group at SS
+  (worst +3.5 ps of setup, on the output ports) and every group at FF but one input path:
+  ``scan_in[5]`` into a scan input of ``g_slot[2].u_copy.u_luma`` at -0.4 ps of hold in func
+  mode. The ECO did not touch that path, and the same group read +1.0 ps on release 1.2's hand-off
+  from the flow's own database, whose mean arrival at FF was 280.3 ps against 289.8 ps here. The
+  difference between the two databases' extraction was not diagnosed.
+* The locked testbench on the ECO's netlist (``make eco-locked-bench``, the kit's cell models,
+  four runs at a time, 51 s to 2,016 s a run): 11 passed, 1 failed. ``+test=ahb`` failed with
+  the same 11 errors, line for line, as the locked bench on the patched RTL (5 ``ahb read`` on
+  the ID value, 2 each of ``ahb case``, ``ahb response`` and ``ahb error data`` on the byte and
+  halfword reads of ``PICTURE``), and every other run passed:
+
+  .. code-block:: text
+
+     INFO  test=ahb: fail, 11 errors
+     INFO  test=workload: pass
+     PASS  bench on the judged design: failing runs ['test=ahb'], 11 errors, each as on the reference
+
+  The comparison (``scripts/compare_bench.py``) first read every run as failing on both sides,
+  because the simulator prints its statistics after the bench's last line, and passed; it was
+  mended and run again on the same logs. With the allowed kinds narrowed to ``ahb read`` it fails.
