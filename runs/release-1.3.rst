@@ -122,3 +122,32 @@ Checks on the ECO's netlist
   The comparison (``scripts/compare_bench.py``) first read every run as failing on both sides,
   because the simulator prints its statistics after the bench's last line, and passed; it was
   mended and run again on the same logs. With the allowed kinds narrowed to ``ahb read`` it fails.
+
+The ECO's sign-off
+------------------
+
+``signoff run signoff/lanai_dbf_eco.toml -D variant=r19`` on the working build (release 1.2's
+layout as r19, the ECO's DEF, GDS and netlist above; 3,838 s, without ``--record``) passed every
+check but the record:
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed, 375 s
+   PASS  lvs          7 of 7 items passed, 558 s
+   PASS  slack        36 of 36 items passed, 1231 s
+   PASS  bench        16 of 16 items passed, 1237 s
+   PASS  equiv        6 of 6 items passed, 2011 s
+   PASS  gatesim      24 of 24 items passed, 2512 s
+   PASS  rtl          7 of 7 items passed, 2977 s
+   PASS  mutants      2 of 2 items passed, 3559 s
+   PASS  drc          3 of 3 items passed, 3838 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lanai_dbf_eco: run once with --record, and commit it
+   SIGNOFF FAIL lanai_dbf_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Setup at SS +11.4 ps and hold at FF +4.5 ps (release 1.2: +11.4 and +4.4 ps), power 255.7 mW,
+IR drop 2.236%, port registers 23.8 ps from the mean, clock slew at the registers 37.2 ps at TT:
+the figures of release 1.2, as a change of eight gates in the register file leaves them. The
+record fails because the configuration has no row in runs/signoff.csv yet; the release run of
+``make signoff SIGNOFF_ARGS=--record`` writes it. That run, from a clean checkout, has not been
+made, so release 1.3 is not signed off.

@@ -105,8 +105,11 @@ whole register, and the `ID` register's version field reads 2. The RTL, bench an
 changes stand as patches in eco/, which `make eco-source` applies to a copy in build/eco, and
 `make eco-layout` maps the change onto eight gates of two spare groups by the register file, reads
 hold at FF before routing, and routes only the ECO's 19 nets with every other wire held. Its own
-sign-off configuration is signoff/lanai_dbf_eco.toml. `make signoff` on the current commit builds
-and judges release 1.2 and then release 1.3; that run has not been made yet, so release 1.3 is not
+sign-off configuration is signoff/lanai_dbf_eco.toml. On the working build its whole run passed
+29 checks, the frozen table among them, and failed only the record, which has no row in
+runs/signoff.csv until a run with `--record` writes one. The locked testbench on the ECO's netlist
+fails on the changed checks alone. `make signoff` on the current commit builds and judges release
+1.2 and then release 1.3; that run from a clean checkout has not been made, so release 1.3 is not
 signed off (runs, Release 1.3).
 
 ## Release 1.1
