@@ -266,17 +266,44 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b'IEND', b''))
 
 
+class Canvas:
+    """The die at a scale in um to pixels, with a legend strip of 14 rows along its foot."""
+
+    def __init__(self, die, scale):
+        self.scale = scale
+        self.width = int(die[0] * scale) + 1
+        self.height = int(die[1] * scale) + 1 + 14
+        self.pixels = bytearray(self.width * self.height * 3)
+
+    def put(self, px, py, colour):
+        self.pixels[(py * self.width + px) * 3:(py * self.width + px) * 3 + 3] = bytes(colour)
+
+    def fill(self, x0, y0, x1, y1, colour):
+        scale = self.scale
+        for py in range(max(0, int(y0 * scale)), min(self.height - 14, int(y1 * scale) + 1)):
+            for px in range(max(0, int(x0 * scale)), min(self.width, int(x1 * scale) + 1)):
+                self.put(px, self.height - 1 - py, colour)
+
+    def point(self, x, y, colour, top=0):
+        px = int(x * self.scale)
+        py = self.height - 1 - int(y * self.scale)
+        if 0 <= px < self.width and top <= py < self.height:
+            self.put(px, py, colour)
+
+    def legend(self, colours):
+        step = self.width // len(colours)
+        for index, colour in enumerate(colours):
+            for py in range(self.height - 12, self.height - 2):
+                for px in range(index * step + 2, (index + 1) * step - 2):
+                    self.put(px, py, colour)
+
+    def save(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def draw(path, die, components, sizes, points, boxes, blockages, scale):
-    width = int(die[0] * scale) + 1
-    height = int(die[1] * scale) + 1 + 14
-    pixels = bytearray(width * height * 3)
-
-    def fill(x0, y0, x1, y1, colour):
-        for py in range(max(0, int(y0 * scale)), min(height - 14, int(y1 * scale) + 1)):
-            row = (height - 1 - py) * width
-            for px in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
-                pixels[(row + px) * 3:(row + px) * 3 + 3] = bytes(colour)
-
+    canvas = Canvas(die, scale)
+    fill = canvas.fill
     for blockage in blockages:
         fill(*blockage, (60, 30, 50))
     for name, (master, x, y, _) in components.items():
@@ -286,19 +313,11 @@ def draw(path, die, components, sizes, points, boxes, blockages, scale):
     for unit in sorted(points, key=lambda u: u in ('glue', 'scan', 'rams')):
         colour = UNIT_COLOURS.get(unit, (200, 200, 200))
         for x, y, _ in points[unit]:
-            px = int(x * scale)
-            py = height - 1 - int(y * scale)
-            if 0 <= px < width and 0 <= py < height:
-                pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
+            canvas.point(x, y, colour)
     for x0, y0, x1, y1 in boxes:
         fill(x0, y0, x1, y1, (255, 255, 255))
-    # legend strip along the bottom
-    step = width // len(UNIT_COLOURS)
-    for index, colour in enumerate(UNIT_COLOURS.values()):
-        for py in range(height - 12, height - 2):
-            for px in range(index * step + 2, (index + 1) * step - 2):
-                pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
-    write_png(path, width, height, pixels)
+    canvas.legend(list(UNIT_COLOURS.values()))
+    canvas.save(path)
     return list(UNIT_COLOURS)
 
 

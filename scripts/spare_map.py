@@ -10,7 +10,7 @@ from collections import defaultdict
 
 from check_layout import (group_centres, macro_channels, notch_of, read_config, read_def, read_sizes,
                           read_spare_groups, register_reach)
-from placement_map import write_png
+from placement_map import Canvas
 
 KIND_COLOURS = {
     'grid': (255, 255, 255),
@@ -35,15 +35,8 @@ def fail(message):
 
 
 def draw(path, die, macros, channels, notch, corner, registers, groups, centres, scale):
-    width = int(die[0] * scale) + 1
-    height = int(die[1] * scale) + 1 + 14
-    pixels = bytearray(width * height * 3)
-
-    def fill(x0, y0, x1, y1, colour):
-        for py in range(max(0, int(y0 * scale)), min(height - 14, int(y1 * scale) + 1)):
-            row = (height - 1 - py) * width
-            for px in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
-                pixels[(row + px) * 3:(row + px) * 3 + 3] = bytes(colour)
+    canvas = Canvas(die, scale)
+    fill = canvas.fill
 
     def frame(x0, y0, x1, y1, colour):
         fill(x0, y0, x1, y0 + 1 / scale, colour)
@@ -57,21 +50,14 @@ def draw(path, die, macros, channels, notch, corner, registers, groups, centres,
     for box in macros:
         fill(*box, MACRO_COLOUR)
     for x, y in registers:
-        px = int(x * scale)
-        py = height - 1 - int(y * scale)
-        if 0 <= px < width and 14 <= py < height:
-            pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(REGISTER_COLOUR)
+        canvas.point(x, y, REGISTER_COLOUR, top=14)
     frame(*corner, CORNER_COLOUR)
     for name, (x, y) in centres.items():
         colour = KIND_COLOURS.get(groups[name]['kind'], OTHER_COLOUR)
         fill(x - 2.5, y - 2.5, x + 2.5, y + 2.5, (0, 0, 0))
         fill(x - 2, y - 2, x + 2, y + 2, colour)
-    step = width // len(KIND_COLOURS)
-    for index, colour in enumerate(KIND_COLOURS.values()):
-        for py in range(height - 12, height - 2):
-            for px in range(index * step + 2, (index + 1) * step - 2):
-                pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
-    write_png(path, width, height, pixels)
+    canvas.legend(list(KIND_COLOURS.values()))
+    canvas.save(path)
 
 
 SUMMARY_FIGURES = (('cells', 'cells'), ('cell_area_um2', 'cell area (um2)'),
