@@ -53,6 +53,8 @@ eco-route:
 	grep '^eco_edit:' $(ECO_STEM).edit.log
 
 # ROUTE IN A SCRATCH LAYOUT
+# The scratch DEF also holds blockages around the clock nets' metal, so that new wires keep the
+# clock rule's double spacing (the router keeps only a layer's own spacing to special wiring).
 	$(ECO_PYTHON) $(ECO_SCRIPTS)/eco_splice.py hold --def $(ECO_STEM).patched.def \
 	  --nets $(ECO_STEM).nets $(ECO_LEF_ARGS) --out $(ECO_STEM).scratch.def
 	ECO_SCRATCH_DEF=$(ECO_STEM).scratch.def ECO_ROUTED_DEF=$(ECO_STEM).routed.def \
@@ -75,8 +77,9 @@ eco-route:
 
 # FAULTS
 # Each check must fail on a damaged copy of the result: a held net moved by one track (the
-# compare and the router DRC), an ECO net without its last via, the list without one ECO net,
-# and a GDS streamed with a .lyt made for the repository's folder.
+# compare and the router DRC), an ECO net without its last via, an ECO net with a wire one
+# rule's spacing across from a clock wire (the spacing to the non-default rule nets), the list
+# without one ECO net, and a GDS streamed with a .lyt made for the repository's folder.
 ECO_FAULT = $(ECO_STEM).fault
 
 eco-route-fault:
@@ -92,6 +95,10 @@ eco-route-fault:
 	  --nets $(ECO_STEM).nets --out $(ECO_FAULT)/open.def
 	$(ECO_COMPARE) --result $(ECO_FAULT)/open.def --nets $(ECO_STEM).nets \
 	  | grep '^FAIL  eco net .* joined: .* pieces'
+	$(ECO_PYTHON) $(ECO_SCRIPTS)/eco_splice.py fault --kind near --def $(ECO_OUT) \
+	  --nets $(ECO_STEM).nets --out $(ECO_FAULT)/near.def
+	$(ECO_COMPARE) --result $(ECO_FAULT)/near.def --nets $(ECO_STEM).nets \
+	  | grep "^FAIL  ECO nets' spacing to non-default rule nets: [1-9][0-9]* shapes too near"
 	head -n -1 $(ECO_STEM).nets > $(ECO_FAULT)/short.nets
 	$(ECO_COMPARE) --result $(ECO_OUT) --nets $(ECO_FAULT)/short.nets \
 	  | grep -F "FAIL  nets outside the ECO: 1 differ: $$(tail -n 1 $(ECO_STEM).nets) ("

@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from eco_wires import DefError, Design, Library, net_shapes, records, split_net
+from eco_wires import DefError, Design, Library, metal_rects, net_shapes, records, split_net
 
 SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "FILLS", "REGIONS",
             "GROUPS", "SPECIALNETS", "NETS")
@@ -56,13 +56,35 @@ def special_path(layer, rect):
     raise DefError(f"rectangle {rect} on {layer} has no even side")
 
 
+def keep_out(design, rule, shapes):
+    """Blockages that hold new wires at a rule's spacing from its net's metal.
+
+    The router keeps a new wire at the layer's own spacing from special wiring. Each metal shape
+    of a net with a non-default rule is widened by the rule's spacing less the layer's own, as a
+    blockage that the router treats as a wire of the layer's least width, so that its own spacing
+    to the blockage is the rule's to the wire.
+    """
+    blockages = []
+    for layer, x1, y1, x2, y2 in metal_rects(design, shapes):
+        spacing = design.ndr_spacings.get(rule, {}).get(layer)
+        own = design.library.spacings.get(layer)
+        width = design.library.layers.get(layer, (None, None))[1]
+        if spacing is None or own is None or width is None:
+            raise DefError(f"rule {rule} or the LEF gives no spacing or width on {layer}")
+        extra = spacing - design.dbu(own)
+        if extra > 0:
+            blockages.append(f"- LAYER {layer} + DESIGNRULEWIDTH {design.dbu(width)} "
+                             f"RECT ( {x1 - extra} {y1 - extra} ) ( {x2 + extra} {y2 + extra} ) ;\n")
+    return blockages
+
+
 def hold(arguments):
     """The scratch DEF: every net but the ECO's is special, with its shapes as special wires."""
     library = read_library(arguments.lef)
     eco_nets = read_list(arguments.nets)
     design = Design(library)
     order, lines = [], {}
-    held, routed, found = [], [], set()
+    held, routed, found, blockages = [], [], set(), []
     for section, words in records(arguments.defin):
         key = section or "DESIGN"
         if key not in lines:
@@ -85,7 +107,10 @@ def hold(arguments):
                 routed.append(net_text(name, connections, attributes, []))
                 continue
             paths = []
-            for layer, kind, values in net_shapes(design, name, attributes, wiring, special=False):
+            shapes = net_shapes(design, name, attributes, wiring, special=False)
+            if "NONDEFAULTRULE" in attributes:
+                blockages += keep_out(design, attributes["NONDEFAULTRULE"], shapes)
+            for layer, kind, values in shapes:
                 if kind == "wire":
                     paths.append(special_path(layer, values))
                 else:
@@ -103,6 +128,10 @@ def hold(arguments):
         lines["SPECIALNETS"] = []
     lines["SPECIALNETS"] += held
     lines["NETS"] = routed
+    if "BLOCKAGES" not in lines:
+        order.insert(order.index("SPECIALNETS"), "BLOCKAGES")
+        lines["BLOCKAGES"] = []
+    lines["BLOCKAGES"] += blockages
 
     with open(arguments.out, "w") as stream:
         for section in order:
@@ -111,7 +140,8 @@ def hold(arguments):
             else:
                 write_section(stream, section, lines[section])
         stream.write("END DESIGN\n")
-    print(f"eco_splice: {len(held)} nets held as special wiring, {len(routed)} left to route")
+    print(f"eco_splice: {len(held)} nets held as special wiring, {len(routed)} left to route, "
+          f"{len(blockages)} blockages at the non-default rules' spacing")
     return 0
 
 
@@ -208,9 +238,41 @@ def defined_vias(path):
 
 
 # FAULTS
+def near_segment(path):
+    """A straight wire of a net with a non-default rule, shifted across by the rule's spacing."""
+    spacings, section = {}, None
+    segment = re.compile(r"(?:\+ ROUTED|NEW) (M\d) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+    with open(path) as handle:
+        ndr = False
+        for line in handle:
+            words = line.split()
+            if words[:1] in (["NONDEFAULTRULES"], ["NETS"]):
+                section = words[0]
+            elif words[:1] == ["END"]:
+                section = None
+            elif section == "NONDEFAULTRULES" and words[:2] == ["+", "LAYER"] and "SPACING" in words:
+                spacings[words[2]] = int(words[words.index("SPACING") + 1])
+            elif section == "NETS":
+                if words[:1] == ["-"]:
+                    ndr = False
+                if "NONDEFAULTRULE" in words:
+                    ndr = True
+                match = segment.search(line)
+                if ndr and match and match.group(1) in spacings:
+                    layer, x1, y1, x2, y2 = match.groups()
+                    shift = spacings[layer]
+                    if x2 == "*" and y2 != "*":
+                        return f"NEW {layer} ( {int(x1) + shift} {y1} ) ( * {y2} )"
+                    if y2 == "*" and x2 != "*":
+                        return f"NEW {layer} ( {x1} {int(y1) + shift} ) ( {x2} * )"
+    raise DefError("no straight wire of a net with a non-default rule")
+
+
 def fault(arguments):
-    """A copy with one held net moved by a track, or one ECO net's last via taken out."""
+    """A copy with one held net moved by a track, one ECO net's last via taken out, or a wire
+    added to an ECO net one rule's spacing across from a wire with a non-default rule."""
     eco_nets = read_list(arguments.nets)
+    near = near_segment(arguments.defin) if arguments.kind == "near" else None
     done = None
     with open(arguments.defin) as source, open(arguments.out, "w") as stream:
         section, record = None, []
@@ -243,6 +305,9 @@ def fault(arguments):
                     if not text.rstrip().endswith(";"):
                         text = text.rstrip() + " ;\n"
                     done = name
+            elif arguments.kind == "near" and name in eco_nets and "+ ROUTED" in text:
+                text = text.rstrip()[:-1].rstrip() + f"\n      {near} ;\n"
+                done = f"{name} ({near})"
             stream.write(text)
     if not done:
         raise DefError(f"no net fit for the {arguments.kind} fault")
@@ -259,7 +324,7 @@ def main():
     parser.add_argument("--nets", required=True, help="the ECO's nets, one a line")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first (hold)")
     parser.add_argument("--routed", help="the scratch DEF after routing (splice)")
-    parser.add_argument("--kind", choices=("move", "open"), help="the fault to make (fault)")
+    parser.add_argument("--kind", choices=("move", "open", "near"), help="the fault to make (fault)")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:

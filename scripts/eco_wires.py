@@ -22,6 +22,7 @@ class DefError(Exception):
 class Library:
     def __init__(self):
         self.layers = {}   # name: (type, width in um)
+        self.spacings = {}  # routing layer: its plain SPACING in um
         self.vias = {}     # name: [(layer, x1, y1, x2, y2)] in um
         self.macros = {}   # name: {"size": (w, h), "pins": {pin: [(layer, x1, y1, x2, y2)]}}
 
@@ -56,6 +57,9 @@ class Library:
                 kind = words[1]
             elif width is None and len(words) == 3 and words[0] == "WIDTH" and words[2] == ";":
                 width = float(words[1])
+            elif name not in self.spacings and len(words) == 3 and words[0] == "SPACING" \
+                    and words[2] == ";":
+                self.spacings[name] = float(words[1])
             index += 1
         self.layers[name] = (kind, width)
         return index
@@ -171,6 +175,7 @@ class Design:
         self.via_layers = {}   # name: (bottom, cut, top)
         self.via_rects = {}    # name: [(layer, x1, y1, x2, y2)] in DEF units
         self.ndr_widths = {}   # rule: {layer: width}
+        self.ndr_spacings = {}  # rule: {layer: spacing}
         for name, shapes in library.vias.items():
             self._add_library_via(name, shapes)
 
@@ -234,11 +239,14 @@ class Design:
 
     def read_ndr(self, words):
         rule = words[1]
-        widths = {}
+        widths, spacings = {}, {}
         for index, word in enumerate(words):
             if word == "LAYER" and words[index + 2] == "WIDTH":
                 widths[words[index + 1]] = int(words[index + 3])
+                if words[index + 4:index + 5] == ["SPACING"]:
+                    spacings[words[index + 1]] = int(words[index + 5])
         self.ndr_widths[rule] = widths
+        self.ndr_spacings[rule] = spacings
 
     def layer_width(self, layer, rule):
         if rule and layer in self.ndr_widths.get(rule, {}):
@@ -440,7 +448,7 @@ def read_def(path, library, keep):
     """Reads a DEF into digests by net and layer; the nets in keep are kept whole."""
     design = Design(library)
     layout = {"design": design, "statements": Counter(), "components": {}, "pins": {},
-              "vias": {}, "nets": {}, "kept": {}, "via_uses": Counter()}
+              "vias": {}, "nets": {}, "kept": {}, "via_uses": Counter(), "ndr_nets": {}}
     for section, words in records(path):
         if section is None:
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -476,6 +484,8 @@ def read_def(path, library, keep):
             if name in keep:
                 layout["kept"][key] = {"connections": connections, "attributes": attributes,
                                        "shapes": shapes}
+            if not special and "NONDEFAULTRULE" in attributes:
+                layout["ndr_nets"][name] = (attributes["NONDEFAULTRULE"], shapes)
         else:
             layout["statements"][f"{section} " + " ".join(words)] += 1
     return layout
@@ -693,6 +703,87 @@ def compare(base, result, eco_nets, check):
     print(f"INFO  layers the ECO touched: {' '.join(layers) if layers else 'none'}")
 
 
+# SPACING TO THE NON-DEFAULT RULE NETS
+# The ECO route held the clock nets as special wiring, which the router keeps apart from new
+# wires by the layer's own spacing, not by their rule's double spacing. So every metal shape of
+# an ECO net, wire, patch or via landing, is measured here against every metal shape of a net
+# with a non-default rule on the same layer.
+BIN = 2000
+
+
+def metal_rects(design, shapes):
+    rects = []
+    for layer, kind, values in shapes:
+        if kind == "wire":
+            if design.library.layers.get(layer, (None,))[0] == "ROUTING":
+                rects.append((layer, *values))
+        else:
+            name, x, y = values
+            for rect_layer, x1, y1, x2, y2 in design.via_rects[name]:
+                if design.library.layers.get(rect_layer, (None,))[0] == "ROUTING":
+                    rects.append((rect_layer, x1 + x, y1 + y, x2 + x, y2 + y))
+    return rects
+
+
+def gap(a, b):
+    dx = max(0, a[1] - b[3], b[1] - a[3])
+    dy = max(0, a[2] - b[4], b[2] - a[4])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def ndr_spacing(layout, eco_nets, check, label):
+    design = layout["design"]
+    if not layout["ndr_nets"]:
+        check.item(f"{label} spacing to non-default rule nets", False, "cannot check: no net has a non-default rule")
+        return
+    bins = defaultdict(list)
+    for name, (rule, shapes) in layout["ndr_nets"].items():
+        spacings = design.ndr_spacings.get(rule)
+        if not spacings:
+            check.item(f"{label} spacing to non-default rule nets", False,
+                       f"cannot check: rule {rule} of {name} has no spacing")
+            return
+        for rect in metal_rects(design, shapes):
+            if rect[0] not in spacings:
+                check.item(f"{label} spacing to non-default rule nets", False,
+                           f"cannot check: rule {rule} has no spacing on {rect[0]}")
+                return
+            for bx in range(rect[1] // BIN, rect[3] // BIN + 1):
+                for by in range(rect[2] // BIN, rect[4] // BIN + 1):
+                    bins[(rect[0], bx, by)].append((name, spacings[rect[0]], rect))
+    worst, close, measured = None, [], 0
+    for eco_net in sorted(eco_nets):
+        net = layout["kept"].get(("NETS", eco_net))
+        if net is None or eco_net in layout["ndr_nets"]:
+            continue
+        for rect in metal_rects(design, net["shapes"]):
+            measured += 1
+            seen = set()
+            for bx in range(rect[1] // BIN - 1, rect[3] // BIN + 2):
+                for by in range(rect[2] // BIN - 1, rect[4] // BIN + 2):
+                    for name, spacing, other in bins.get((rect[0], bx, by), ()):
+                        if (name, other) in seen:
+                            continue
+                        seen.add((name, other))
+                        distance = gap(rect, other)
+                        if distance >= BIN:
+                            continue
+                        margin = distance - spacing
+                        if worst is None or margin < worst[0]:
+                            worst = (margin, eco_net, name, rect[0], distance, spacing)
+                        if margin < 0:
+                            close.append(f"{eco_net} to {name} on {rect[0]}: {distance:.0f} of {spacing}")
+    if worst is None:
+        detail = f"{measured} metal shapes of the ECO nets, none within {BIN / design.units:g} um of a rule's net"
+    else:
+        margin, eco_net, name, layer, distance, spacing = worst
+        detail = (f"{measured} metal shapes of the ECO nets against {len(layout['ndr_nets'])} nets with a "
+                  f"non-default rule; nearest {eco_net} to {name} on {layer}, {distance:.0f} of "
+                  f"{spacing} in DEF units")
+    check.item(f"{label} spacing to non-default rule nets", not close and measured > 0,
+               detail if not close else f"{len(close)} shapes too near: {'; '.join(close[:12])}")
+
+
 # GDS
 def gds_vias(path, result, eco_nets, check):
     """Every via of the result DEF is placed in the GDS, those of the ECO nets where the DEF puts them."""
@@ -769,6 +860,8 @@ def main():
     print(f"INFO  {len(base['nets'])} nets in the base, {len(result['nets'])} in the result, "
           f"{len(eco_nets)} listed for the ECO")
     compare(base, result, eco_nets, check)
+    ndr_spacing(base, eco_nets, check, "base: ECO nets'")
+    ndr_spacing(result, eco_nets, check, "ECO nets'")
     if arguments.gds:
         gds_vias(arguments.gds, result, eco_nets, check)
     print(f"{check.misses} misses")
