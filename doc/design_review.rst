@@ -176,9 +176,11 @@ EC-1    serious   A frozen table that holds the grid's        The ECO's table ho
                                                                                                           track (runs, Release 1.3)
 EC-2    serious   An incremental route moves neighbours and   Only the ECO's nets are routed, in a        ``make eco-layout``: the
                   clock trunks next to the register file,     scratch layout where every other net is     compare of every net's wires
-                  where no cell is left to repair what they   special wiring, and spliced back into the   and vias and its faults
-                  break.                                      patched DEF.                                (``make eco-route-fault``);
-                                                                                                          the frozen run above
+                  where no cell is left to repair what they   special wiring, and spliced back into the   and vias, the ECO nets'
+                  break.                                      patched DEF. Blockages around the clock     spacing to the rule's nets,
+                                                              nets' metal keep new wires at their         and its faults (``make
+                                                              rule's double spacing, which the router     eco-route-fault``); the frozen
+                                                              keeps only to regular nets.                 run above
 EC-3    serious   A clock-path slew limit of 60 ps left 7     The constraints and the builder aim at      ``make clock-slew`` at SS, TT
                   pins over at SS after routing, so a check   50 ps, and tree wires stay within 60 um     and FF in both modes (passes
                   of every pin at 60 ps fails release 1.2.    (a 66 um wire read 62.1 ps).                on release 1.2, fails on 1.1)

@@ -106,7 +106,8 @@ Checks on the ECO's netlist
   ``scan_in[5]`` into a scan input of ``g_slot[2].u_copy.u_luma`` at -0.4 ps of hold in func
   mode. The ECO did not touch that path, and the same group read +1.0 ps on release 1.2's hand-off
   from the flow's own database, whose mean arrival at FF was 280.3 ps against 289.8 ps here. The
-  difference between the two databases' extraction was not diagnosed.
+  cause, found later, was the DEF-made database's extraction (below, Two mends after the runs
+  above).
 * The locked testbench on the ECO's netlist (``make eco-locked-bench``, the kit's cell models,
   four runs at a time, 51 s to 2,016 s a run): 11 passed, 1 failed. ``+test=ahb`` failed with
   the same 11 errors, line for line, as the locked bench on the patched RTL (5 ``ahb read`` on
@@ -123,12 +124,61 @@ Checks on the ECO's netlist
   because the simulator prints its statistics after the bench's last line, and passed; it was
   mended and run again on the same logs. With the allowed kinds narrowed to ``ahb read`` it fails.
 
+Two mends after the runs above
+------------------------------
+
+Both were found on the working build after the runs above and mended before the release run;
+the runs above used the earlier route and database.
+
+*Hand-off extraction.* The hand-off views are extracted from a database that
+``flow/eco_odb.tcl`` makes from the ECO's DEF. A database made so from release 1.2's own final
+DEF, unchanged, gave the -0.5 ps at ``scan_in[5]`` too, where the flow's database of the same
+layout gave +1.0 ps: the cause lay in the DEF's reading, not in the ECO. The two FF extractions
+had the same total capacitance (320.28 pF) but 66.97 against 53.36 MOhm of resistance, 27.7 Ohm
+against 17.2 Ohm where a wire meets a pin, and a core_clk arrival at the registers of 289.7
+against 280.3 ps. The DEF-made database had no resistance on any layer or cut, where the flow
+had set them from the platform's RC table (V1 to V3 17.2 Ohm a cut, for one); the sign-off's own
+extraction of the ECO read 54.16 MOhm. ``eco_odb.tcl`` now reads M1 to M9 and V1 to V8 from the
+base database with the notch properties and sets them again, and fails on a layer without
+resistance (it did once, on V0, before the list was held to the platform's layers). Rerun on
+release 1.2's DEF: the same resistance as the flow's database, +1.0 ps and 280.3 ps.
+
+*Clock rule spacing.* The ECO route holds every other net as special wiring, and the router
+keeps new wires at a layer's own spacing from such wiring, not at the clock nets' rule of twice
+that. The compare of the route step now measures every metal shape of the ECO nets against
+every shape of the 54 nets with a non-default rule. On the route above it failed:
+
+.. code-block:: text
+
+   FAIL  ECO nets' spacing to non-default rule nets: 11 shapes too near: eco_size_low to
+         core_clk on M4: 24 of 48; ... spare_input26_low to clknet_0_core_clk on M4: 24 of 48; ...
+
+Both nets run by group input26, under the core_clk trunk. The scratch DEF now holds a blockage
+around each metal shape of those nets (2,279 of them), widened by the rule's spacing less the
+layer's own and given the layer's least width, so that the router's own spacing to the blockage
+is the rule's to the wire. The route of the same edits on release 1.2's DEF (``make eco-route``
+into a trial folder, 75 s):
+
+.. code-block:: text
+
+   PASS  router DRC: 0 violations on lanai_dbf.def
+   PASS  nets outside the ECO: 122312 nets (2 special) keep their wires, vias and pins
+   PASS  base: ECO nets' spacing to non-default rule nets: 345 metal shapes ...; nearest
+         spare_input26_low to clknet_0_core_clk on M2, 180 of 36 in DEF units
+   PASS  ECO nets' spacing to non-default rule nets: 692 metal shapes ...; nearest eco_size_low
+         to clknet_0_core_clk on M6, 96 of 64 in DEF units
+   INFO  layers the ECO touched: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+``make eco-route-fault`` adds a wire to an ECO net one rule's spacing across from a clock wire;
+the spacing item fails on it (``_10257_`` to ``_08695_`` on M3: 18 of 36), and the three older
+faults still fail.
+
 The ECO's sign-off
 ------------------
 
 ``signoff run signoff/lanai_dbf_eco.toml -D variant=r19`` on the working build (release 1.2's
-layout as r19, the ECO's DEF, GDS and netlist above; 3,838 s, without ``--record``) passed every
-check but the record:
+layout as r19, the ECO's DEF, GDS and netlist of the earlier route, before the mends above;
+3,838 s, without ``--record``) passed every check but the record:
 
 .. code-block:: text
 
