@@ -7,20 +7,13 @@ set limit $::env(CLOCK_SLEW_LIMIT)
 set report_path $::env(REPORTS_OUT)
 
 # LIBRARIES, DESIGN AND CONSTRAINTS
-# The SPEF is read again after the SDC, whose port drivers and loads the timer takes only then.
 if { $corner ni {SS TT FF} } {
   utl::error FLW 990 "clock_slew: corner $corner is none of SS, TT and FF"
 }
 if { $spef eq "" || ![file readable $spef] } {
   utl::error FLW 991 "clock_slew: no routed parasitics at '$spef'"
 }
-read_corner_libraries $::env(LAYOUT_PLATFORM) $corner
-read_db $::env(REPORTS_DATABASE)
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(REPORTS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $spef
+read_routed_timing $::env(LAYOUT_PLATFORM) $corner $::env(REPORTS_DATABASE) $spef $::env(REPORTS_SDC)
 set block [ord::get_db_block]
 set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 

@@ -4,17 +4,11 @@ set mode $::env(HANDOFF_MODE)
 set spef $::env(HANDOFF_SPEF)
 set report $::env(HANDOFF_REPORT)
 set paths $::env(HANDOFF_PATHS)
-read_corner_libraries $::env(LAYOUT_PLATFORM) [handoff_process $corner]
-read_db $::env(HANDOFF_DATABASE)
-read_spef $spef
 
-# CONSTRAINTS
-# The mode's SDC as sign-off reads it, with the tree built. Port loads count only once the
-# parasitics are read again.
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-read_spef $spef
+# DESIGN AND CONSTRAINTS
+# The mode's SDC as sign-off reads it, with the tree built.
+read_routed_timing $::env(LAYOUT_PLATFORM) [handoff_process $corner] $::env(HANDOFF_DATABASE) \
+  $spef $::env(HANDOFF_SDC)
 
 # PATH GROUPS
 set core [all_registers -clock core_clk]

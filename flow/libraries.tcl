@@ -14,3 +14,17 @@ proc read_corner_libraries { platform process } {
   read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 }
+
+# ROUTED DESIGN FOR TIMING
+# The libraries of one corner, the database and its routed parasitics, and the constraints with
+# the tree built and the clocks propagated. The SPEF is read again after the SDC, whose port
+# drivers and loads the timer takes only then.
+proc read_routed_timing { platform process database spef sdc } {
+  read_corner_libraries $platform $process
+  read_db $database
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}

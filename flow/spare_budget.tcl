@@ -3,14 +3,7 @@ set spef $::env(REPORTS_SPEF)
 source [file join [file dirname [info script]] libraries.tcl]
 
 # ROUTED DESIGN AT SS
-read_corner_libraries $platform SS
-read_db $::env(REPORTS_DATABASE)
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(REPORTS_SDC)
-set_propagated_clock [all_clocks]
-# The SDC sets port loads, which the timer takes only once the parasitics are read again.
-read_spef $spef
+read_routed_timing $platform SS $::env(REPORTS_DATABASE) $spef $::env(REPORTS_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(REPORTS_OUT) w]
