@@ -40,6 +40,39 @@ target               action
                      where the copy's paths resolve as they do from the root
 ===================  ======================================================================
 
+The layout targets (``eco/eco.mk`` and ``eco/route.mk``) work on release 1.2's final DEF:
+
+==========================  ================================================================
+target                      action
+==========================  ================================================================
+``eco-map``                 ``scripts/eco_map.py`` maps the change onto the nearest spare
+                            groups and writes the edits (connect, disconnect, create a net)
+``eco-layout``              hold at FF on placement estimates before and after the edits
+                            (``flow/eco_hold.tcl``; a negative slack stops the ECO), then
+                            ``eco-route``
+``eco-route``               the edits on the base DEF (``flow/eco_edit.tcl``), a scratch DEF
+                            where every other net is special wiring and blockages keep new
+                            wires at the clock rule's spacing (``scripts/eco_splice.py
+                            hold``), routing of the ECO's nets alone (``flow/eco_route.tcl``),
+                            the splice into the patched DEF, router DRC, the GDS stream, and
+                            the compare with the base (``scripts/eco_wires.py``): cells,
+                            ports, every other net's wires and vias, each ECO net joined, its
+                            spacing to the clock nets, and the GDS vias
+``eco-route-fault``         the compare and the router DRC on damaged copies: a held net
+                            moved, an ECO net opened, a wire beside a clock wire, a short net
+                            list, a GDS streamed from the wrong folder
+``eco-four-state``,         the four-state run, the scan shift, capture and latency checks,
+``eco-netlist-checks``,     our own two-step equivalence and the locked testbench on the
+``eco-equivalence-final``,  ECO's netlist; the locked bench must fail exactly as on the
+``eco-locked-bench``        patched RTL
+``eco-database``,           a database of the ECO's DEF with the base's notch properties and
+``eco-handoff``,            layer resistances, the hand-off views of release 1.3 and their
+``eco-handoff-check``       read-back
+==========================  ================================================================
+
+``make signoff`` runs these after release 1.2's checks, with the ECO's own sign-off
+configuration ``signoff/lanai_dbf_eco.toml`` between the route and the netlist checks.
+
 The copy is assembled in ``build/eco/source.new`` and moved into place only when every patch
 has applied, so a failed patch leaves no ``build/eco/source`` behind. A copy of the sign-off
 configuration whose ``design`` is ``build/eco/source/design.json`` reads the patched files. With
@@ -96,10 +129,9 @@ gates. On the netlist of ``make synth`` the same function takes three gates and 
 OR3, an AO21 and an AND2 make S', and the tie with one INVx1 changed to a NAND2x1 moves the
 ``ID`` term from bit 8 to bit 9.
 
-Open items
-----------
+Status
+------
 
-* The sign-off's gate simulation, coverage, mutants, equiv and rtl checks have not been run on
-  the patched design.
-* The gate change above was proved only as a hand edit of the netlist of ``make synth``
-  (EQUIVALENT, 4,309 of 4,309 points). The final layout netlist has not been edited or proved.
+The table above is the first run of the source targets. The layout, its checks and the ECO's
+sign-off are recorded in the runs' Release 1.3 page, which also names the mends made after the
+first layout (the hand-off database's layer resistances and the clock rule's spacing).
