@@ -253,7 +253,10 @@ The ports, pins, outline, base layers and clock tree are release 1.2's. An integ
 the GDS (masks M1 to M7 and V1 to V6 change), both netlists, the SPEF and the timing models at
 each corner, since ``ahb_hrdata[8]``, ``ahb_hrdata[9]`` and the address-phase path from
 ``ahb_hsize``, ``ahb_haddr[0]`` and ``ahb_hwrite`` have new gates. The LEF and the SDC are
-unchanged. The views of release 1.3 have not been built yet.
+unchanged: in the release run of commit 65545f7 both releases' views were built on the same
+build, and their LEF and SDC files were byte for byte the same. The views of release 1.3 read
+back with no miss, and their own timing's worst hold at FF is +1.1 ps on the input ports
+(release 1.2's: +1.0 ps).
 
 Scan
 ----

@@ -54,6 +54,7 @@ route r14, skew 15     76af840+    GDS            +8.6      0         met   32  
 route r17, 50 um       76af840+    GDS            +5.4      0         met   285        0    n/a        release-1.2.rst
 route r19, 60 um       f843f11     GDS            +5.5      0         met   34         0    n/a        release-1.2.rst
 sign-off, release 1.2  f843f11     sign-off       +11.4     0         met   34         0    114,679    signoff.rst
+sign-off, release 1.3  65545f7     sign-off       +11.4     0         met   n/a        0    114,679    signoff.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -6,8 +6,9 @@ layout of commit f843f11, variant r19 byte for byte). A read of a listed registe
 ``ahb_hsize`` 0 or 1, at an address aligned to its size, gets a zero-wait OKAY with the whole
 register on ``ahb_hrdata``, and the ``ID`` register's version field reads 2. Writes other than
 words, misaligned accesses and sizes above 2 still get the two-cycle ERROR. This page records the
-runs of the ECO on the release 1.2 database in the working build; the release's own run of ``make
-signoff`` from a clean checkout has not been made.
+runs of the ECO on the release 1.2 database in the working build, two mends made after them, and
+the release run: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 65545f7,
+which signed off both release 1.2 and the ECO (last section; runs, Sign-off of release 1.3).
 
 The change
 ----------
@@ -198,6 +199,28 @@ layout as r19, the ECO's DEF, GDS and netlist of the earlier route, before the m
 Setup at SS +11.4 ps and hold at FF +4.5 ps (release 1.2: +11.4 and +4.4 ps), power 255.7 mW,
 IR drop 2.236%, port registers 23.8 ps from the mean, clock slew at the registers 37.2 ps at TT:
 the figures of release 1.2, as a change of eight gates in the register file leaves them. The
-record fails because the configuration has no row in runs/signoff.csv yet; the release run of
-``make signoff SIGNOFF_ARGS=--record`` writes it. That run, from a clean checkout, has not been
-made, so release 1.3 is not signed off.
+record failed because the configuration had no row in runs/signoff.csv yet; the release run
+wrote it.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 65545f7 (both mends in), with
+an empty HOME, 12,635 s in all (runs, Sign-off of release 1.3, has every check's line):
+
+.. code-block:: text
+
+   SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   34 passed, 0 failed
+
+The route in the release build gave the trial route's DEF of the mends above byte for byte
+(SHA-1 0f63ad17e32dadc1f4ef22e68926a6f2f65d7552): router DRC 0, 122,312 nets unchanged, nearest
+ECO shape to a clock rule's net 96 of 64 nm on M6, and the same layers touched, M1 to M7 and V1
+to V6. Frozen figures: 0 cells added, removed, resized or moved; 19 nets rerouted; changes
+allowed by the exceptions M1 18, V1 18, M2 19, V2 19, M3 19, V3 17, M4 17, V4 12, M5 12, V5 4,
+M6 4, V6 3, M7 3; none on V7 to M9. Slack: setup +11.4 ps at SS, hold +4.5 ps at FF. The
+locked testbench on the ECO's netlist failed ``+test=ahb`` alone, with the patched RTL's 11
+errors; four-state 6 of 6; scan and latency 5 of 5; our own equivalence EQUIVALENT. The hand-off
+views of release 1.3 read back with no miss, and their timing now reads +1.1 ps of hold at FF on
+the input ports (release 1.2's hand-off in the same run: +1.0 ps).

@@ -1,6 +1,92 @@
 Sign-off
 ========
 
+Sign-off of release 1.3
+-----------------------
+
+From a clean clone of commit 65545f7 with an empty HOME, ``make signoff SIGNOFF_ARGS=--record``
+ran in 12,635 s (3 h 31 min): first release 1.2 as above, then the release 1.3 ECO on that
+layout. The release 1.2 half gave the same final DEF (SHA-1
+82ab5873e7e81a9e9fdf121f7f5dd819724fcd6b) and rewrote the lanai_dbf rows of runs/signoff.csv with
+the same figures; its sign-off took 3,619 s and ended as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO then synthesized the patched RTL (81,677 cells) and proved it (EQUIVALENT), ran the
+patched bench (12 of 12), mapped the change onto eight spares (hold at FF before routing +21.3 ps
+on the base, +15.7 ps after the mapping), routed its 19 nets with every other net held, and ran
+the route faults (all caught). Its own configuration, signoff/lanai_dbf_eco.toml, passed in
+3,836 s and wrote the lanai_dbf_eco rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  grid         7 of 7 items passed, 152 s
+   PASS  design       14 of 14 items passed, 163 s
+   PASS  frozen       25 of 25 items passed, 211 s
+   PASS  crossings    7 of 7 items passed, 451 s
+   PASS  lvs          7 of 7 items passed, 499 s
+   PASS  parasitics   3 of 3 items passed, 1024 s
+   PASS  electrical   13 of 13 items passed, 1025 s
+   PASS  slack        36 of 36 items passed, 1031 s
+   PASS  corners      11 of 11 items passed, 1031 s
+   PASS  coverage     3 of 3 items passed, 1083 s
+   PASS  macros       11 of 11 items passed, 1350 s
+   PASS  bench        16 of 16 items passed, 1395 s
+   PASS  power        4 of 4 items passed, 1558 s
+   PASS  equiv        6 of 6 items passed, 1573 s
+   PASS  constrained  19 of 19 items passed, 1815 s
+   PASS  exceptions   3 of 3 items passed, 1815 s
+   PASS  clocks       16 of 16 items passed, 1815 s
+   PASS  sdc          21 of 21 items passed, 1816 s
+   PASS  ir           2 of 2 items passed, 1934 s
+   PASS  routing      6 of 6 items passed, 2040 s
+   PASS  gatesim      24 of 24 items passed, 2460 s
+   PASS  rtl          7 of 7 items passed, 2737 s
+   PASS  mutants      2 of 2 items passed, 3428 s
+   PASS  drc          3 of 3 items passed, 3815 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check compared the ECO's final DEF with release 1.2's: 0 cells added, removed,
+resized or moved, 19 nets rerouted, and no change in ports, pins, pin order, outline,
+placement, base layers, clock tree or any wire or via outside the 19 nets. The changes it allowed
+under the exceptions were, by layer: M1 18, V1 18, M2 19, V2 19, M3 19, V3 17, M4 17, V4 12, M5
+12, V5 4, M6 4, V6 3, M7 3, and none on V7, M8, V8 or M9.
+
+=====================================  ==============================  ===================
+figure                                 release 1.3                     release 1.2
+=====================================  ==============================  ===================
+setup, func SS / TT / FF               +11.4 / +134.5 / +179.4 ps      the same
+hold, func FF / SS / TT                +4.5 / +15.0 / +11.2 ps         +4.4 / +15.0 / +11.0
+setup, shift SS                        +532.0 ps                       +532.1 ps
+port registers from the mean (SS)      23.8 ps of 35.45 ps             the same
+clock slew at the registers (TT)       37.2 ps                         the same
+power / standard cells / clock tree    255.7 / 86.6 / 22.1 mW          the same
+static IR drop VDD                     2.236%                          the same
+wire length / vias                     1,654,626 um / 1,328,385        1,654,571 / 1,328,277
+synthesized cells (reference)          81,657                          81,329
+mutants, coverage                      29 of 30, 19 of 20; 100% /      the same
+                                       99.37%
+=====================================  ==============================  ===================
+
+The project's checks on the ECO's netlist and views followed: four-state 6 of 6, scan shift,
+capture and window latency 5 of 5 (29 cycles over three runs), our own two-step equivalence
+EQUIVALENT, and the locked testbench on the ECO's netlist (3,532 s, four runs at a time) failed
+``+test=ahb`` alone, with the 11 errors it gives on the patched RTL, every other run passing. The
+hand-off views of release 1.3 were built and read back with no miss; their own timing met every
+group (worst hold at FF +1.1 ps on the input ports, worst setup at SS +3.3 ps on the output
+ports). The reset proof and the fetch tag check passed. The run's last line:
+
+.. code-block:: text
+
+   34 passed, 0 failed
+
 Sign-off of release 1.2
 -----------------------
 

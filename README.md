@@ -19,7 +19,10 @@ takes it from synthesis through placement, clock trees, routing, a timing ECO on
 database and the GDS merge in about five minutes. Three targets of the project's own are not
 met and are listed in signoff/pending: standard-cell power, the starting utilization and the
 global router's overflow over the reserves it states. Releases 1.0 and 1.1 stay buildable,
-below. Release 1.3, a metal-only change on release 1.2's database, is in progress (below).
+below. Release 1.3, a metal-only change on release 1.2's routed database, is **signed off** as
+well: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 65545f7 ended
+`SIGNOFF PASS lanai_dbf: 28 passed` for release 1.2 and `SIGNOFF PASS lanai_dbf_eco: 29 passed`
+for release 1.3, with every step of our own passing (34 of 34; runs, Sign-off of release 1.3).
 
 ## Targets and results
 
@@ -97,20 +100,55 @@ As for release 1.1, from commit f843f11: `make synth`, then `make layout-final`.
 build/flow/results/asap7/lanai_dbf/base/6_final.def, has the SHA-1
 82ab5873e7e81a9e9fdf121f7f5dd819724fcd6b.
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 changes the register file in metal alone on release 1.2's routed database: a read
-of a listed register with `ahb_hsize` 0 or 1, aligned to its size, gets a zero-wait OKAY with the
-whole register, and the `ID` register's version field reads 2. The RTL, bench and document
-changes stand as patches in eco/, which `make eco-source` applies to a copy in build/eco, and
-`make eco-layout` maps the change onto eight gates of two spare groups by the register file, reads
-hold at FF before routing, and routes only the ECO's 19 nets with every other wire held. Its own
-sign-off configuration is signoff/lanai_dbf_eco.toml. On the working build its whole run passed
-29 checks, the frozen table among them, and failed only the record, which has no row in
-runs/signoff.csv until a run with `--record` writes one. The locked testbench on the ECO's netlist
-fails on the changed checks alone. `make signoff` on the current commit builds and judges release
-1.2 and then release 1.3; that run from a clean checkout has not been made, so release 1.3 is not
-signed off (runs, Release 1.3).
+Release 1.3 changes the register file in metal alone on release 1.2's routed database. A read of
+a listed register with `ahb_hsize` 0 or 1, at an address aligned to its size, gets a zero-wait
+OKAY with the whole register on `ahb_hrdata`, as a word read does, and the `ID` register's
+version field reads 2. Writes other than words, misaligned accesses and sizes above 2 still get
+the two-cycle ERROR with no effect. Nothing on the `core_clk` side changes, and both latencies
+and the throughput stay (Lanai-DBF interface, Registers; doc/integration.rst says what an integrator takes
+again).
+
+The RTL, bench and document changes stand as patches in eco/, which `make eco-source` applies to
+a copy in build/eco; rtl/, tb/ and the release 1.2 scripts are untouched, so `make` still
+rebuilds release 1.2. `make eco-layout` maps the change onto eight cells of two spare groups by
+the register file (no cell added, moved or resized), reads hold at FF before any wire is drawn
+(+15.7 ps on the new branch from the AHB inputs at 0 ns), and routes only the ECO's 19 nets, with
+every other net held and blockages keeping the new wires at the clock nets' double spacing.
+Its own sign-off configuration, signoff/lanai_dbf_eco.toml, takes the patched RTL and bench, the
+patched RTL's netlist as the equivalence reference, and a frozen table whose start is release
+1.2's final DEF. eco/README.rst lists the targets.
+
+Both sign-off lines, from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+65545f7 (3 h 31 min; runs, Sign-off of release 1.3):
+
+    SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+| figure | release 1.3 |
+|---|---|
+| frozen check | 25 of 25 items: ports, pins, pin order, outline, placement, base layers and clock tree unchanged, and every wire and via of M1 to M9 outside the 19 ECO nets |
+| cells added, removed, resized, moved | 0, 0, 0, 0 |
+| nets rerouted | 19: the 7 new nets, the 5 AHB inputs and the old size term that gained loads, the ID read's inverse and bit 9's old source, the two read-data nets with new drivers, and the two groups' tie nets |
+| changes by layer (allowed for those nets) | M1 18, V1 18, M2 19, V2 19, M3 19, V3 17, M4 17, V4 12, M5 12, V5 4, M6 4, V6 3, M7 3 |
+| metal masks changed | M1 to M7 and V1 to V6; M8, M9, V7 and V8 are release 1.2's, as are all base layers |
+| setup at SS / hold at FF | +11.4 / +4.5 ps (release 1.2: +11.4 / +4.4 ps) |
+| spacing of new wires to the clock nets | at least their rule's (nearest 96 of 64 nm, on M6) |
+| locked testbench on the ECO's netlist | fails `+test=ahb` alone, with the 11 errors it gives on the patched RTL |
+| four-state, scan and latency, own equivalence | 6 of 6, 5 of 5 (window latency 29), EQUIVALENT |
+| hand-off views | built and read back with no miss; their timing's worst hold at FF +1.1 ps |
+
+Release 1.2's listed misses (standard-cell power, starting utilization and global route
+overflow) carry over unchanged, since the ECO changes no cell and only 19 nets.
+
+### Building release 1.3
+
+From commit 65545f7: `make signoff` builds and judges both releases. To build release 1.3
+without the checks: `make synth layout-final` (release 1.2), then `make eco-layout`. The ECO's
+DEF is build/eco/layout/lanai_dbf.def (SHA-1 0f63ad17e32dadc1f4ef22e68926a6f2f65d7552, in the
+release run), with its GDS and netlist beside it; `make eco-synth` makes the patched RTL's
+netlist that the ECO's sign-off takes as its equivalence reference.
 
 ## Release 1.1
 
@@ -233,8 +271,9 @@ only the RTL and run even when the layout was not built. It ends with the same k
 runs outside CI. It took 89 minutes on commit f843f11 (release 1.2), of which the sign-off
 command took 69 and the steps after it 19. From commit 8a5dabe on, `make signoff` then applies
 the release 1.3 change to the same layout and judges it with signoff/lanai_dbf_eco.toml and the
-project's checks on the ECO's netlist (the ECO's steps below); that whole run has not been made,
-and should take about three and a half hours.
+project's checks on the ECO's netlist and hand-off views; on commit 65545f7 the whole run took
+3 h 31 min (release 1.2's sign-off 60 minutes, the ECO's 64, the locked bench on the ECO's
+netlist 59).
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
