@@ -140,7 +140,8 @@ handoff-check-netlist:
 # FAULTS
 # Each check must fail on a damaged copy of its view: a pin moved to another layer, a missing
 # file and an obstruction over the notch in the LEF, an arc 20 ps slower and a cut file in the
-# Liberty, an unknown cell and a cut file in the netlist.
+# Liberty, an unknown cell and a cut file in the netlist; and the timing summary must fail on a
+# report with one hold path at -0.5 ps.
 HANDOFF_FAULT_DIR = $(HANDOFF_DIR)/fault
 HANDOFF_FAULT = $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_fault.py
 handoff_expect_fail = ! $(MAKE) --no-print-directory $(1) HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/$(2) $(3) \
@@ -169,4 +170,10 @@ handoff-check-fault:
 	$(call handoff_expect_fail,handoff-check-netlist,netlist_cell,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cell,^FAIL  netlist read \S+/netlist_cell/lanai_dbf.v: the layout tool stopped)
 	grep -q '_MISSING' $(HANDOFF_FAULT_DIR)/netlist_cell.log
 	$(call handoff_expect_fail,handoff-check-netlist,netlist_cut,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cut,^FAIL  netlist read \S+/netlist_cut/lanai_dbf.v: the layout tool stopped)
+	mkdir -p $(HANDOFF_FAULT_DIR)/timing
+	sed -E 's/^group (\S+) (\S+) hold (ports_in|all) \S+ 0 0\.0$$/group \1 \2 hold \3 -0.5 1 -0.5/' \
+	  $(HANDOFF_WORK)/ff_func.summary > $(HANDOFF_FAULT_DIR)/timing/ff_func.summary
+	! $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_summary.py --out $(HANDOFF_FAULT_DIR)/timing/summary.txt \
+	  $(HANDOFF_FAULT_DIR)/timing/ff_func.summary > $(HANDOFF_FAULT_DIR)/timing.log 2>&1
+	grep '^FAIL  hand-off timing: 1 failing endpoints' $(HANDOFF_FAULT_DIR)/timing.log
 	@echo "handoff-check-fault: every check failed on its damaged views"

@@ -37,7 +37,7 @@ def read_summary(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Puts the timing summaries of every corner and mode "
-                                                 "into one table.")
+                                                 "into one table, and fails on any failing endpoint.")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("summaries", nargs="+", type=Path)
     arguments = parser.parse_args()
@@ -79,6 +79,10 @@ def main():
         lines.append("")
     arguments.out.write_text("\n".join(lines) + "\n")
     print(f"{arguments.out}: {len(runs)} corner and mode runs, {failing} failing endpoints")
+    # Views whose own timing fails are not handed off.
+    if failing:
+        print(f"FAIL  hand-off timing: {failing} failing endpoints, see {arguments.out}")
+        return 1
     return 0
 
 

@@ -281,7 +281,8 @@ testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `m
 `make handoff` builds the hand-off views of the layout in build/: GDS, a LEF abstract of the L,
 the netlist with and without physical-only cells, SPEF and a timing model at SS, TT and FF (each
 corner in a session of its own), the SDC of each mode, timing reports by path group at SS and FF
-in both modes, and the clone and stage report. `make handoff-check` reads them back as an
+in both modes (the summary fails `make handoff` on any failing endpoint; commit 113dc69 and
+earlier only reported it), and the clone and stage report. `make handoff-check` reads them back as an
 integrator would (LEF against the DEF, each model against the block's own port paths, both
 netlists linked), and `make handoff-check-fault` sees each check fail on damaged views
 (runs/handoff.rst). doc/integration.rst holds the integration notes. The views were built
