@@ -29,7 +29,8 @@ for release 1.3, with every step of our own passing (34 of 34; runs, Sign-off of
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
 "Whole sign-off" is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f843f11
 (runs, Sign-off of release 1.2); its layout is variant r19 of runs, Release 1.2, byte for byte,
-482.5 x 241.4 um.
+482.5 x 241.4 um. The release 1.3 run from commit 65545f7 rebuilt the same layout and gave the same
+figures; release 1.3's own are in its section below.
 
 | target | limit | result | run |
 |---|---|---|---|
