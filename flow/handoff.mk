@@ -170,9 +170,7 @@ handoff-check-fault:
 	$(call handoff_expect_fail,handoff-check-netlist,netlist_cell,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cell,^FAIL  netlist read \S+/netlist_cell/lanai_dbf.v: the layout tool stopped)
 	grep -q '_MISSING' $(HANDOFF_FAULT_DIR)/netlist_cell.log
 	$(call handoff_expect_fail,handoff-check-netlist,netlist_cut,HANDOFF_CHECK_NETLIST=$(HANDOFF_FAULT_DIR)/netlist_cut,^FAIL  netlist read \S+/netlist_cut/lanai_dbf.v: the layout tool stopped)
-	mkdir -p $(HANDOFF_FAULT_DIR)/timing
-	sed -E 's/^group (\S+) (\S+) hold (ports_in|all) \S+ 0 0\.0$$/group \1 \2 hold \3 -0.5 1 -0.5/' \
-	  $(HANDOFF_WORK)/ff_func.summary > $(HANDOFF_FAULT_DIR)/timing/ff_func.summary
+	$(HANDOFF_FAULT) summary-hold $(HANDOFF_WORK)/ff_func.summary $(HANDOFF_FAULT_DIR)/timing/ff_func.summary
 	! $(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/handoff_summary.py --out $(HANDOFF_FAULT_DIR)/timing/summary.txt \
 	  $(HANDOFF_FAULT_DIR)/timing/ff_func.summary > $(HANDOFF_FAULT_DIR)/timing.log 2>&1
 	grep '^FAIL  hand-off timing: 1 failing endpoints' $(HANDOFF_FAULT_DIR)/timing.log

@@ -59,6 +59,16 @@ def netlist_cell(text):
     return text[:start] + match.group(1) + "_MISSING" + text[end:]
 
 
+# TIMING SUMMARY: the input ports' hold at FF fails by 0.5 ps, on one endpoint
+def summary_hold(text):
+    damaged, count = re.subn(r"^group (\S+) (\S+) hold (ports_in|all) \S+ 0 0\.0$",
+                             r"group \1 \2 hold \3 -0.5 1 -0.5", text, flags=re.MULTILINE)
+    if count != 2:
+        raise FaultError(f"{count} passing hold lines of ports_in and all, not 2")
+    print("hold of ports_in and all set to -0.5 ps on one endpoint")
+    return damaged
+
+
 def cut(text):
     print(f"cut after {len(text) // 2} of {len(text)} characters")
     return text[:len(text) // 2]
@@ -67,7 +77,8 @@ def cut(text):
 def main():
     parser = argparse.ArgumentParser(description="Writes a damaged copy of a hand-off view for the faults "
                                                  "that the view checks must catch.")
-    parser.add_argument("kind", choices=("lef-layer", "lef-notch", "liberty-shift", "netlist-cell", "cut"))
+    parser.add_argument("kind", choices=("lef-layer", "lef-notch", "liberty-shift", "netlist-cell",
+                                           "summary-hold", "cut"))
     parser.add_argument("source", type=Path)
     parser.add_argument("damaged", type=Path)
     parser.add_argument("--pin", default="dbk_data[0]", help="pin of liberty-shift")
@@ -84,6 +95,8 @@ def main():
             text = liberty_shift(text, arguments.pin, arguments.delta)
         elif arguments.kind == "netlist-cell":
             text = netlist_cell(text)
+        elif arguments.kind == "summary-hold":
+            text = summary_hold(text)
         else:
             text = cut(text)
     except (OSError, AttributeError, FaultError) as error:
