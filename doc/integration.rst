@@ -244,12 +244,13 @@ configuration handoff to the core are given in the Lanai-DBF interface, section 
 its subsections Responses and Configuration handoff. For integration, the bus ports need their
 1,250 ps budgets above, and a write costs one wait state.
 
-Release 1.3 changes the register file in metal alone: a read of a listed register with
+Release 1.3 changed the register file in metal alone, and release 1.4 carries the same change
+in its base layers: a read of a listed register with
 ``ahb_hsize`` 0 or 1, at an address aligned to that size, gets a zero-wait OKAY with the whole
 register on ``ahb_hrdata`` (the master takes its byte lanes), and the ``ID`` register's version
 field reads 2. Releases up to 1.2 answer such reads with the two-cycle ERROR and read version 1,
 so software tells them apart by ``ID[15:8]``. Writes must still be words at aligned addresses.
-The ports, pins, outline, base layers and clock tree are release 1.2's. An integrator takes again
+In release 1.3 the ports, pins, outline, base layers and clock tree are release 1.2's. An integrator takes again
 the GDS (masks M1 to M7 and V1 to V6 change), both netlists, the SPEF and the timing models at
 each corner, since ``ahb_hrdata[8]``, ``ahb_hrdata[9]`` and the address-phase path from
 ``ahb_hsize``, ``ahb_haddr[0]`` and ``ahb_hwrite`` have new gates. The LEF and the SDC are
