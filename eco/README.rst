@@ -1,137 +1,146 @@
-Release 1.3 change
-==================
+Metal-only ECO
+==============
 
-Release 1.3 lets software read a register with a byte or halfword transfer, and the ``ID``
-version field reads 2. A read with ``ahb_hsize`` 0 or 1 at an address aligned to that size gets
-a zero-wait OKAY with the whole register on ``ahb_hrdata``, as a word read does. Narrow writes,
-misaligned accesses and sizes above 2 still get the two-cycle ERROR with read data 0 and no
-effect (Lanai-DBF interface, Registers). Nothing on the ``core_clk`` side changes, and the change
-adds no flop and no crossing.
+Every Lanai-DBF layout carries spare groups in its base layers (two NAND2, two NOR2, two
+inverters, an AOI21, an OAI21, an XOR2, a BUFx2 and a scan flop on one tie cell, listed in the
+layout's ``spare_groups.txt``). A change after release is made on the routed database by moving
+pins onto spare cells and routing only the nets that the move touches, so that every mask below
+M1 and every other wire and via stay as they were. Release 1.3 was built with this flow from its
+own commit, 65545f7.
 
-The RTL stays frozen (Lanai-DBF plan, RTL freeze), so we keep the change as patches in this
-folder. The make targets below apply them to a copy of the sources in ``build/eco/source``.
+The Makefile reads ``eco/eco.mk`` and ``eco/route.mk``. Runs use ``ECO_THREADS`` threads (3) on
+the CPUs in ``ECO_CPUS``.
 
-====================  =======================================================================
-patch                 content
-====================  =======================================================================
-``rtl.patch``         ``address_fault`` and ``ID_VALUE`` in ``lanai_regs``
-``doc.patch``         the interface's Registers paragraph, the ``ID`` row and the Responses list
-``bench.patch``       the testbench's checks of narrow reads and of the version
-``four_state.patch``  the four-state bench's check of the ``ID`` version
-====================  =======================================================================
+Edits
+-----
 
-Targets
--------
+The route reads a file of edits, one a line, with instance, pin and net names as the DEF writes
+them, escapes included:
 
-The Makefile reads the targets with ``-include eco/eco.mk``.
+=========================  ============================================================
+edit                       effect
+=========================  ============================================================
+``create_net NAME``        a new net, which must not exist
+``disconnect INST PIN``    takes the pin off its net
+``connect INST PIN NET``   puts a free pin on the net
+``reroute NET``            routes the net again without a change of pins
+=========================  ============================================================
 
-===================  ======================================================================
-target               action
-===================  ======================================================================
-``eco-source``       copies ``rtl/``, ``tb/``, ``doc/``, ``tests/cases`` and
-                     ``design.json``, applies every patch here with no fuzz, and points
-                     the copy's ``design.json`` at the copied files by paths from the
-                     repository root
-``eco-synth``        ``make synth`` on the copy, into ``build/eco/synth`` with its own
-                     stages and RTL copy
-``eco-equivalence``  ``make equivalence`` of ``build/eco/synth/lanai_dbf.v`` against the
-                     patched RTL
-``eco-bench``        the patched testbench on the patched RTL in Verilator, from a folder
-                     where the copy's paths resolve as they do from the root
-===================  ======================================================================
+Every net that an edit names or takes a pin from is an ECO net. It loses all of its wires and is
+routed again whole. An edit on a supply or special net stops the run.
 
-The layout targets (``eco/eco.mk`` and ``eco/route.mk``) work on release 1.2's final DEF:
+Route
+-----
 
-==========================  ================================================================
-target                      action
-==========================  ================================================================
-``eco-map``                 ``scripts/eco_map.py`` maps the change onto the nearest spare
-                            groups and writes the edits (connect, disconnect, create a net)
-``eco-layout``              hold at FF on placement estimates before and after the edits
-                            (``flow/eco_hold.tcl``; a negative slack stops the ECO), then
-                            ``eco-route``
-``eco-route``               the edits on the base DEF (``flow/eco_edit.tcl``), a scratch DEF
-                            where every other net is special wiring and blockages keep new
-                            wires at the clock rule's spacing (``scripts/eco_splice.py
-                            hold``), routing of the ECO's nets alone (``flow/eco_route.tcl``),
-                            the splice into the patched DEF, router DRC, the GDS stream, and
-                            the compare with the base (``scripts/eco_wires.py``): cells,
-                            ports, every other net's wires and vias, each ECO net joined, its
-                            spacing to the clock nets, and the GDS vias
-``eco-route-fault``         the compare and the router DRC on damaged copies: a held net
-                            moved, an ECO net opened, a wire beside a clock wire, a short net
-                            list, a GDS streamed from the wrong folder
-``eco-four-state``,         the four-state run, the scan shift, capture and latency checks,
-``eco-netlist-checks``,     our own two-step equivalence and the locked testbench on the
-``eco-equivalence-final``,  ECO's netlist; the locked bench must fail exactly as on the
-``eco-locked-bench``        patched RTL
-``eco-database``,           a database of the ECO's DEF with the base's notch properties and
-``eco-handoff``,            layer resistances, the hand-off views of release 1.3 and their
-``eco-handoff-check``       read-back
-==========================  ================================================================
+``make eco-route ECO_BASE_DEF=... ECO_EDITS=... ECO_OUT=...`` runs these steps, each with its log
+beside ``ECO_OUT``:
 
-``make signoff`` runs these after release 1.2's checks, with the ECO's own sign-off
-configuration ``signoff/lanai_dbf_eco.toml`` between the route and the netlist checks.
+#. The edits on the base DEF (``flow/eco_edit.tcl``), which writes the patched DEF, its netlist
+   and the list of ECO nets.
+#. A scratch DEF in which every other net is special wiring (``scripts/eco_splice.py hold``). The
+   router keeps only a layer's own spacing to special wiring, so every metal shape of a net with
+   a non-default rule also gets a blockage widened to the rule's spacing.
+#. Global and detailed routing of the ECO nets alone on M2 to M7 (``flow/eco_route.tcl``). A cell
+   added by the router stops the run.
+#. The splice of the new wiring into the patched DEF (``scripts/eco_splice.py splice``), router
+   DRC of the whole result (``flow/eco_drc.tcl``) and the GDS stream. The stream runs in the
+   result's folder, because the ``.lyt`` finds its LEFs from there.
+#. The compare with the base (``scripts/eco_wires.py``): statements, cells and ports unchanged,
+   every other net's wires, vias and pins unchanged, each ECO net joined in one piece, the ECO
+   nets' spacing to the non-default rule nets, and every via of the DEF placed in the GDS.
 
-The copy is assembled in ``build/eco/source.new`` and moved into place only when every patch
-has applied, so a failed patch leaves no ``build/eco/source`` behind. A copy of the sign-off
-configuration whose ``design`` is ``build/eco/source/design.json`` reads the patched files. With
-``--only design,bench`` the sign-off command compiled ``build/eco/source/rtl`` and
-``build/eco/source/tb`` from such a copy.
+``make eco-route-fault`` with the same ``ECO_BASE_DEF`` and ``ECO_OUT`` runs the checks on
+damaged copies of the result. Each must fail:
 
-Logic difference
-----------------
+========================================  =================================================
+damage                                    expected failure
+========================================  =================================================
+a held net moved by one track             compare (nets outside the ECO) and router DRC
+an ECO net without its last via           compare (ECO net joined)
+an ECO net wire one rule's spacing from   compare (spacing to non-default rule nets)
+a wire of a non-default rule net
+the net list without its last net         compare names that net
+a GDS streamed with a ``.lyt`` made for   compare (GDS vias)
+the repository's folder
+========================================  =================================================
 
-Only the fault term that ``data_fault`` samples in the address phase changes, together with two
-read-data bits of ``ID``. The old size and alignment term S becomes S', and the fault is then
-S' | !listed | (hwrite & !writable) as before:
+Stand-in edit
+-------------
 
-.. code-block:: text
+Between functional changes the flow runs on every new base with a stand-in edit that changes no
+function. One register file net is driven again through two spare inverters: its driver moves to
+a new net ``standin_source`` into the first inverter, a second new net ``standin_inverted`` joins
+the two inverters, and the second inverter drives the net's old loads. The inverters' inputs come
+off their group's tie net.
 
-   S  = hsize[2] | !hsize[1] | hsize[0] | haddr[1] | haddr[0]
-   S' = S & (hwrite | hsize[2] | hsize[1] | (hsize[0] & haddr[0]))
+``flow/eco_standin.tcl`` picks the net and the group from the base's routed DEF by query, so the
+rule holds on any synthesis of the same RTL:
 
-For a write S' equals S, so the write strobes, the write wait state and the clock gate enable
-keep their logic. ``ahb_hrdata[8]`` loses the term of an ``ID`` read and ``ahb_hrdata[9]`` gains
-it. The equivalence job found exactly these three points when it compared the netlist of ``make
-synth`` with the patched RTL (see Results).
+- The registers on ``fab_clk`` are found by walking the clock tree from the port through
+  buffers, inverters and clock gates.
+- The net is the D net of the first ``u_regs`` register on ``fab_clk`` in name order whose net
+  has one driver inside ``u_regs``, no port, and only D pins of ``u_regs`` registers on
+  ``fab_clk`` as loads.
+- The group is the one, among those listed in ``spare_groups.txt`` with two free inverters (input
+  on the group's tie net, output open), whose two inverters' midpoint is nearest to the centre of
+  the net's pins, by Manhattan distance.
+
+The inverter master is read from ``SPARE_MIX`` in ``flow/config.mk``. The script writes the edits,
+the net's loads as hold endpoints and ``selection.txt`` in ``build/standin``.
+
+The stand-in is no release and has no sign-off of its own. Only the sign-off command's frozen
+check judges it, against the base's final DEF. Its configuration is written by
+``scripts/eco_frozen.py`` from ``eco/standin.toml.in`` with the routed net list as the frozen
+table's exceptions: the driven net, the two new nets and the group's tie net. The generated
+``build/standin/lanai_dbf.toml`` keeps the level name ``lanai_dbf`` and includes
+``signoff/lanai_dbf.limits.toml``. Its keep list includes ``logic``, which allows inverter pairs
+and so holds the stand-in to an unchanged function.
+
+===========================  ===================================================================
+target                       action
+===========================  ===================================================================
+``standin-edits``            the selection above on the base
+``standin-route``            hold at FF on placement estimates on the base, ``eco-route`` into
+                             ``build/standin/lanai_dbf.def``, hold again on the patched DEF; a
+                             negative hold slack fails
+``standin-route-fault``      ``eco-route-fault`` on the stand-in's result
+``standin-frozen``           the configuration from the template, then ``signoff run ... --only
+                             frozen --out build/signoff-standin -j 2``
+===========================  ===================================================================
+
+``STANDIN_VARIANT`` names the base's layout variant (``base`` by default, which ``make signoff``
+builds and on which it runs the four targets in this order).
 
 Results
 -------
 
-We ran the targets on commit 699f08c with the patches of this folder (699f08c+), on four cores.
-The equivalence job also ran with the netlist of ``make synth`` in place of the new one, where it
-must fail, and the frozen testbench ran on the patched RTL with ``ECO_PATCHES="eco/doc.patch
-eco/rtl.patch"``.
+The four targets ran on release 1.2's layout (variant r19 of runs, Release 1.2) from 5fd6100+,
+with three threads on CPUs 0 to 2:
 
-====================================  ==============================================================
-run                                   result
-====================================  ==============================================================
-``make synth``, frozen RTL            81,349 cells, 25,691 registers, 54,638.8 um2, 695 cells in
-                                      ``u_regs``
-``make eco-synth``                    81,677 cells, 25,691 registers, 54,655.5 um2, 695 cells in
-                                      ``u_regs``
-``make eco-equivalence``              EQUIVALENT, 4,309 of 4,309 points, 51 s
-the same on ``make synth``'s netlist  NOT-EQUIVALENT at ``ahb_hrdata[8]``, ``ahb_hrdata[9]`` and the
-                                      D input of ``u_regs.data_fault``
-``make eco-bench``, frozen testbench  11 of 12 runs pass. ``+test=ahb`` fails on 5 ``ID`` reads and
-                                      on byte and halfword reads of ``PICTURE`` (3 errors each)
-``make eco-bench``                    12 of 12 runs pass
-sign-off, design and bench            design 14 of 14, bench 16 of 16
-====================================  ==============================================================
+=============================  ================================================================
+item                           result
+=============================  ================================================================
+net                            ``u_regs._0451_``, D of ``u_regs.config_hold[0]``, driven by an
+                               AO32x1, one load
+group                          ``input13``, 9.5 um from the net
+hold at FF at that D pin       +39.6 ps on the base, +57.6 ps after the edits
+router DRC                     0 violations
+compare                        0 misses: 122,322 other nets unchanged, the four ECO nets joined
+                               with changes on M1 to M7, the nearest new wire 800 nm from a clock
+                               net on M7 (rule 64 nm), 67 vias of the ECO nets in place in the GDS
+route faults                   each of the five failed as expected
+frozen check                   ``PASS  frozen  26 of 26 items passed``; nets rerouted 4, cells
+                               added, removed, resized and moved 0, logic 0 changes
+frozen check, tie net left     ``FAIL  frozen  19 of 26 items passed``, on M1 to M4 and V1 to V3
+out of the exceptions          at ``spare_input13_low``
+=============================  ================================================================
 
-The 328 extra cells lie outside ``u_regs``, mostly in the three copies and the window. The
-frozen RTL synthesized from a folder as deep as the copy gave the netlist of ``make synth`` byte
-for byte, so the RTL edit and not the paths moves the whole netlist. The new netlist therefore
-serves as the equivalence reference of the ECO and not as a template for its gates. In ``u_regs``
-18 of the 695 cells are of other types, and synthesis rebuilt the fault cone around two AO221
-gates. On the netlist of ``make synth`` the same function takes three gates and a tie cell. An
-OR3, an AO21 and an AND2 make S', and the tie with one INVx1 changed to a NAND2x1 moves the
-``ID`` term from bit 8 to bit 9.
+The selection took 1 s, the route with both hold reads 85 s, the faults 135 s and the frozen
+check 199 s. A second run of ``standin-route`` gave the same DEF byte for byte (SHA-1
+6738a879a51cac6fb218fa49bd301c9532cdd3f6). The frozen check with the tie net left out was run by
+hand and is not a make target. In ``eco-route-fault`` the compare is given the list without its
+last net (here ``u_regs._0451_``) and fails on that net.
 
-Status
-------
-
-The table above is the first run of the source targets. The layout, its checks and the ECO's
-sign-off are recorded in the runs' Release 1.3 page, which also names the mends made after the
-first layout (the hand-off database's layer resistances and the clock rule's spacing).
+Setup on the new path was not read. Every net name of the run was free of DEF escapes, so an
+exception written for a name such as ``u_regs.settings\[3\]`` has not been seen by the frozen
+check.

@@ -15,11 +15,23 @@ source $::env(LAYOUT_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 
 # HOLD OF THE CHANGED ENDPOINTS
-# The fault register samples the AHB inputs with a minimum input delay of 0, and the two read
-# data bits leave on ahb_hrdata.
+# The endpoint file holds one pin or port a line, named as the DEF writes it, so each line is
+# taken whole and never read as a Tcl list.
+set endpoints {}
+set stream [open $::env(ECO_HOLD_ENDPOINTS) r]
+while { [gets $stream line] >= 0 } {
+  if { [string trim $line] ne "" } {
+    lappend endpoints [string trim $line]
+  }
+}
+close $stream
+if { [llength $endpoints] == 0 } {
+  utl::error FLW 972 "eco_hold: $::env(ECO_HOLD_ENDPOINTS) names no endpoint"
+}
+
 set report [open $::env(ECO_HOLD_OUT) w]
 set worst ""
-foreach endpoint $::env(ECO_HOLD_ENDPOINTS) {
+foreach endpoint $endpoints {
   set pins [get_pins -quiet $endpoint]
   if { [llength $pins] == 0 } {
     set pins [get_ports -quiet $endpoint]
@@ -27,31 +39,16 @@ foreach endpoint $::env(ECO_HOLD_ENDPOINTS) {
   if { [llength $pins] != 1 } {
     utl::error FLW 970 "eco_hold: $endpoint matches [llength $pins] pins or ports"
   }
-  foreach port $::env(ECO_HOLD_INPUTS) {
-    set paths [find_timing_paths -path_delay min -from [get_ports $port] -to $pins -group_path_count 1]
-    if { [llength $paths] == 0 } {
-      puts $report [format "%-40s from %-14s no path" $endpoint $port]
-      continue
-    }
-    set slack [get_property [lindex $paths 0] slack]
-    puts $report [format "%-40s from %-14s hold %7.1f ps" $endpoint $port $slack]
-    if { $worst eq "" || $slack < $worst } {
-      set worst $slack
-    }
-  }
   set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
   if { [llength $paths] == 0 } {
     utl::error FLW 971 "eco_hold: no hold path ends at $endpoint"
   }
   set slack [get_property [lindex $paths 0] slack]
-  puts $report [format "%-40s worst hold %7.1f ps from %s" $endpoint $slack \
+  puts $report [format "%-40s worst hold %7.1f ps from %s" [get_full_name $pins] $slack \
     [get_full_name [get_property [lindex $paths 0] startpoint]]]
   if { $worst eq "" || $slack < $worst } {
     set worst $slack
   }
-}
-if { $worst eq "" } {
-  utl::error FLW 972 "eco_hold: no slack read"
 }
 puts $report [format "worst %.1f ps" $worst]
 close $report

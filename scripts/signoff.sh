@@ -19,7 +19,8 @@ if [ ${#failures[@]} -eq 0 ]; then
   step clock-slew make clock-slew
   step clock-slew-fault make clock-slew-fault
   step layout-check-spare-fault make layout-check-spare-fault \
-    SPARE_FAULT_DEF=build/flow/results/asap7/lanai_dbf/base/6_final.def
+    SPARE_FAULT_DEF=build/flow/results/asap7/lanai_dbf/base/6_final.def \
+    LAYOUT_CHECK_CHAINS=build/flow/reports/asap7/lanai_dbf/base/scan_chains.txt
   step layout-check-routed make layout-check-routed
   step layout-check-routed-fault make layout-check-routed-fault
   step equivalence-final make equivalence-final
@@ -30,23 +31,14 @@ if [ ${#failures[@]} -eq 0 ]; then
   step picture make layout-picture-routed
 fi
 
-# RELEASE 1.3
-# The metal-only ECO on the release 1.2 layout just judged: the patched RTL's synthesis, proof and
-# bench, the ECO's layout, its own sign-off, and the project's checks on its netlist and views.
+# STAND-IN ECO
+# A metal-only edit that changes no function, on the layout just judged, to keep the ECO flow in
+# use: the edits, hold and the route, the route's faults and the frozen check.
 if [ -f build/flow/results/asap7/lanai_dbf/base/6_final.def ]; then
-  step eco-synth make eco-synth
-  step eco-equivalence make eco-equivalence
-  step eco-bench make eco-bench
-  step eco-layout make eco-layout
-  step eco-route-fault make eco-route-fault ECO_BASE_DEF=build/flow/results/asap7/lanai_dbf/base/6_final.def \
-    ECO_OUT=$PWD/build/eco/layout/lanai_dbf.def
-  step eco-signoff signoff run signoff/lanai_dbf_eco.toml --out build/signoff-eco -j 4 "$@"
-  step eco-four-state make eco-four-state
-  step eco-netlist-checks make eco-netlist-checks
-  step eco-equivalence-final make eco-equivalence-final
-  step eco-locked-bench make eco-locked-bench
-  step eco-handoff make eco-handoff
-  step eco-handoff-check make eco-handoff-check
+  step standin-edits make standin-edits
+  step standin-route make standin-route
+  step standin-route-fault make standin-route-fault
+  step standin-frozen make standin-frozen
 fi
 
 # RTL CHECKS
