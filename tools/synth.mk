@@ -63,8 +63,10 @@ EQCHECK_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 EQCHECK_FINAL_GOLDEN ?= $(LAYOUT_RESULTS)/1_2_yosys.v
 EQCHECK_FINAL_CLONES ?= $(LAYOUT_REPORTS)/clone_loads.txt
 EQCHECK_FINAL_DIR ?= $(SYNTH_WORK)/eqcheck-final
-# Spare cells of the layout, whose flops stay unpaired.
+# Spare cells of the layout, whose flops stay unpaired, and the copies of clock gates that the
+# clock tree step makes, each paired with its gate.
 EQCHECK_SPARES ?= spare_
+EQCHECK_FINAL_GATE_COPIES ?= $(LAYOUT_REPORTS)/clock_gate_copies.txt
 
 equivalence-final equivalence-final-fault: export LIBERTY_FILES := $(EQUIVALENCE_LIBERTY)
 
@@ -74,13 +76,14 @@ equivalence-final:
 	cd $$(realpath $(EQCHECK_FINAL_DIR)/rtl) && $(CURDIR)/tools/equivalence --config job.yaml
 	tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/layout $(EQCHECK_FINAL_NETLIST) $(SYNTH_WORK)/stages \
 	    $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) --clones $(EQCHECK_FINAL_CLONES) \
-	    --spares $(EQCHECK_SPARES)
+	    --spares $(EQCHECK_SPARES) --gate-copies $(EQCHECK_FINAL_GATE_COPIES)
 	cd $$(realpath $(EQCHECK_FINAL_DIR)/layout) && $(CURDIR)/tools/equivalence --config job.yaml
 
 # FAULTS FOR THE LAID-OUT NETLIST
 # The layout proof must find each fault: one clone inverter in front of a register taken out,
-# and one clone's D pin moved to the data of a register of another source.
-EQCHECK_FAULTS := inverter data
+# one clone's D pin moved to the data of a register of another source, and one clock gate
+# copy's enable moved to another gate's.
+EQCHECK_FAULTS := inverter data enable
 
 equivalence-final-fault:
 	for fault in $(EQCHECK_FAULTS); do \
@@ -88,7 +91,8 @@ equivalence-final-fault:
 	    --cells $(EQCHECK_FINAL_DIR)/damaged/$$fault.cells || exit 1; \
 	  tools/eqcheck/make_job.py $(EQCHECK_FINAL_DIR)/$$fault $(EQCHECK_FINAL_DIR)/damaged/$$fault.v \
 	    $(SYNTH_WORK)/stages $(EQCHECK_BUDGET_S) --golden $(EQCHECK_FINAL_GOLDEN) \
-	    --clones $(EQCHECK_FINAL_CLONES) --spares $(EQCHECK_SPARES) || exit 1; \
+	    --clones $(EQCHECK_FINAL_CLONES) --spares $(EQCHECK_SPARES) \
+	    --gate-copies $(EQCHECK_FINAL_GATE_COPIES) || exit 1; \
 	  (cd $$(realpath $(EQCHECK_FINAL_DIR)/$$fault) && $(CURDIR)/tools/equivalence --config job.yaml); \
 	  tools/eqcheck/judge_fault.py $(EQCHECK_FINAL_DIR)/$$fault/report.json \
 	    $(EQCHECK_FINAL_DIR)/damaged/$$fault.cells $$? || exit 1; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of a laid-out netlist with one fault at a register clone, for the equivalence fault test."""
+"""Write a copy of a laid-out netlist with one fault at a register clone or a clock gate copy, for the
+equivalence fault test."""
 import argparse
 import re
 import sys
@@ -7,7 +8,9 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);\s*$", re.M | re.S)
 CLONE = re.compile(r"_clone\d*_\d+$")
+GATE_COPY = re.compile(r"_column\d+$")
 REGISTER = re.compile(r"(SDF|DFF)")
+GATE = re.compile(r"ICG")
 
 
 def fail(message):
@@ -84,16 +87,36 @@ def move_data(text):
     return text[:match.start()] + moved + text[match.end():], [name], f"moved D of {name} from {data} to {other}"
 
 
+def move_enable(text):
+    """Give the first clock gate copy the enable net of a gate of another source."""
+    gates = [(match, pin_net(match.group(3), "ENA")) for match in INSTANCE.finditer(text)
+             if GATE.match(match.group(1)) and pin_net(match.group(3), "ENA")]
+    for match, enable in gates:
+        if GATE_COPY.search(match.group(2).removeprefix("\\")):
+            break
+    else:
+        fail("no clock gate copy in the netlist")
+    other = next((net for _, net in gates if net != enable), None)
+    if other is None:
+        fail("no other enable net to move the copy to")
+    block = match.group(0)
+    moved = re.sub(r"(\.ENA\(\s*)%s(\s*\))" % re.escape(enable),
+                   lambda pins: pins.group(1) + spelled(other) + pins.group(2), block, count=1)
+    name = match.group(2).removeprefix("\\")
+    return text[:match.start()] + moved + text[match.end():], [name], f"moved ENA of {name} from {enable} to {other}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["inverter", "data"])
+    parser.add_argument("fault", choices=["inverter", "data", "enable"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--cells", required=True, help="gets the registers whose data the fault changes")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
-    damaged, registers, note = (drop_inverter if args.fault == "inverter" else move_data)(text)
+    damage = {"inverter": drop_inverter, "data": move_data, "enable": move_enable}[args.fault]
+    damaged, registers, note = damage(text)
     if damaged == text:
         fail("the netlist did not change")
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)

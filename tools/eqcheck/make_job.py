@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--golden", help="a netlist proved against the RTL, in place of the RTL")
     parser.add_argument("--clones", help="the layout's clone report, with --golden")
     parser.add_argument("--spares", help="name prefix of the layout's spare cells, with --golden")
+    parser.add_argument("--gate-copies", help="the layout's report of clock gate copies, with --golden")
     args = parser.parse_args()
     if not args.golden and not args.rtl:
         sys.exit("make_job.py: give the RTL or --golden")
@@ -103,6 +104,8 @@ def main():
             command += ["--lib", library]
         if args.spares:
             command += ["--spares", args.spares]
+        if args.gate_copies:
+            command += ["--gate-copies", args.gate_copies]
         subprocess.run(command, check=True)
 
     job = TEMPLATE.read_text()

@@ -10,6 +10,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)")
 LIBERTY_STATE = re.compile(r"^\s*(ff|latch|statetable)\s*\(")
 CLONE = re.compile(r"^(?P<source>.+)_clone\d*_\d+$")
+GATE_COPY = re.compile(r"^(?P<source>.+)_column\d+$")
 
 
 def fail(message):
@@ -69,13 +70,42 @@ def report_clones(report):
     return clones
 
 
+def report_gate_copies(report):
+    """Copy and source clock gate for each row of the layout's gate copy report."""
+    if not Path(report).is_file():
+        fail(f"no gate copy report {report}")
+    copies = {}
+    summary = None
+    lines = Path(report).read_text().splitlines()
+    if not lines or lines[0].split() != ["copy", "gate", "loads"]:
+        fail(f"{report} does not start with the gate copy report's header")
+    for line in lines[1:]:
+        if line.startswith("gate copies"):
+            summary = re.fullmatch(r"gate copies (\d+)", line)
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"{report}: cannot read the line '{line}'")
+        copy, gate = (field.replace("\\", "") for field in fields[:2])
+        match = GATE_COPY.match(copy)
+        if not match or match.group("source") != gate:
+            fail(f"{report}: the copy {copy} is not named after its gate {gate}")
+        copies[copy] = gate
+    if summary is None:
+        fail(f"{report} has no summary line")
+    if int(summary.group(1)) != len(copies):
+        fail(f"{report} counts {summary.group(1)} copies and lists {len(copies)}")
+    return copies
+
+
 def pair_cells(golden, candidate, clones, spares):
-    """Golden partner of each candidate storage cell: its own name, or for a clone its source.
+    """Golden partner of each candidate storage cell: its own name, or for a clone or a gate copy
+    its source.
     Spare flops, named by their prefix, have no partner and drive nothing."""
     pairs = {}
     problems = []
     for name in sorted(candidate):
-        match = CLONE.match(name)
+        match = CLONE.match(name) or GATE_COPY.match(name)
         if spares and name.startswith(spares):
             if name in golden:
                 problems.append(f"{name}: a spare of that name is in the golden")
@@ -92,7 +122,7 @@ def pair_cells(golden, candidate, clones, spares):
         elif name in golden:
             pairs[name] = name
         elif match:
-            problems.append(f"{name}: named as a clone but not in the clone report")
+            problems.append(f"{name}: named as a clone or gate copy but in neither report")
         else:
             problems.append(f"{name}: no storage cell of that name in the golden")
     for name in sorted(set(clones) - set(candidate)):
@@ -131,17 +161,30 @@ def main():
     parser.add_argument("hints")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--spares", help="name prefix of the spare cells, which stay unpaired")
+    parser.add_argument("--gate-copies", help="the layout's report of clock gate copies")
     args = parser.parse_args()
 
     masters = storage_masters(args.lib)
     golden = storage_cells(args.golden, masters)
     candidate = storage_cells(args.candidate, masters)
     clones = report_clones(args.clone_report)
-    pairs = pair_cells(golden, candidate, clones, args.spares)
-    write_hints(pairs, args.hints)
+
+    # A clock gate's copy loads as its gate does, from the same enable and test enable, so it
+    # is paired with that gate as a clone is with its source.
+    copies = report_gate_copies(args.gate_copies) if args.gate_copies else {}
+    for copy in copies:
+        if copy in clones:
+            fail(f"{copy} is in both the clone report and the gate copy report")
+    pairs = pair_cells(golden, candidate, {**clones, **copies}, args.spares)
+
+    # A copy is held to its report above but gets no map line: with one that pairs its latch
+    # with its gate's, the proof of the first layout with copies ended without an answer, and
+    # without it the checker relates the copies itself.
+    write_hints({name: source for name, source in pairs.items() if name not in copies}, args.hints)
     unread = len(set(golden) - set(pairs.values()))
     spares = [name for name in candidate if args.spares and name.startswith(args.spares)]
-    print(f"register_map.py: {len(pairs)} storage cells paired, {len(clones)} of them clones; "
+    print(f"register_map.py: {len(pairs) - len(copies)} storage cells paired, {len(clones)} of them "
+          f"clones; {len(copies)} clock gate copies held to their report and left to eqcheck; "
           f"{unread} golden storage cells have no partner; {len(spares)} spare flops "
           f"({args.spares or 'no prefix'}*) left unpaired")
 
