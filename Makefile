@@ -12,6 +12,8 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 -include tools/synth.mk
 -include flow/layout.mk
 -include flow/slew.mk
+-include flow/count.mk
+-include flow/hold_margin.mk
 -include flow/handoff.mk
 -include tb/checks.mk
 -include eco/eco.mk
@@ -34,7 +36,7 @@ help:
 	@echo "make signoff           rebuild to GDS, full sign-off and the project's own checks"
 	@echo "make handoff           hand-off views of the layout; handoff-check reads them back"
 	@echo "make clock-slew        slew at every clock pin at SS, TT and FF in both modes"
-	@echo "make eco-layout        the release 1.3 change on spare cells of the release 1.2 layout"
+	@echo "make standin-edits     stand-in ECO edits, then standin-route, standin-route-fault, standin-frozen"
 	@echo "make ci                what CI runs"
 
 # MODEL AND CASES
@@ -130,13 +132,16 @@ layout-check-spare-fault:
 	fi
 	grep '^FAIL  spare corner' build/layout-fault/spare_kinds_check.txt
 
+ROUTED_CHAINS = LAYOUT_CHECK_CHAINS=$(LAYOUT_REPORTS)/scan_chains.txt
+
 layout-check-routed:
-	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def $(ROUTED_CHAINS)
 
 layout-check-routed-fault:
 	mkdir -p build/layout-fault
 	$(PYTHON) scripts/layout_fault.py --wire $(LAYOUT_RESULTS)/6_final.def build/layout-fault/notch_wire.def
-	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/notch_wire.def; then \
+	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=build/layout-fault/notch_wire.def \
+	  $(ROUTED_CHAINS); then \
 	  echo "check_layout.py passed a wire in the notch"; exit 1; \
 	fi
 

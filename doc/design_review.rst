@@ -174,13 +174,13 @@ EC-1    serious   A frozen table that holds the grid's        The ECO's table ho
                   signal route uses M2, so the first new      19 nets and the tie nets that it touches,   layout and fails on a copy
                   net fails it.                               with the reason.                            with one other net moved by a
                                                                                                           track (runs, Release 1.3)
-EC-2    serious   An incremental route moves neighbours and   Only the ECO's nets are routed, in a        ``make eco-layout``: the
-                  clock trunks next to the register file,     scratch layout where every other net is     compare of every net's wires
-                  where no cell is left to repair what they   special wiring, and spliced back into the   and vias, the ECO nets'
+EC-2    serious   An incremental route moves neighbours and   Only the ECO's nets are routed, in a        ``make eco-layout`` at 65545f7:
+                  clock trunks next to the register file,     scratch layout where every other net is     the compare of every net's
+                  where no cell is left to repair what they   special wiring, and spliced back into the   wires and vias, the ECO nets'
                   break.                                      patched DEF. Blockages around the clock     spacing to the rule's nets,
-                                                              nets' metal keep new wires at their         and its faults (``make
-                                                              rule's double spacing, which the router     eco-route-fault``); the frozen
-                                                              keeps only to regular nets.                 run above
+                                                              nets' metal keep new wires at their         and its faults; the frozen
+                                                              rule's double spacing, which the router     run above; since 1.4 the
+                                                              keeps only to regular nets.                 stand-in's route
 EC-3    serious   A clock-path slew limit of 60 ps left 7     The constraints and the builder aim at      ``make clock-slew`` at SS, TT
                   pins over at SS after routing, so a check   50 ps, and tree wires stay within 60 um     and FF in both modes (passes
                   of every pin at 60 ps fails release 1.2.    (a 66 um wire read 62.1 ps).                on release 1.2, fails on 1.1)
@@ -190,4 +190,38 @@ EC-4    serious   Every release 1.1 target cannot hold,       Release 1.1's miss
                   spares and the tree add power.              82.9 mW plus what the trials showed the     signoff/pending read again
                                                               spares (0.001 mW) and the tree (nothing)
                                                               to cost.
+======  ========  ==========================================  ==========================================  ==============================
+
+Release 1.4 plan
+----------------
+
+The release 1.4 part of the plan (release 1.3's change in the RTL, a designed clock tree, hold
+buffers taken back) was read twice against the requirements and the release 1.2 and 1.3 block.
+The serious findings and what became of them:
+
+======  ========  ==========================================  ==========================================  ==============================
+id      severity  failing case                                fix or reason for none                      test or run that covers it
+======  ========  ==========================================  ==========================================  ==============================
+CT-1    serious   Gates behind the slots' own gates moved     Only a gate whose clock input is            our proof of the final netlist
+                  onto a tap would load while their slot's    ``core_clk`` takes a tap; a gate behind     (``make equivalence-final``),
+                  gate is closed, so the netlist's function   another keeps its parent's output, and a    the sign-off's equiv check and
+                  changes.                                    copy of a child hangs on its parent's copy  the netlist checks on trial
+                                                              in its own column.                          t10 (runs, Release 1.4 trials)
+CT-2    serious   A gate above every builder root is          Each gate is a sink of its tap's tree and   our routed reports on t10:
+                  balanced by nothing; the mean moves by 30   the builder, started from the port with     port registers 28.2 ps from
+                  to 42 ps and gates lose enable slack.       the spine's nets skipped, balances through  the mean at SS and 19.6 ps at
+                                                              it; our step pads the early taps.           FF, enables worst +52.3 ps
+CT-3    serious   The macros belong to no region, and a row   Each macro's clock pin hangs on the tap at  t10: every clock pin within 60
+                  A line macro's clock pin stands 84 um from  its channel's mouth; each row A channel     ps (channel buffers 54.6 ps at
+                  the band.                                   has a BUFx24 beside the two pins.           SS), macros' arrivals in the
+                                                                                                          tree count
+CT-4    serious   ``make signoff`` still runs release 1.3's   The patches, map, ECO configuration and     ``make signoff``'s stand-in
+                  ECO on a base that already holds it, and    bench comparison leave the head; a          steps (Metal-only ECO), and a
+                  every step fails.                           stand-in edit that changes no function      clean-clone rebuild of release
+                                                              runs the route, compare and frozen check.   1.3 to its DEF checksums
+                                                                                                          (runs, Releases)
+CT-5    serious   The tree and hold buffer bounds do not add  The hold buffers are counted first, the     the sign-off's power check on
+                  up to the power target with flops and       chains are stitched again after the tree,   each trial, split by ``make
+                  other logic as they are.                    the margin is derived, and a power          power-split`` (runs, Release
+                                                              recovery pass follows the routed ECO.       1.4 trials)
 ======  ========  ==========================================  ==========================================  ==============================

@@ -352,6 +352,14 @@ Clocks, resets and test
 * Full scan with 16 mux-D chains that never mix clock domains, swapped and stitched by location
   in the flow. The reset synchronizers' first stages are left off the chains, and ``scan_mode``
   takes the internal resets from the pins.
+* Once the clock tree stands, each chain is stitched again in the same step, before the tree
+  step's hold repair (``flow/scan_restitch.tcl``). A chain keeps its clock, its ports, its flops
+  and the grouping of the flops behind one clock gate, and its flops follow each other leaf by
+  leaf of the tree, the leaves in a short path from the cell that feeds the chain to the one
+  that drives its output. A shift step between two leaves carries their skew into a hold check
+  with almost no logic in it. On the placement of trial t10 the steps between leaves fell from
+  12,309 to 1,852 and the chains' wire from 162 to 65 mm. ``scan_chains.txt`` then holds the new
+  order and ``scan_chains_place.txt`` the placed one, which the checks of the placed design read.
 
 Clock gates from the register enables
 -------------------------------------
@@ -526,33 +534,65 @@ group.
 Clock trees, routing and closure
 --------------------------------
 
-* Trees. ``core_clk`` and ``fab_clk`` each get one tree from their north pins, with the memory
-  macros as sinks of the register tree. The skew limit is 25 ps, so the port registers stay
-  within 30 ps of the mean arrival, where the port budgets count from. Clock wires are routed on
-  M4 and above and estimated with M4's resistance.
+* ``core_clk``'s tree has a designed top (``flow/clock_spine.tcl``), which the script finds
+  from the floorplan by query: a buffer under the north pin drives a trunk down the pin gap into
+  the band, and the band's middle line carries a balanced spine to four taps (picture in runs, Release 1.4 trials). The
+  tree builder grows only the branches below the taps and through the clock gates, with the spine's
+  nets left to us. ``fab_clk`` keeps a tree of the builder's own from its pin. Clock wires below
+  the spine are routed on M4 and above and estimated with M4's resistance.
+* Taps. The band runs the die's whole width (482.5 um), so four equal regions 120.6 um wide put
+  the taps at x 60.3, 180.9, 301.6 and 422.2 um, on the middle line of the west arm's band (y
+  120.7 um) or of the lower arm's (y 108.4 um). Four taps take two levels of the spine. Eight
+  regions 60 um wide needed a third level, whose stage cost more than the builder saved below
+  it: the mean register arrival at SS was 529.5 ps with eight taps and 496.3 ps with four, with
+  the same gate copies by tap region (trials t1 and t3, runs, Release 1.4 trials).
+* Spine drivers. Every spine cell is a BUFx16f, its wires 0.16 um wide on M6 and M7 (the layers'
+  width table allows 0.032 um and then 0.16 um) with double spacing. A driver may carry 160 um of
+  wire: on the first trial the root, with two branches of 120 and 133 um, left 97 to 113 ps at
+  the next inputs at SS, while drivers of 120 um (two branches of 60 um) left 44 to 49 ps and the
+  trunk's single wire of 157 um 50 ps. So each of the root's branches gets one repeater halfway.
+  Routed and extracted at SS on trial t10, the spine's inputs read 41 to 51 ps, the taps' inputs
+  arrive at 196.2 to 200.6 ps, within 4.4 ps of one another, and the stages cost 36 ps (trunk),
+  9 ps (trunk wire), 51 ps (root), 5 ps, 44 ps (repeater), 4 ps, 44 ps (first level) and 5 ps of
+  wire to the taps.
+* Insertion delay. Below a tap the builder needs three to four levels to the ungated registers,
+  and the gated ones pass one or two clock gates with a level or two behind each (about 20 ps a
+  gate and 35 to 45 ps a level at SS). From a tap's output (236 to 244 ps on t10) the registers'
+  mean arrival is 218 to 241 ps later, so the mean at SS comes to about 460 to 480 ps, against
+  the 440 ps that release 1.4 aims for (missed; runs, Release 1.4 trials).
+* Clock gates. Only a gate whose clock input is ``core_clk`` itself takes a tap, and it is a sink
+  of that tap's tree, so the builder balances its delay against the tap's ungated registers. A
+  gate behind another gate keeps its parent's output. The slot gates and their transpose, luma
+  and sum gates drive flops spread over 200 to 300 um of the band, so a gate whose loads lie in
+  several of sixteen columns (30.2 um wide) gets a copy in each column that holds at least eight
+  of them, with the same enable and test enable; fewer loads join the nearest copy, and a child's
+  copy hangs on its parent's copy in its own column. Every gate then stands at the centroid of
+  its loads. On trial t6, 178 copies took the mean at SS from 542.5 ps without copies (t4) to
+  475.2 ps. The layout's report of the copies pairs each with its gate in our equivalence proof.
+* Macros. A macro's clock pin is a sink of the tap at its channel's mouth. Row A's line macros
+  have their clock pins at the closed north end of their channel, 84 um from the band, so each
+  row A channel has a BUFx24 of its own beside the two pins.
+* Balance. The builder balances the registers below each tap but not one tap against another.
+  After the tree, the tap whose registers' mean arrival is latest sets the others: a BUFx4 goes in
+  front of a tap for as long as it brings that tap nearer, within 6 ps (``flow/clock_balance.tcl``).
 * Clock slew. Every pin of both trees, buffer inputs and clock gates included, must stay within
   60 ps at SS, TT and FF in both modes on the routed layout. The tree builder's slew aim binds
   only the sinks, so the flow's constraints also limit every clock path
   (``set_max_transition -clock_path``), which the builder and every repair read. Extraction after
   routing adds a few picoseconds to what the tree step sees, and a limit of 60 ps left 7 pins over
-  at SS (70.1 ps at a buffer input), so both limits are 50 ps. A trial at 50 ps without spares
-  (layout s1) read at most 56.1 ps at SS, 49.3 ps at TT and 47.0 ps at FF on the flow's
-  extraction, for 32.7 ps more insertion delay at SS than release 1.1 (mean register arrival
-  443.5 ps against 410.8 ps) and the port registers within 20.5 ps of the mean at SS and
-  12.6 ps at FF.
-* Tree wires. With the spares the same settings put one port register 32.4 ps from the mean at
-  SS, and a skew limit of 15 ps brought it to 28.8 ps but left a 66 um wire between two tree
-  buffers across the band at 62.1 ps. The builder therefore keeps every wire between two cells
-  of the tree within 60 um (``-distance_between_buffers``). That layout reads at most 55.0 ps
-  at SS, the port registers within 22.5 ps of the mean at SS and 18.4 ps at FF, and a mean
-  register arrival of 495.8 ps at SS. A limit of 50 um also passed, but added 41 ps more
-  insertion delay and brought the global router's overflow back from 34 to 285 tracks
-  (runs, Release 1.2).
+  at SS (70.1 ps at a buffer input), so both limits are 50 ps. Release 1.2 also held every tree
+  wire to 60 um between two cells, which kept the slew but took its tree to 22.1 mW (runs,
+  Release 1.2); the spine now carries the distance and that cap is gone.
 * Constraints after the tree. The SDC is read again once the tree stands, so the port delays
   count from the new mean arrival, before the first repair of the tree step.
 * Repair. Setup after detailed placement, then setup and hold at SS and FF after the tree and
-  after global routing, with a hold margin of 10 ps. Buffer removal is off in these steps, so a
+  after global routing, with a hold margin of 8 ps. Buffer removal is off in these steps, so a
   setup pass cannot take out the hold buffers of the step before.
+* Hold margin. It is derived from the hold slack that each endpoint loses between the step and
+  the routed extraction at FF (``make hold-margin``): the loss that all but 0.1% of the endpoints
+  within 10 ps above the step's margin stay within, from either step to the routed database
+  before the routed ECO, rounded up to a whole picosecond. On trial t5 that was 6.1 ps from the
+  tree step and 7.4 ps from global route, so 8 ps. The routed ECO keeps its own 5 ps.
 * Layout constraints. The flow reads the functional SDC with ``scan_en`` free and bounded by one
   ``core_clk`` period from its pin, so the scan enable tree's slew and the shift paths' hold are
   repaired with the rest. Sign-off reads the two mode SDCs as they are.
@@ -568,14 +608,22 @@ Clock trees, routing and closure
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2369f37: ``rtl/`` and the simulation models in ``tb/models`` stay as
-they are there. The last changes before the freeze came from the four-state reset run (the AHB
-data phase's reset count), from random-start runs (the schedule checks armed by the first reset)
-and from the sign-off's crossings check (each reset's scan bypass as one instantiated cell).
+The RTL was frozen at commit 2369f37, with the simulation models in ``tb/models``. The last
+changes before the freeze came from the four-state reset run (the AHB data phase's reset count),
+from random-start runs (the schedule checks armed by the first reset) and from the sign-off's
+crossings check (each reset's scan bypass as one instantiated cell).
+
+Release 1.3 changed the register file in metal alone, with its RTL, testbench and interface
+changes kept as patches outside ``rtl/``. Release 1.4 takes that change into the base: the
+patches are applied to ``rtl/lanai_regs.sv``, the two testbenches and the interface as they
+stood, so the function and its tests are exactly release 1.3's (narrow reads, ``ID`` version 2),
+and the next base layers carry it. Nothing else in ``rtl/`` changed. Releases 1.2 and 1.3 are
+built from their own commits.
 
 An ECO changes the frozen database of the release it is made for. Release 1.1 is not an ECO of
 release 1.0 but a new implementation of the same frozen RTL, with new synthesis settings that
-infer clock gates from the register enables and a new layout.
+infer clock gates from the register enables and a new layout. Release 1.4 is a new
+implementation too, of the RTL with release 1.3's change.
 
 The frozen floorplan's die is 483.084 um by 241.650 um (116,737 um2), with the north-east notch
 from x 289.872 um and y 132.840 um, which leaves 95,714 um2 for the L. The first floorplan of the

@@ -100,6 +100,10 @@ Results:
   30 and 19 of 20 before. The window flag and carry group mutants are caught by the pictures run,
   and the beat queue and fetch tag mutants survive.
 * The twelve runs on commit e652a7e took 10.1 s together in ``tb/run.sh``.
+* Release 1.4's RTL, with release 1.3's register file change in it (``make signoff-function`` on
+  the RTL of commit ea2a5fa, 11 minutes): coverage 100% of lines and 99.37% of branches, mutants 29 of 30 over all
+  modules and 19 of 20 in control logic. The survivors are the beat queue and fetch tag mutants
+  of this draw, whose answers below stand; the testbench is locked, so no test was added.
 
 Surviving mutants. Before this round the draw left four survivors, and a fifth survived in one
 draw (below). Each of the four was made again by hand in a copy of the RTL and run through the
@@ -362,6 +366,9 @@ latency limit one below the measured figure (28)               29 cycles over th
 chip enables of the ten 256x128 macros tied low                no window read seen, ``LATENCY FAIL``
 ``dbk_valid`` tied low                                         no beat seen, ``LATENCY FAIL`` and
                                                                ``BENCH FAIL``
+chain list with flops 801 to 864 of chain 5 in reverse order   38 of 1,703 listed flops wrong (first at
+(added with release 1.4, whose tree step stitches the chains   801), ``SCAN FAIL``; seen on the
+again)                                                         restitched trial t3
 =============================================================  ========================================
 
 The gate faults were added with release 1.1 and seen to fail on the placed and the routed netlist

@@ -123,10 +123,14 @@ export SPARE_CONTROL = input edge_param regs sum_control
 export SPARE_CONTROL_REGISTERS = 200
 
 # CLOCK TREE
-# Trees for core_clk and fab_clk grow from their north pins. The slew aim is 50 ps at SS, 10 ps
-# under the limit at every clock pin, which extraction after routing eats into, and the skew
-# limit keeps the port registers near the mean arrival. The memory macros are sinks of the
-# register tree like any flop, and the constraints are read again once the tree stands.
+# The top of the core_clk tree is ours (flow/clock_spine.tcl, plan, Clock trees): a trunk from
+# the north pin into the band and a balanced spine along it on M6 and M7 to four taps, at the
+# middle of four equal regions. A gate whose loads lie in several of sixteen columns gets a copy
+# in each, every gate stands at the centroid of its loads, and the macros hang on the tap at
+# their channel's mouth. The tree builder grows the branches below each tap and through each
+# gate, and fab_clk's tree from its pin. The slew aim is 50 ps at SS, 10 ps under the limit at
+# every clock pin, which extraction after routing eats into, and the skew limit keeps the port
+# registers near the mean arrival. The constraints are read again once the tree stands.
 # With LAYOUT_CHANNEL_PAIRS=1 (the default) the step first builds the grid again with the
 # channel pairs (flow/channel_pairs.tcl), which feed the channels' rails at their ends; without
 # them the static drop reached 3.1% at a tree buffer at a channel's rail end (runs, Closure at
@@ -134,13 +138,32 @@ export SPARE_CONTROL_REGISTERS = 200
 export LAYOUT_CHANNEL_PAIRS ?= 1
 export PRE_CTS_TCL = $(LANAI_ROOT)/flow/$(if $(filter 1,$(LAYOUT_CHANNEL_PAIRS)),cts_channels.tcl,cts_prepare.tcl)
 export POST_CTS_TCL = $(LANAI_ROOT)/flow/cts_repair.tcl
-# No tree wire runs over 60 um between two cells of the tree: a 66 um wire from a level-one
-# buffer across the band read 62.1 ps at SS once extracted, over the limit at every pin.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25 \
-  -distance_between_buffers 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25
+export CLOCK_SPINE_PREFIX = clock_spine
+export CLOCK_SPINE_CLOCK = core_clk
+export CLOCK_SPINE_TAPS = 4
+export CLOCK_SPINE_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_CHANNEL_CELL = BUFx24_ASAP7_75t_R
+export CLOCK_SPINE_LAYERS = M6-M7
+export CLOCK_SPINE_WIDTH = 0.16
+# A spine driver whose wires add up to more than this many um gets repeaters on them.
+export CLOCK_SPINE_REACH = 160
+export CLOCK_MACRO_PIN = clk
+export CLOCK_GATE_PATTERN = ICG*
+export CLOCK_GATE_COPY_LOADS = 8
+export CLOCK_GATE_COPY_COLUMNS = 16
+# After the tree, delay buffers before the early taps bring every tap's mean register arrival
+# within the tolerance of the latest (flow/clock_balance.tcl).
+export CLOCK_BALANCE_TOLERANCE = 6
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_R
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# The hold margin of the repairs after the tree and global route covers what an endpoint near
+# the margin loses until the routed database at FF: 6.1 ps from the tree step and 7.4 ps from
+# global route for all but 0.1% of such endpoints on trial t5 (make hold-margin; plan, Clock
+# trees, routing and closure).
+export HOLD_SLACK_MARGIN = 8
 # Buffer removal during setup repair would take out the hold buffers of the step before.
 export SKIP_BUFFER_REMOVAL = 1
 export LANAI_SDC := $(SDC_FILE)
@@ -149,6 +172,7 @@ export LANAI_SDC := $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(LANAI_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LANAI_ROOT)/flow/global_route_pre.tcl
 # The last setup and hold misses are mended on the routed database by a scripted ECO, which
 # keeps the database as the router left it beside its result.
 export POST_DETAIL_ROUTE_TCL = $(LANAI_ROOT)/flow/route_eco.tcl

@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean arrival at the registers, which the tree has just set, so
 # the constraints are read again with the tree marked as built.

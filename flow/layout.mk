@@ -108,13 +108,16 @@ spare-map:
 	  --png $(LAYOUT_ROOT)/runs/spares.png --rst $(LAYOUT_ROOT)/runs/spares.rst
 
 # The same check serves the placed and the routed DEF, and the faulty copies of each.
+# The tree step stitches the chains again, so a placed DEF is checked against the placed order
+# and a routed one against scan_chains.txt.
 LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+LAYOUT_CHECK_CHAINS ?= $(LAYOUT_REPORTS)/scan_chains_place.txt
 LAYOUT_CHECK_SPARES ?= $(LAYOUT_REPORTS)/spare_groups.txt
 
 layout-check:
 	$(PYTHON_EXE) $(LAYOUT_ROOT)/scripts/check_layout.py \
 	  --def $(LAYOUT_CHECK_DEF) --config $(LAYOUT_ROOT)/flow/config.mk \
-	  --chains $(LAYOUT_REPORTS)/scan_chains.txt --spares $(LAYOUT_CHECK_SPARES) \
+	  --chains $(LAYOUT_CHECK_CHAINS) --spares $(LAYOUT_CHECK_SPARES) \
 	  $(if $(LINE_MACRO_CHANNEL),--setting LINE_MACRO_CHANNEL=$(LINE_MACRO_CHANNEL)) \
 	  $(if $(LAYOUT_ARRANGEMENT),--setting LAYOUT_ARRANGEMENT=$(LAYOUT_ARRANGEMENT))
 

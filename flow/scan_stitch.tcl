@@ -253,6 +253,10 @@ foreach chain $chains {
 }
 close $report
 
+# The clock tree step stitches the chains again by clock leaf and writes scan_chains.txt anew, so
+# the placed order is kept for the checks of the placed design.
+file copy -force $::env(REPORTS_DIR)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains_place.txt
+
 # SCAN ENABLE TREE
 # Loads are split by median cuts along the longer side until a group fits one buffer; the
 # buffers then form the loads of the next level, up to the port.

@@ -47,50 +47,12 @@ foreach row [$block getRows] {
     [expr {double([$box xMax]) / $dbu}] [$row getOrient]]
 }
 
-# Macros, the side of each one's pins, and the channels between facing pins.
-set macros {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set pins_x 0.0
-  set pins 0
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] in {POWER GROUND} || [llength [[$iterm getMTerm] getMPins]] == 0 } {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set pins_x [expr {$pins_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-    incr pins
-  }
-  if { $pins == 0 } {
-    utl::error FLW 932 "spares: macro [$inst getName] has no signal pins"
-  }
-  set side [expr {$pins_x / $pins < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
-  lappend macros [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $side]
-}
+# Macros and the channels between facing pins.
+source [file join [file dirname [info script]] floorplan_query.tcl]
+set macros [floorplan_macros $block]
 set ::spare_channels {}
-foreach west $macros {
-  lassign $west w_x0 w_y0 w_x1 w_y1 w_side
-  if { $w_side ne "east" } {
-    continue
-  }
-  set facing ""
-  foreach east $macros {
-    lassign $east e_x0 e_y0 e_x1 e_y1 e_side
-    if { $e_x0 < $w_x1 - 0.001 || $e_y0 >= $w_y1 || $e_y1 <= $w_y0 } {
-      continue
-    }
-    if { $facing eq "" || $e_x0 < [lindex $facing 0] } {
-      set facing $east
-    }
-  }
-  if { $facing ne "" && [lindex $facing 4] eq "west" } {
-    lassign $facing e_x0 e_y0 e_x1 e_y1
-    lappend ::spare_channels [list $w_x1 [expr {max($w_y0, $e_y0)}] $e_x0 [expr {min($w_y1, $e_y1)}]]
-  }
+foreach channel [floorplan_channels $macros] {
+  lappend ::spare_channels [lrange $channel 0 3]
 }
 puts "spares: [llength $macros] macros, [llength $::spare_channels] channels, notch from\
   x $notch_x y $notch_y"

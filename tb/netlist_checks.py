@@ -3,7 +3,7 @@
        netlist_checks.py chains CHAINS NETLIST OUT.svh
        netlist_checks.py capture CHAINS NETLIST LIBERTY_FOLDER OUT.svh
        netlist_checks.py gates NETLIST
-       netlist_checks.py list-fault swap|short CHAINS OUT
+       netlist_checks.py list-fault swap|short|reorder CHAINS OUT
        netlist_checks.py list-fault spare CHAINS OUT NETLIST
        netlist_checks.py netlist-fault bypass|capture|no-read|no-beat|se-low|se-inverted|se-mode NETLIST CHAINS LIBERTY_FOLDER OUT.v
 """
@@ -579,6 +579,10 @@ def list_fault(kind, chains, netlist=None):
         # The last flop of chain 14 moves to the end of chain 13, so the list still names every
         # flop once and both lengths are one off.
         chains[13]["flops"].append(chains[14]["flops"].pop())
+    elif kind == "reorder":
+        # Flops 801 to 864 of chain 5 in reverse order. Every chain keeps its flops and its length,
+        # as in a list left over from before the chains were stitched again by clock leaf.
+        chains[5]["flops"][800:864] = chains[5]["flops"][800:864][::-1]
     else:
         raise CheckError(f"unknown fault {kind}")
     return chains

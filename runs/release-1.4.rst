@@ -1,0 +1,115 @@
+Release 1.4 trials
+==================
+
+Release 1.4 is a new implementation of the RTL with release 1.3's register file change, with a
+designed top of the ``core_clk`` tree, the scan chains stitched again after the tree, and a hold
+margin derived from the trial. These runs decided the tree and the margin. None of them is a
+release, and the release's own whole sign-off has not been run.
+
+All trials start from one placement of the release 1.4 netlist (variant t1, made with release
+1.2's placement settings) and rerun the clock tree step onward. Figures are our own reports on the
+routed layout with the flow's extraction: insertion delay is the mean ``core_clk`` register
+arrival, midway between early and late, at SS and FF (``make tree-count``); hold buffers are those
+that the tree step and global route inserted; power is the sign-off's power check on the workload
+at TT less the macros' estimate (``signoff run --only power``), split by ``make power-split``.
+
+Release 1.2
+-----------
+
+``make count`` on release 1.2's layout (variant r19, its final DEF byte for byte) and the power
+table of its whole sign-off give the starting point (runs, Clock tree, hold buffers and power of release 1.2):
+mean arrival 495.7 ps at SS and 280.3 ps at FF, 2,826 tree buffers and inverters with 66.8 mm of
+wire, 14,208 hold buffers (8,871 on scan paths), and 86.6 mW of standard cells (tree 22.1, flops
+40.5, hold buffers 3.0, other logic 20.9 mW).
+
+The spine
+---------
+
+The first trial (t1) put eight taps on a three-level spine, with BUFx16f drivers and no
+repeaters, and moved every sink of ``core_clk`` to its nearest tap. Three faults showed:
+
+* The spine's rule asked for double-width wires, which M6 and M7 do not allow (their width table
+  goes from 0.032 um to 0.16 um), so the router tapered every segment to the default width.
+* The root drove two branches of 120 and 133 um and left 113 ps at the next inputs at SS, and
+  the row A channel buffers (BUFx6f beside two 25 fF macro pins) 93 ps: 30 pins over 60 ps.
+* The tree builder balances the registers below one tap, not one tap against another, and a
+  tree built on each tap's net left the gated branches unbalanced. Built from the port with the
+  spine's nets skipped (``set_cts_config -skip_nets``), the builder keeps the spine and grows the
+  branches below the taps and through the gates, and a step of ours then pads the early taps
+  (``flow/clock_balance.tcl``).
+
+The wires became 0.16 um wide, a driver carries at most 160 um of wire (one repeater on each of
+the root's branches), and the channel buffers became BUFx24. The spine's inputs then read 41 to
+51 ps at SS, and every clock pin stays within 60 ps at SS, TT and FF in both modes.
+
+Gate copies and taps
+--------------------
+
+The slot gates and the transpose, luma and sum gates behind them drive flops spread over 200 to
+300 um of the band, so the builder's tree below each gate carried the distance that the spine
+should. A gate whose loads lie in several columns now gets a copy in each column with enough of
+them (plan, Clock trees, routing and closure).
+
+=======  ====  ================  ======  ======  ===========  ===========  =====================
+trial    taps  gate copies       SS ps   FF ps   tree cells   hold bufs    note
+=======  ====  ================  ======  ======  ===========  ===========  =====================
+r19      --    --                495.7   280.3   2,826        14,180       release 1.2
+t1       8     124 by tap        529.5   n/a     n/a          10,856       repeaters, wide wires
+t3       4     65 by tap         496.3   269.2   2,404        10,799       82.6 mW
+t4       4     none              542.5   297.5   2,470        13,244
+t5       4     124, 8 columns    490.3   264.7   2,817        9,074
+t6       4     178, 16 columns   475.2   257.1   2,182        9,341        82.6 mW
+t7       4     206, 32 columns   525.8   287.5   2,244        12,069
+t8       4     248, 16 col., 4   490.7   265.6   2,753        10,050       four loads a copy
+t10      4     178, 16 columns   471.2   255.1   2,182        3,886        restitch, 8 ps margin
+=======  ====  ================  ======  ======  ===========  ===========  =====================
+
+Tree cells count ``core_clk``'s buffers and inverters, the spine's among them; hold buffers
+are the tree step's and global route's. The builder's result moves by some 30 ps between
+like settings (t6, t7, t8), so only the larger steps are read as causes: four taps against eight,
+and gate copies against none. Sixteen columns of eight loads or more were kept.
+
+Chains and hold margin
+----------------------
+
+t10 adds the restitch of the chains by clock leaf and the hold margin of 8 ps derived on t5
+(``make hold-margin``; plan, Clock trees, routing and closure). The steps between leaves fell
+from 12,309 to 1,852. Hold buffers in the final layout:
+
+=============  ===============  ===============  ===============
+path kind      release 1.2      t3               t10
+=============  ===============  ===============  ===============
+scan           8,871 (1.41 mW)  6,379 (1.07 mW)  1,095 (0.15 mW)
+functional     5,140 (1.53 mW)  4,253 (1.45 mW)  3,086 (1.11 mW)
+mixed          197              177              19
+total          14,208 (2.96)    10,809 (2.55)    4,200 (1.26)
+=============  ===============  ===============  ===============
+
+Power
+-----
+
+The sign-off's power check on t10 read 249.8 mW, 80.692 mW of standard cells:
+
+============  =======  =======  =======
+part (mW)     r19      t3       t10
+============  =======  =======  =======
+clock tree    22.145   18.890   19.159
+flops         40.529   40.540   40.064
+hold buffers  2.959    2.554    1.264
+other logic   20.941   20.635   20.204
+total         86.576   82.620   80.692
+============  =======  =======  =======
+
+t10 on its routed reports: setup +9.7 ps and hold +8.5 ps after the routed ECO in the flow; port
+registers within 28.2 ps of the mean at SS and 19.6 ps at FF; every gate enable met (worst +52.3
+ps); stage spread 59.2 ps; every clock pin within 60 ps at SS, TT and FF in both modes; the
+floorplan and scan check on the routed DEF with no miss.
+
+Against release 1.4's targets on t10: standard-cell power 80.692 mW against 80.7 mW (met by
+0.008 mW); hold buffers 4,200 against half of release 1.2's 14,208; the tree's power 19.2 mW
+against 17.8 mW (missed); mean arrival 471.2 ps against 440 ps (missed).
+
+.. image:: spine.png
+
+The picture shows t10's spine over the floorplan: M6 in orange, M7 in blue, spine cells white,
+taps yellow, registers grey.
