@@ -55,6 +55,12 @@ route r17, 50 um       76af840+    GDS            +5.4      0         met   285 
 route r19, 60 um       f843f11     GDS            +5.5      0         met   34         0    n/a        release-1.2.rst
 sign-off, release 1.2  f843f11     sign-off       +11.4     0         met   34         0    114,679    signoff.rst
 sign-off, release 1.3  65545f7     sign-off       +11.4     0         met   n/a        0    114,679    signoff.rst
+release 1.3 rebuild    65545f7     GDS, ECO       n/a       n/a       n/a   n/a        n/a  n/a        releases.rst
+route t1, 8 taps       5fd6100+    GDS            +6.1      0         met   53         0    n/a        release-1.4.rst
+route t3, 4 taps       5fd6100+    sign-off pwr   +11.2     0         met   43         0    n/a        release-1.4.rst
+route t4, no copies    5fd6100+    GDS            +5.3      0         met   66         0    n/a        release-1.4.rst
+route t6, 16 columns   5fd6100+    sign-off pwr   +6.1      0         met   42         1    n/a        release-1.4.rst
+route t10, restitch    5fd6100+    sign-off pwr   +9.7      0         met   10         0    n/a        release-1.4.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

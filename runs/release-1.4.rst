@@ -109,6 +109,12 @@ Against release 1.4's targets on t10: standard-cell power 80.692 mW against 80.7
 0.008 mW); hold buffers 4,200 against half of release 1.2's 14,208; the tree's power 19.2 mW
 against 17.8 mW (missed); mean arrival 471.2 ps against 440 ps (missed).
 
+Global routing after the tree left 10 tracks of overflow over its stated reserves on t10 (43 on
+t3, 42 on t6; release 1.2 read 34 in its pending row), and detailed routing no violation. On t6
+the router left one spacing violation on M6 between the root's wide wire and its repeater's
+output at the repeater (x 181.5 um), which the routed ECO did not mend; t10, with the same tree,
+routed clean. The wide wires' spacing at the spine's own cells was not looked into further.
+
 .. image:: spine.png
 
 The picture shows t10's spine over the floorplan: M6 in orange, M7 in blue, spine cells white,

@@ -8,21 +8,13 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Routed layout: macros, logic band and the clock tree](runs/layout.png)
 
-Release 1.2 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit f843f11 ended `SIGNOFF PASS lanai_dbf: 28 passed`, and the project's own checks on the same
-layout passed, but for one step that looked for the placed DEF, which `make signoff` does not
-build; its spare faults, run on the final DEF, were caught (runs, Sign-off of release 1.2). It is
-a new implementation of the RTL frozen at commit 2369f37 (plan, RTL freeze), with clock gates
-that synthesis infers from the register enables, 99 groups of spare cells in the base layers
-for metal-only changes, and a clock tree held to 60 ps of slew at every pin. The layout flow
-takes it from synthesis through placement, clock trees, routing, a timing ECO on the routed
-database and the GDS merge in about five minutes. Three targets of the project's own are not
-met and are listed in signoff/pending: standard-cell power, the starting utilization and the
-global router's overflow over the reserves it states. Releases 1.0 and 1.1 stay buildable,
-below. Release 1.3, a metal-only change on release 1.2's routed database, is **signed off** as
-well: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 65545f7 ended
-`SIGNOFF PASS lanai_dbf: 28 passed` for release 1.2 and `SIGNOFF PASS lanai_dbf_eco: 29 passed`
-for release 1.3, with every step of our own passing (34 of 34; runs, Sign-off of release 1.3).
+Releases 1.2 and 1.3 are **signed off** (table of releases below). The head is the work toward
+release 1.4, which is **not signed off**: its RTL carries release 1.3's register file change
+(narrow reads, `ID` version 2) in place of the metal patch, and its layout flow builds the top of
+the `core_clk` tree from the floorplan (a trunk and a balanced spine to taps along the logic
+band). The layout flow takes it from synthesis through placement, clock trees, routing, a timing
+ECO on the routed database and the GDS merge in about five minutes. The figures below are release
+1.2's, from its whole sign-off; what stays open follows them.
 
 ## Targets and results
 
@@ -30,7 +22,7 @@ Figures name the run that made them; runs/README.rst holds the table of runs and
 "Whole sign-off" is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f843f11
 (runs, Sign-off of release 1.2); its layout is variant r19 of runs, Release 1.2, byte for byte,
 482.5 x 241.4 um. The release 1.3 run from commit 65545f7 rebuilt the same layout and gave the same
-figures; release 1.3's own are in its section below.
+figures; release 1.3's own are in runs/releases.rst.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -58,186 +50,39 @@ figures; release 1.3's own are in its section below.
 | spare cells | about 1% of the standard cells, every register of the band within its region's reach | 99 groups, 1,188 cells (1.04% of 114,679 placed cells), 131.4 um2; farthest registers 10.0 to 27.0 um against reaches of 15 to 106 um | own checks; runs, Spare cells |
 | DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows (a second draw: below); LVS: 0 shorts, 0 opens | whole sign-off |
 
-## Release 1.2
+## What stays open
 
-Release 1.2 is a new implementation of the same frozen RTL, with release 1.1's netlist byte for
-byte. Its layout adds two things (plan, Spare cells; plan, Clock trees, routing and closure):
+signoff/pending lists what is not met, each with its figure and cause:
 
-- 99 spare groups in the base layers, each of two NAND2, two NOR2, two inverters, an AOI21, an
-  OAI21, an XOR2, a BUFx2 and a scan flop on one tie cell, placed after global placement on a
-  27 um grid over the logic band and beside the control units, none in a channel or on the
-  notch, inputs tied, outputs open, gates kept from repair, flops off the chains (runs, Spare
-  cells has the picture and the table by region).
-- A clock tree held to 60 ps of slew at every pin, gates and buffers included, in both modes
-  and at SS, TT and FF: a 50 ps limit on every clock path in the layout constraints and the tree
-  builder, and no tree wire over 60 um between two tree cells. Our own check traces both trees
-  by connection and fails `make signoff` on any pin over 60 ps or left unread.
-
-| figure | release 1.1 | release 1.2 |
-|---|---|---|
-| setup at SS / hold at FF | +9.8 / +5.6 ps | +11.4 / +4.4 ps |
-| worst clock pin at SS, TT, FF | 101.6, 84.4, 76.9 ps (644 pins over 60 ps at SS) | 55.0, 47.1, 43.9 ps |
-| mean clock arrival at SS (core_clk) | 410.8 ps | 490.4 ps at the port registers, 501.4 ps (sign-off) |
-| standard-cell power on the workload at TT | 82.9 mW | 86.6 mW (bound 82.9 mW, missed) |
-| clock tree power | 18.6 mW | 22.1 mW |
-| cell area | 18,203.5 um2 | 18,560.4 um2 |
-| global route overflow after the tree | 265 tracks | 34 tracks |
-
-What stays open in release 1.2, all listed in signoff/pending:
-
-- Standard-cell power is 86.6 mW against the release's bound of 82.9 mW (release 1.1's figure,
-  since the trials showed the spares at 0.001 mW and the 50 ps tree at no cost). The tree whose
-  wires are held to 60 um takes 3.8 mW more than the trials' trees, and it was not judged for
-  power before the release (runs, Release 1.2).
+- Standard-cell power: release 1.2 read 86.6 mW on the workload at TT against its bound of
+  82.9 mW and the target of 80.7 mW.
 - The starting utilization is 61.7% on the L against 62%; row A's line pairs set the box.
-- Global routing leaves 34 tracks over its stated reserves, west of the L's inner corner.
+- Global routing leaves 34 tracks over its stated reserves west of the L's inner corner, with
+  no violation after detailed routing.
 
-DRC was judged on two window draws, the sign-off's and `--seed 2` on the same build (runs,
-Sign-off of release 1.2).
+Release 1.4 is not yet built as a release. Its trial t10, the head's flow on one placement
+(runs, Release 1.4 trials), read 80.692 mW of standard cells in the sign-off's power check
+(target 80.7 mW), 4,200 hold buffers (target at most 7,104, half of release 1.2's), a mean
+`core_clk` arrival of 471.2 ps at SS (target 440 ps, missed) and 19.2 mW of clock tree (target
+17.8 mW, missed). On layouts with clock gate copies our equivalence proof passes, but its fault
+target no longer shows where a damaged netlist breaks the register map (tools/README.rst).
 
-### Building release 1.2
+## Releases
 
-As for release 1.1, from commit f843f11: `make synth`, then `make layout-final`. The final DEF,
-build/flow/results/asap7/lanai_dbf/base/6_final.def, has the SHA-1
-82ab5873e7e81a9e9fdf121f7f5dd819724fcd6b.
+Each release is built from its own commit in a clean clone; runs/releases.rst keeps what each
+one changed, what it left open and how it is built.
 
-## Release 1.3
+| release | commit | sign-off line (`make signoff SIGNOFF_ARGS=--record`, clean checkout) | record |
+|---|---|---|---|
+| 1.0 | 162b005 | `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | runs, Sign-off of the final layout |
+| 1.1 | 75c0136 | `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.1 |
+| 1.2 | f843f11 | `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.2 |
+| 1.3 | 65545f7 | `SIGNOFF PASS lanai_dbf: 28 passed; ...` (release 1.2 again) and `SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.3 |
 
-Release 1.3 changes the register file in metal alone on release 1.2's routed database. A read of
-a listed register with `ahb_hsize` 0 or 1, at an address aligned to its size, gets a zero-wait
-OKAY with the whole register on `ahb_hrdata`, as a word read does, and the `ID` register's
-version field reads 2. Writes other than words, misaligned accesses and sizes above 2 still get
-the two-cycle ERROR with no effect. Nothing on the `core_clk` side changes, and both latencies
-and the throughput stay (Lanai-DBF interface, Registers; doc/integration.rst says what an integrator takes
-again).
-
-The RTL, bench and document changes stand as patches in eco/, which `make eco-source` applies to
-a copy in build/eco; rtl/, tb/ and the release 1.2 scripts are untouched, so `make` still
-rebuilds release 1.2. `make eco-layout` maps the change onto eight cells of two spare groups by
-the register file (no cell added, moved or resized), reads hold at FF before any wire is drawn
-(+15.7 ps on the new branch from the AHB inputs at 0 ns), and routes only the ECO's 19 nets, with
-every other net held and blockages keeping the new wires at the clock nets' double spacing.
-Its own sign-off configuration, signoff/lanai_dbf_eco.toml, takes the patched RTL and bench, the
-patched RTL's netlist as the equivalence reference, and a frozen table whose start is release
-1.2's final DEF. eco/README.rst lists the targets.
-
-Both sign-off lines, from `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-65545f7 (3 h 31 min; runs, Sign-off of release 1.3):
-
-    SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-| figure | release 1.3 |
-|---|---|
-| frozen check | 25 of 25 items: ports, pins, pin order, outline, placement, base layers and clock tree unchanged, and every wire and via of M1 to M9 outside the 19 ECO nets |
-| cells added, removed, resized, moved | 0, 0, 0, 0 |
-| nets rerouted | 19: the 7 new nets, the 5 AHB inputs and the old size term that gained loads, the ID read's inverse and bit 9's old source, the two read-data nets with new drivers, and the two groups' tie nets |
-| changes by layer (allowed for those nets) | M1 18, V1 18, M2 19, V2 19, M3 19, V3 17, M4 17, V4 12, M5 12, V5 4, M6 4, V6 3, M7 3 |
-| metal masks changed | M1 to M7 and V1 to V6; M8, M9, V7 and V8 are release 1.2's, as are all base layers |
-| setup at SS / hold at FF | +11.4 / +4.5 ps (release 1.2: +11.4 / +4.4 ps) |
-| spacing of new wires to the clock nets | at least their rule's (nearest 96 of 64 nm, on M6) |
-| locked testbench on the ECO's netlist | fails `+test=ahb` alone, with the 11 errors it gives on the patched RTL |
-| four-state, scan and latency, own equivalence | 6 of 6, 5 of 5 (window latency 29), EQUIVALENT |
-| hand-off views | built and read back with no miss; their timing's worst hold at FF +1.1 ps |
-
-Release 1.2's listed misses (standard-cell power, starting utilization and global route
-overflow) carry over unchanged, since the ECO changes no cell and only 19 nets.
-
-### Building release 1.3
-
-From commit 65545f7: `make signoff` builds and judges both releases. To build release 1.3
-without the checks: `make synth layout-final` (release 1.2), then `make eco-layout`. The ECO's
-DEF is build/eco/layout/lanai_dbf.def (SHA-1 0f63ad17e32dadc1f4ef22e68926a6f2f65d7552, in the
-release run), with its GDS and netlist beside it; `make eco-synth` makes the patched RTL's
-netlist that the ECO's sign-off takes as its equivalence reference.
-
-## Release 1.1
-
-Release 1.1 is a new implementation of the same frozen RTL (plan, RTL freeze). Synthesis turns
-every register enable shared by at least 4 bits into a clock gate, at most 32 bits a gate (322
-gates over 8,712 bits, plan, Clock gates from the register enables). The scan step puts every
-gate's test enable on `scan_en`, and the chains keep each gate's flops together. The crossing
-bounds name the clocks instead of every register, which synthesis needs in order to take an
-enable, and the layout constraints carry the gate's lead until the tree stands and leave
-`scan_mode` free so that the nets behind the reset bypasses are repaired. The function, the ports,
-COPIES = 3 and both latencies are those of release 1.0. Its whole sign-off from a clean checkout
-of commit 75c0136 ended `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, with the hand-off views built and read back in the same run.
-Against release 1.0, on the release
-layout (variant g9 of runs, Clock gates of release 1.1, the release build byte for byte):
-
-| figure | release 1.0 | release 1.1 |
-|---|---|---|
-| synthesized cells | 92,067 | 81,329 |
-| cell area | 19,200.8 um2 | 18,203.5 um2 |
-| standard-cell power on the workload at TT | 94.9 mW | 82.9 mW (target 80.7 mW, missed) |
-| flops' own power | 52.0 mW | 40.7 mW |
-| clock tree power | 18.4 mW | 18.3 mW |
-| hold buffers | 12,249 | 14,188 |
-
-What stays open in release 1.1, all listed in signoff/pending:
-
-- Standard-cell power is 82.9 mW against the release's 80.7 mW. The flops' clock pins saved what
-  the count foresaw, but the tree did not shrink and the held registers are a third of the flops;
-  five settings read 82.9 to 85.8 mW (runs, Clock gates of release 1.1).
-- The starting utilization is 61.5% on the L against 62%: row A's line pairs set the box, and one
-  other arrangement that let the area set it was tried and not kept (runs, Outline of release 1.1).
-- Slew at every pin of the clock tree, gates included, is over 60 ps at 611 pins at SS on the
-  flow's own extraction (gates up to 76.4 ps). The sign-off reads the registers' pins at TT; a
-  trial with a clock-path slew limit in the flow's constraints left 7 pins over.
-- Global routing leaves 265 tracks over its stated reserves, west of the L's inner corner.
-
-## Release 1.0
-
-Release 1.0 is the design and flow of commit 162b005: the RTL frozen at 2369f37 and the final
-layout that `make signoff` builds from it, with the hand-off views of `make handoff`
-(the Lanai-DBF integration notes). Its whole sign-off ended `SIGNOFF PASS lanai_dbf: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks
-passed on the same layout (13 passed, 0 failed). The commits after it change the channel-pair
-rule's row selection (the same five pairs on this floorplan), CI's order of steps, and records
-and documents; CI's clean build of commit 926acf7 gave the signed-off final DEF byte for byte
-(compared by checksum). What stays open, none of it judged by the sign-off:
-
-- Global routing leaves 366 tracks over the reserves it states per layer, at the L's inner
-  corner below the notch; the detailed router leaves no violation (signoff/pending at that
-  commit).
-- DRC ran on two draws of 245 of the 1,225 windows each (the whole sign-off's, and `--seed 2`
-  on the same build); both pass, and the other windows have not been judged.
-- The least hold margin, +2.0 ps at FF, is into a line macro's write data and rests on the
-  macro's typical-only timing view.
-
-### Building release 1.0
-
-Release 1.0 is built from its own commit in a clean clone. Synthesis must run before the
-layout, because `make layout-final` takes the netlist from build/synth without rebuilding it:
-
-    git clone REPOSITORY lanai-dbf
-    cd lanai-dbf
-    git checkout 162b005
-    make synth
-    make layout-final LAYOUT_THREADS=4
-
-The default variant is base, so the final DEF is
-build/flow/results/asap7/lanai_dbf/base/6_final.def. Its SHA-1 must be
-928ea0c3f0024032894620fb3f093a30df33eaa3, that of the signed-off layout.
-A rebuild from a clean clone gave that checksum in 7 minutes with four threads (runs, Rebuild
-of release 1.0). `make signoff SIGNOFF_ARGS=--record` at the same commit rebuilds the same
-layout and judges it in full.
-
-### Building release 1.1
-
-Release 1.1 is built the same way from commit 75c0136:
-
-    git clone REPOSITORY lanai-dbf
-    cd lanai-dbf
-    git checkout 75c0136
-    make synth
-    make layout-final LAYOUT_THREADS=4
-
-Its final DEF, build/flow/results/asap7/lanai_dbf/base/6_final.def, must have the SHA-1
-76e8bec62d323451b0485d83f91826e0d5f5b3f2, that of the signed-off layout. A rebuild from a clean
-clone with an empty HOME gave that checksum in 6 minutes with five threads (runs, Sign-off,
-Rebuild of release 1.1).
+Releases 1.0 to 1.2 are built with `make synth` and `make layout-final` at their commit, and
+release 1.3 with `make eco-layout` after those; the final DEF's SHA-1 is 928ea0c3... (1.0),
+76e8bec6... (1.1), 82ab5873... (1.2) and 0f63ad17... (1.3's ECO DEF), given in full in
+runs/releases.rst. A rebuild of release 1.3 from a clean clone gave both of its checksums.
 
 ## Using it
 
@@ -270,11 +115,11 @@ reads them back (`make handoff`, `make handoff-check`). Last come the proof of t
 reset mutant (`make formal-copy-reset`) and the fetch tag check (`make fetch-tags`), which read
 only the RTL and run even when the layout was not built. It ends with the same kind of line and
 runs outside CI. It took 89 minutes on commit f843f11 (release 1.2), of which the sign-off
-command took 69 and the steps after it 19. From commit 8a5dabe on, `make signoff` then applies
-the release 1.3 change to the same layout and judges it with signoff/lanai_dbf_eco.toml and the
-project's checks on the ECO's netlist and hand-off views; on commit 65545f7 the whole run took
-3 h 31 min (release 1.2's sign-off 60 minutes, the ECO's 64, the locked bench on the ECO's
-netlist 59).
+command took 69 and the steps after it 19. It then runs the metal-only ECO flow on the same
+layout with a stand-in edit that changes no function (one register file net driven again
+through two spare inverters of its nearest group): the held-net route, the compare with the base
+and their faults, and the sign-off's frozen check with the edit's nets excepted (eco/README.rst).
+The stand-in is no release and has no sign-off of its own.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
