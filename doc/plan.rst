@@ -504,6 +504,29 @@ Reaches are in um. Note the following:
 * ``SPARE_REGION_*`` in ``flow/config.mk`` hold these reaches and patterns, for the stage and
   the floorplan check alike.
 
+Release 1.4's tree moves every arrival, so the reaches were derived again with ``make
+spare-budget`` on its trial t10, where a gate and its wire cost 26.4 ps + 1.43 ps per um, so
+d = (S - 26.4) / 2.86:
+
+=====================================  ==========  ===============  =========  =====  =============
+region                                 worst (ps)  change           by timing  reach  release 1.2
+=====================================  ==========  ===============  =========  =====  =============
+broadcast clones                            122.9  with its source        106    106            106
+input stage ``u_input``                      28.2  stage                  106     25             15
+output ``u_output``                          99.7  in the path             25     25             18
+sum control in ``u_sse``                    133.7  in the path             37     25             25
+register file ``u_regs``                     70.9  in the path             15     15             25
+edge front end ``u_edge_param``              25.6  stage                  106     25             25
+window ``u_window``                          43.4  stage                  106    106            106
+copies and sums ``g_slot``                    9.7  stage                  106    106            106
+reset synchronizers                         456.1  in the path            106    106            106
+=====================================  ==========  ===============  =========  =====  =============
+
+The input stage's slack now leaves under 1 um for a change in the path, so it takes a stage like
+the edge front end and is held to the control units' 25 um. The register file's worst register
+is still on the ``core_clk`` side (the picture count), whose slack fell from 145.1 to 70.9 ps, so
+its reach falls to 15 um.
+
 Grid and count
 ~~~~~~~~~~~~~~
 

@@ -110,10 +110,10 @@ export SPARE_STAGE_REACH = 106
 # West, east and south extent from the L's inner corner of the box that takes grid groups only.
 export SPARE_CORNER_BOX = 50 10 75
 export SPARE_REGIONS = clones input output sum_control regs edge_param window copies other
-export SPARE_REGION_input = 15 ^u_input\.
-export SPARE_REGION_output = 18 ^u_output\.
+export SPARE_REGION_input = 25 ^u_input\.
+export SPARE_REGION_output = 25 ^u_output\.
 export SPARE_REGION_sum_control = 25 ^g_slot\[[0-9]+\]\.u_sse\.stage[0-9]_(first|last|valid)
-export SPARE_REGION_regs = 25 ^u_regs\.
+export SPARE_REGION_regs = 15 ^u_regs\.
 export SPARE_REGION_edge_param = 25 ^u_edge_param\.
 export SPARE_REGION_clones = 106 \.broadcast_.*_clone[0-9]*_[0-9]+
 export SPARE_REGION_window = 106 ^u_window\.

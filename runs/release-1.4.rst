@@ -62,12 +62,15 @@ t6       4     178, 16 columns   475.2   257.1   2,182        9,341        82.6 
 t7       4     206, 32 columns   525.8   287.5   2,244        12,069
 t8       4     248, 16 col., 4   490.7   265.6   2,753        10,050       four loads a copy
 t10      4     178, 16 columns   471.2   255.1   2,182        3,886        restitch, 8 ps margin
+t11      4     16 columns        503.1   273.4   2,660        4,298        new spare reaches
 =======  ====  ================  ======  ======  ===========  ===========  =====================
 
 Tree cells count ``core_clk``'s buffers and inverters, the spine's among them; hold buffers
 are the tree step's and global route's. The builder's result moves by some 30 ps between
 like settings (t6, t7, t8), so only the larger steps are read as causes: four taps against eight,
-and gate copies against none. Sixteen columns of eight loads or more were kept.
+and gate copies against none. Sixteen columns of eight loads or more were kept. t11 is the same flow on a new placement, after
+the spare reaches were derived again on t10 (plan, Spare cells, Reach): 83 groups in place of 93,
+and the builder's tree came out 32 ps later on average than on t10.
 
 Chains and hold margin
 ----------------------
@@ -88,17 +91,18 @@ total          14,208 (2.96)    10,809 (2.55)    4,200 (1.26)
 Power
 -----
 
-The sign-off's power check on t10 read 249.8 mW, 80.692 mW of standard cells:
+The sign-off's power check read 249.8 mW on t10 and 249.53 mW on t11, so 80.692 and 80.431 mW
+of standard cells (t11 has 4,671 hold buffers in its final layout):
 
-============  =======  =======  =======
-part (mW)     r19      t3       t10
-============  =======  =======  =======
-clock tree    22.145   18.890   19.159
-flops         40.529   40.540   40.064
-hold buffers  2.959    2.554    1.264
-other logic   20.941   20.635   20.204
-total         86.576   82.620   80.692
-============  =======  =======  =======
+============  =======  =======  =======  =======
+part (mW)     r19      t3       t10      t11
+============  =======  =======  =======  =======
+clock tree    22.145   18.890   19.159   18.797
+flops         40.529   40.540   40.064   40.106
+hold buffers  2.959    2.554    1.264    1.246
+other logic   20.941   20.635   20.204   20.281
+total         86.576   82.620   80.692   80.431
+============  =======  =======  =======  =======
 
 t10 on its routed reports: setup +9.7 ps and hold +8.5 ps after the routed ECO in the flow; port
 registers within 28.2 ps of the mean at SS and 19.6 ps at FF; every gate enable met (worst +52.3
