@@ -11,6 +11,8 @@ LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)")
 LIBERTY_STATE = re.compile(r"^\s*(ff|latch|statetable)\s*\(")
 CLONE = re.compile(r"^(?P<source>.+)_clone\d*_\d+$")
 GATE_COPY = re.compile(r"^(?P<source>.+)_column\d+$")
+# The layout's power recovery may give a clone or copy another threshold voltage than its source.
+THRESHOLD = re.compile(r"_(L|R|SL)$")
 
 
 def fail(message):
@@ -116,7 +118,7 @@ def pair_cells(golden, candidate, clones, spares):
                 problems.append(f"{name}: the report gives the source {source}, the name does not")
             elif source not in candidate:
                 problems.append(f"{name}: its source {source} is not in the netlist")
-            elif candidate[source] != candidate[name]:
+            elif THRESHOLD.sub("", candidate[source]) != THRESHOLD.sub("", candidate[name]):
                 problems.append(f"{name}: cell {candidate[name]}, its source {candidate[source]}")
             pairs[name] = source
         elif name in golden:
