@@ -35,17 +35,7 @@ proc cell_kind { inst } {
   if { $type in {CORE_TIEHIGH CORE_TIELOW} } {
     return tie
   }
-  set cell [get_property [sta::db_to_sta_inst $inst] liberty_cell]
-  if { $cell eq "" } {
-    return unknown
-  }
-  foreach {property kind} {is_clock_gate gate is_memory macro is_macro macro is_sequential flop
-                           is_buffer buffer is_inverter inverter} {
-    if { [get_property $cell $property] } {
-      return $kind
-    }
-  }
-  return logic
+  return [liberty_kind $inst]
 }
 
 proc clean { name } {

@@ -28,3 +28,18 @@ proc read_routed_timing { platform process database spef sdc } {
   set_propagated_clock [all_clocks]
   read_spef $spef
 }
+
+# KIND OF A CELL BY ITS LIBERTY VIEW
+proc liberty_kind { inst } {
+  set cell [get_property [sta::db_to_sta_inst $inst] liberty_cell]
+  if { $cell eq "" } {
+    return unknown
+  }
+  foreach {property kind} {is_clock_gate gate is_memory macro is_macro macro is_sequential flop
+                           is_buffer buffer is_inverter inverter} {
+    if { [get_property $cell $property] } {
+      return $kind
+    }
+  }
+  return logic
+}

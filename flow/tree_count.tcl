@@ -50,20 +50,6 @@ if { $listed != $counted } {
   utl::error FLW 1004 "tree_count: annotation report lists $listed of $counted drivers"
 }
 
-# CELL KINDS
-proc cell_kind { inst } {
-  set cell [get_property [sta::db_to_sta_inst $inst] liberty_cell]
-  if { $cell eq "" } {
-    return unknown
-  }
-  foreach {property kind} {is_clock_gate gate is_memory macro is_macro macro is_sequential flop
-                           is_buffer buffer is_inverter inverter} {
-    if { [get_property $cell $property] } {
-      return $kind
-    }
-  }
-  return logic
-}
 
 proc is_clock_pin { iterm } {
   set port [get_property [sta::db_to_sta_pin $iterm] liberty_port]
@@ -174,7 +160,7 @@ foreach port $ports {
         incr unread
       }
       set master [[$inst getMaster] getName]
-      set kind [cell_kind $inst]
+      set kind [liberty_kind $inst]
       set pin [sta::db_to_sta_pin $iterm]
       set level [expr {$depth + 1}]
       if { $kind in {buffer inverter} } {

@@ -184,7 +184,7 @@ def read_figures(path, names):
 def table(header, rows):
     cells = [[str(value) for value in header]] + [[str(value) for value in row] for row in rows]
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    numeric = [all(re.fullmatch(r"[-+]?[\d,]*\.?\d*%?", row[column]) for row in cells[1:])
+    numeric = [all(re.fullmatch(r"[-+]?[\d,]*\.?\d*%?|-", row[column]) for row in cells[1:])
                for column in range(len(header))]
     lines = []
     for position, row in enumerate(cells):

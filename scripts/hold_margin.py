@@ -6,6 +6,8 @@ import sys
 import textwrap
 from collections import Counter
 
+from count_tables import table
+
 KINDS = ["scan input (SI)", "functional D", "macro pins", "others"]
 SHARES = [50, 90, 99, 99.9]
 MARGINS = [0, 2, 5, 10]
@@ -183,20 +185,6 @@ def near(pairs, margin, window):
 
 def misses(pairs, margin):
     return sum(1 for pair in pairs if margin + pair["loss"] < 0)
-
-
-def table(header, rows):
-    cells = [[str(value) for value in header]] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
-    numeric = [all(re.fullmatch(r"[-+]?[\d,]*\.?\d*%?|-", row[column]) for row in cells[1:])
-               for column in range(len(header))]
-    lines = []
-    for position, row in enumerate(cells):
-        lines.append("  ".join(value.rjust(width) if right else value.ljust(width)
-                               for value, width, right in zip(row, widths, numeric)).rstrip())
-        if position == 0:
-            lines.append("  ".join("-" * width for width in widths))
-    return lines
 
 
 # Prose is wrapped at 100 columns. Table rows hold runs of spaces and stay whole.
