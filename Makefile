@@ -14,6 +14,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 -include flow/slew.mk
 -include flow/count.mk
 -include flow/hold_margin.mk
+-include flow/power_recover.mk
 -include flow/handoff.mk
 -include tb/checks.mk
 -include eco/eco.mk

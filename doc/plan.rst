@@ -624,6 +624,19 @@ Clock trees, routing and closure
   each route the changed nets again and are taken back if they make timing worse. The database as
   the router left it is kept beside the result. Fillers follow, then the GDS merge. The ASAP7
   platform has no metal fill rules, so no metal fill is added.
+* Power recovery after the routed ECO (``flow/power_recover.tcl``). ASAP7's threshold twins
+  differ only in their implant layers, so a cell with setup slack to spare takes the next
+  higher threshold (SLVT to LVT, LVT to RVT) with no wire moved. Rounds at 200, 100, 50, 25 and
+  12 ps of spare slack swap every cell that clears the step over the setup floor and a guard of
+  20 ps, then take back each swapped cell on a path that ends under a floor, until none does.
+  The floors are 5 ps or the figure before the pass, whichever is higher, for setup and hold at
+  SS and FF with ``scan_en`` free, at 0 and (hold) at 1. The guard stands for what the
+  sign-off reads apart from the flow on slow, heavily loaded nets: without it a trial met the
+  flow's floors and failed the sign-off's setup by 6.0 ps. Clock cells, gates, spares,
+  synchronizer flops and the cells of port paths keep their threshold. A pass that ends under a
+  floor, with a router violation, a changed clock tree or more SLVT cells is taken back whole.
+  The tool's own power recovery changed no cell on this design, and downsizing saved 0.9 of
+  319.6 mW in the tool's estimate for 300 new slew violations, so neither is used.
 * Broadcast registers. Every register of the window and front end that feeds more than one copy
   is cloned after placement, one clone a copy of at most 24 loads, so no register drives two
   copies.

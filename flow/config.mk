@@ -176,6 +176,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANAI_ROOT)/flow/global_route_pre.tcl
 # The last setup and hold misses are mended on the routed database by a scripted ECO, which
 # keeps the database as the router left it beside its result.
 export POST_DETAIL_ROUTE_TCL = $(LANAI_ROOT)/flow/route_eco.tcl
+# After the routed ECO, cells with setup slack to spare take a higher threshold voltage
+# (flow/power_recover.tcl). A cell is swapped in the first round whose step it clears, in ps of
+# setup slack over the floor and the guard. The guard covers what the sign-off reads apart from
+# the flow on slow, heavily loaded nets: without it a trial on layout t5 met the flow's floors and
+# failed the sign-off's setup by 6.0 ps.
+export POWER_RECOVER_SETUP_MARGIN = 5
+export POWER_RECOVER_HOLD_MARGIN = 5
+export POWER_RECOVER_SETUP_GUARD = 20
+export POWER_RECOVER_STEPS = 200 100 50 25 12
+# A swapped cell's output edge stays under 300 ps at SS, 20 ps under the library's limit: on
+# trial t12 the sign-off read two such edges 8 ps slower than the flow (336.6 against 328.3 ps).
+export POWER_RECOVER_SLEW_CEILING = 300
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LANAI_ROOT)/flow/final_rc.tcl

@@ -16,3 +16,6 @@ repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 \
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "route_eco: after wns [sta::worst_slack -max] hold [sta::worst_slack -min]"
+
+# POWER RECOVERY
+source [file join [file dirname [info script]] power_recover.tcl]

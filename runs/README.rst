@@ -62,6 +62,8 @@ route t4, no copies    5fd6100+    GDS            +5.3      0         met   66  
 route t6, 16 columns   5fd6100+    sign-off pwr   +6.1      0         met   42         1    n/a        release-1.4.rst
 route t10, restitch    5fd6100+    sign-off pwr   +9.7      0         met   10         0    n/a        release-1.4.rst
 route t11, reaches     48dfff2+    sign-off pwr   +6.5      0         met   8          0    n/a        release-1.4.rst
+route t12, recovery    a826a7c+    sign-off slk   +9.8      0         met   8          0    n/a        release-1.4.rst
+route t13, slew rule   a826a7c+    sign-off slk   +9.8      0         met   8          0    n/a        release-1.4.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

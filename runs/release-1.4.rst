@@ -109,6 +109,43 @@ registers within 28.2 ps of the mean at SS and 19.6 ps at FF; every gate enable 
 ps); stage spread 59.2 ps; every clock pin within 60 ps at SS, TT and FF in both modes; the
 floorplan and scan check on the routed DEF with no miss.
 
+Power recovery
+--------------
+
+A pass after the routed ECO moves cells with setup slack to spare to a higher threshold voltage
+(plan, Clock trees, routing and closure). The tool's own recovery changed no cell here, and
+downsizing saved little for many new slew violations, so the pass swaps thresholds alone. Its
+development ran on trial t5 (e-variants): with no guard a scan input path read +10.9 ps in the
+flow and -14.1 ps in the sign-off, so port paths are left out; then a path read +13.9 ps in the
+flow and -6.0 ps in the sign-off, so the pass keeps a 20 ps guard over its setup floor; with both,
+t5 went from 82.42 to 80.79 mW and the sign-off's slack check passed.
+
+On t11's route (trial t12) the pass swapped 27,585 cells (20,715 flops) and the sign-off read
+78.79 mW, with slack passing, but its electrical check failed on two swapped cells whose output
+edges reached 336.6 and 334.1 ps at SS against the library's 320 ps (230 ps before the swap). The
+pass now takes back any swapped cell whose output edge is over 300 ps at SS and fails on more
+slew or capacitance violations than before. Trial t13 is t12 with that rule:
+
+============================  ==================  ========================
+figure                        t11                 t13
+============================  ==================  ========================
+threshold swaps               none                27,584 (20,714 flops)
+standard-cell power           80.431 mW           78.795 mW
+clock tree / flops            18.80 / 40.11 mW    18.67 / 38.81 mW
+hold buffers / other logic    1.25 / 20.28 mW     1.24 / 20.07 mW
+SLVT share                    10.3%               7.6%
+sign-off slack                not run             PASS, +9.8 / +6.2 ps
+sign-off electrical           not run             PASS
+own routed reports, slew      0 misses            0 misses
+============================  ==================  ========================
+
+Against release 1.4's targets on t13: standard-cell power 78.8 mW against 80.7 mW (met, 1.9 mW
+under); hold buffers 4,671 against 7,104, half of release 1.2's (met); cell area 17,848 um2 against
+release 1.1's 18,203.5 um2 (met); the tree's power 18.7 mW against 17.8 mW (missed); mean arrival
+502.8 ps against 440 ps (missed; t10's tree on the earlier placement read 471.2 ps). The hold
+margin derived again on t11 (``make hold-margin``) came out 6 ps against the 8 ps derived on t5
+and set in the flow; no trial with 6 ps was run.
+
 Against release 1.4's targets on t10: standard-cell power 80.692 mW against 80.7 mW (met by
 0.008 mW); hold buffers 4,200 against half of release 1.2's 14,208; the tree's power 19.2 mW
 against 17.8 mW (missed); mean arrival 471.2 ps against 440 ps (missed).

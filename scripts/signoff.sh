@@ -18,6 +18,12 @@ if [ ${#failures[@]} -eq 0 ]; then
   step signoff-reports-fault make signoff-reports-fault
   step clock-slew make clock-slew
   step clock-slew-fault make clock-slew-fault
+  step count make count POWER_TSV=build/signoff-full/power/instances.tsv \
+    POWER_REPORT=build/signoff-full/report.json
+  step count-faults make tree-count-fault hold-count-fault power-split-fault \
+    POWER_TSV=build/signoff-full/power/instances.tsv POWER_REPORT=build/signoff-full/report.json
+  step hold-margin make hold-margin
+  step hold-margin-fault make hold-margin-fault
   step layout-check-spare-fault make layout-check-spare-fault \
     SPARE_FAULT_DEF=build/flow/results/asap7/lanai_dbf/base/6_final.def \
     LAYOUT_CHECK_CHAINS=build/flow/reports/asap7/lanai_dbf/base/scan_chains.txt

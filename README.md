@@ -60,12 +60,14 @@ signoff/pending lists what is not met, each with its figure and cause:
 - Global routing leaves 34 tracks over its stated reserves west of the L's inner corner, with
   no violation after detailed routing.
 
-Release 1.4 is not yet built as a release. Its trial t10, the head's flow on one placement
-(runs, Release 1.4 trials), read 80.692 mW of standard cells in the sign-off's power check
-(target 80.7 mW), 4,200 hold buffers (target at most 7,104, half of release 1.2's), a mean
-`core_clk` arrival of 471.2 ps at SS (target 440 ps, missed) and 19.2 mW of clock tree (target
-17.8 mW, missed). On layouts with clock gate copies our equivalence proof passes, but its fault
-target no longer shows where a damaged netlist breaks the register map (tools/README.rst).
+Release 1.4 is not yet built as a release, nor judged by a whole sign-off. Its trial t13, the
+head's flow on one placement (runs, Release 1.4 trials), read 78.8 mW of standard cells in the
+sign-off's power check (target 80.7 mW), 4,671 hold buffers (target at most 7,104, half of
+release 1.2's) and a cell area of 17,848 um2 (below release 1.1's 18,203.5), with the sign-off's
+slack and electrical checks passing; its mean `core_clk` arrival of 502.8 ps at SS (target 440
+ps) and its 18.7 mW of clock tree (target 17.8 mW) miss. On layouts with clock gate copies our
+equivalence proof passes, but its fault target no longer shows where a damaged netlist breaks
+the register map (tools/README.rst), so that step of `make signoff` fails.
 
 ## Releases
 
