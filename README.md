@@ -124,7 +124,10 @@ and their faults, and the sign-off's frozen check with the edit's nets excepted 
 The stand-in is no release and has no sign-off of its own.
 
 Other targets: `make cases` (regenerate tests/cases from the model), `make bench` (every
-testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make help`.
+testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make count`
+(clock trees, hold buffers by path kind and the sign-off's power split by part), `make
+hold-margin` (the hold each endpoint loses from the tree step to the routed extraction),
+`make power-recover-report`, `make help`.
 
 `make handoff` builds the hand-off views of the layout in build/: GDS, a LEF abstract of the L,
 the netlist with and without physical-only cells, SPEF and a timing model at SS, TT and FF (each
