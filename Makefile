@@ -125,7 +125,7 @@ layout-check-spare-fault:
 	  > build/layout-fault/spare_shift.txt; then \
 	  echo "check_layout.py passed a spare cell off the site grid"; exit 1; \
 	fi
-	grep '^FAIL  spare places: 1 cells' build/layout-fault/spare_shift.txt
+	grep '^FAIL  spare places: [1-9][0-9]* cells, first \[.[^ ]* off the rows' build/layout-fault/spare_shift.txt
 	sed 's/ kind grid / kind input /' $(LAYOUT_REPORTS)/spare_groups.txt > build/layout-fault/spare_kinds.txt
 	if $(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(SPARE_FAULT_DEF) \
 	  LAYOUT_CHECK_SPARES=build/layout-fault/spare_kinds.txt > build/layout-fault/spare_kinds_check.txt; then \
