@@ -105,9 +105,9 @@ and the GDS, the floorplan checks on the routed design with a fault of their own
 of the final netlist, and two groups of the sign-off on the routed design, both started as soon
 as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
 takes about 20 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
-side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 33 minutes on
-bdd3697, the release 1.2 layout (15 passed, 0 failed; the final DEF was the signed-off one byte
-for byte). It ends with a line `N passed, N failed`.
+side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 30 minutes on
+ecf52ab (15 passed, 0 failed; its final DEF was trial t13's of runs, Release 1.4 trials, byte for
+byte). It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
 which must have the machine to itself. Then, one after the other on the same layout, it runs the
