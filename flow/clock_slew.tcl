@@ -51,17 +51,8 @@ if { [dict size $expected] != 2 || [dict get $expected none] != 0 || [dict get $
 # Taken from each cell's Liberty view. Registers and memories end the trace, a clock gate passes
 # the clock from its clock pin to its output, and any other cell passes it from every input.
 proc cell_kind { inst } {
-  set cell [get_property [sta::db_to_sta_inst $inst] liberty_cell]
-  if { $cell eq "" } {
-    return unknown
-  }
-  foreach {property kind} {is_clock_gate gate is_memory macro is_macro macro is_sequential register
-                           is_buffer buffer is_inverter inverter} {
-    if { [get_property $cell $property] } {
-      return $kind
-    }
-  }
-  return logic
+  set kind [liberty_kind $inst]
+  return [expr {$kind eq "flop" ? "register" : $kind}]
 }
 
 proc passes_clock { kind pin } {
