@@ -24,6 +24,9 @@ if { $weak eq "NULL" } {
   utl::error FLW 998 "clock_slew_fault: no BUFx2_ASAP7_75t_$vt"
 }
 set strong [$master getName]
+
+# The trunk buffer is kept from the flow's changes, which this copy of the design may ignore.
+$buffer setDoNotTouch 0
 $buffer swapMaster $weak
 write_db $::env(FAULT_DATABASE)
 puts "swapped [$buffer getName] $strong [$weak getName]"
