@@ -9,6 +9,12 @@ if { $port eq "NULL" || [$port getNet] eq "NULL" } {
 set net [$port getNet]
 set name [$net getName]
 set loads [llength [$net getITerms]]
+
+# The clock spine's cells are kept from the flow's changes, which this copy of the design may
+# ignore.
+foreach iterm [$net getITerms] {
+  [$iterm getInst] setDoNotTouch 0
+}
 odb::dbNet_destroy $net
 write_db $::env(FAULT_DATABASE)
 puts "removed net $name of port $::env(FAULT_CLOCK) with $loads cell pins"
