@@ -160,3 +160,27 @@ routed clean. The wide wires' spacing at the spine's own cells was not looked in
 
 The picture shows t10's spine over the floorplan: M6 in orange, M7 in blue, spine cells white,
 taps yellow, registers grey.
+
+.. image:: layout-t13.png
+
+The routed layout of trial t13 (``make layout-picture-routed``), the flow that CI built on
+ecf52ab byte for byte.
+
+Steps of ``make signoff`` run on t13
+------------------------------------
+
+Each step of ``make signoff`` after the sign-off command was run on t13 by hand before the stop,
+since no release run was made. The clock slew fault and the tree count fault first stopped on
+the spine's dont_touch trunk buffer (ODB-0368, ODB-0370); both damage scripts now free it, and
+both faults fail as they must. These passed: the routed reports and their faults, clock slew
+and its fault, the counts and their faults, the hold margin and its fault, the floorplan checks
+on the routed DEF and the spare faults, the hand-off views, their read-back and faults, and the
+routed picture. Two fail:
+
+* ``equivalence-final-fault``: all three damaged netlists end without an answer (seen on t9; the
+  proof itself passes on t9, t12 and in CI).
+* ``standin-route``: the route and every other compare item pass, but the compare's item on the
+  base fails: the stand-in's net ``u_regs._0512_`` already runs 18 nm from
+  ``clknet_4_7_0_fab_clk`` on M2 in t13 as the router left it, where the clock rule asks 36. The
+  stand-in's own wires keep the rule (nearest 54 of 36). The frozen check was not reached.
+

@@ -67,7 +67,10 @@ release 1.2's) and a cell area of 17,848 um2 (below release 1.1's 18,203.5), wit
 slack and electrical checks passing; its mean `core_clk` arrival of 502.8 ps at SS (target 440
 ps) and its 18.7 mW of clock tree (target 17.8 mW) miss. On layouts with clock gate copies our
 equivalence proof passes, but its fault target no longer shows where a damaged netlist breaks
-the register map (tools/README.rst), so that step of `make signoff` fails.
+the register map (tools/README.rst), so that step of `make signoff` fails. The stand-in ECO's
+route on t13 fails the compare's item on the base: the chosen net already runs 18 nm from a
+clock net on M2 where the clock rule asks 36 (runs, Release 1.4 trials). Both stand in
+signoff/pending.
 
 ## Releases
 
