@@ -93,6 +93,7 @@ if { [llength [$clock_net getITerms]] == 0 } {
 # level gets as many as its longest.
 set ::spine_insts {}
 set ::spine_nets {}
+set ::westward_insts {}
 set node_master [spine_master $::env(CLOCK_SPINE_CELL)]
 set tap_master [spine_master $::env(CLOCK_TAP_CELL)]
 set reach $::env(CLOCK_SPINE_REACH)
@@ -123,6 +124,10 @@ proc spine_repeaters { name master net x0 y0 x1 y1 count vertical_first } {
     lassign [spine_point $x0 $y0 $x1 $y1 $share $vertical_first] x y
     set net [spine_buffer ${name}_repeater_$step $master $x $y $net]
     lappend ::spine_nets $net
+    lassign [spine_point $x0 $y0 $x1 $y1 [expr {$share + 0.01}] $vertical_first] next_x
+    if { $next_x < $x } {
+      lappend ::westward_insts [lindex $::spine_insts end]
+    }
   }
   return $net
 }
@@ -387,6 +392,13 @@ foreach inst $::spine_insts {
   set_dont_touch [$inst getName]
 }
 detailed_placement
+
+# A repeater has its input pin on the west and its output on the east. One that carries the clock
+# westward is mirrored, so that its two wide nets leave on opposite sides and never run back over
+# it side by side on M6, which left a spacing fault that the router could not clear.
+foreach inst $::westward_insts {
+  $inst setOrient [dict get {R0 MY MX R180 MY R0 R180 MX} [$inst getOrient]]
+}
 foreach inst $::spine_insts {
   $inst setPlacementStatus FIRM
 }
@@ -403,8 +415,8 @@ set_cts_config -skip_nets $skipped
 # REPORT
 foreach inst $::spine_insts {
   set box [$inst getBBox]
-  puts [format "clock_spine: %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-    [spine_microns [$box xMin]] [spine_microns [$box yMin]]]
+  puts [format "clock_spine: %s %s at %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
+    [spine_microns [$box xMin]] [spine_microns [$box yMin]] [$inst getOrient]]
 }
 foreach key [lsort [dict keys $sinks]] {
   puts "clock_spine: sinks $key [dict get $sinks $key]"
