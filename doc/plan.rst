@@ -574,6 +574,9 @@ Clock trees, routing and closure
   wire: on the first trial the root, with two branches of 120 and 133 um, left 97 to 113 ps at
   the next inputs at SS, while drivers of 120 um (two branches of 60 um) left 44 to 49 ps and the
   trunk's single wire of 157 um 50 ps. So each of the root's branches gets one repeater halfway.
+  A repeater that carries the clock westward is mirrored, so its input pin faces its driver and
+  its output its load. Unmirrored, both wide nets ran west over it on M6, and on one layout the
+  router left a spacing fault between them.
   Routed and extracted at SS on trial t10, the spine's inputs read 41 to 51 ps, the taps' inputs
   arrive at 196.2 to 200.6 ps, within 4.4 ps of one another, and the stages cost 36 ps (trunk),
   9 ps (trunk wire), 51 ps (root), 5 ps, 44 ps (repeater), 4 ps, 44 ps (first level) and 5 ps of
@@ -630,7 +633,9 @@ Clock trees, routing and closure
   12 ps of spare slack swap every cell that clears the step over the setup floor and a guard of
   20 ps, then take back each swapped cell on a path that ends under a floor, until none does.
   The floors are 5 ps or the figure before the pass, whichever is higher, for setup and hold at
-  SS and FF with ``scan_en`` free, at 0 and (hold) at 1. The guard stands for what the
+  SS and FF with ``scan_en`` free, at 0 and (hold) at 1, but no more than the guard over 5 ps. A
+  swap moves the load on the clock pins and with it ends on no swapped cell's path, and a fall of
+  0.1 ps in the hold at SS, 21 ps over its margin, once took back every round. The guard stands for what the
   sign-off reads apart from the flow on slow, heavily loaded nets: without it a trial met the
   flow's floors and failed the sign-off's setup by 6.0 ps. Clock cells, gates, spares,
   synchronizer flops and the cells of port paths keep their threshold. A pass that ends under a
