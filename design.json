@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +case=pic_2x2 +seed=2",
-      "+test=pictures +far_source +signature=e524abb1",
+      "+test=pictures +far_source +signature=fb3c14f1",
       "+test=wide",
       "+test=limits",
       "+test=config",

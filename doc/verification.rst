@@ -46,12 +46,42 @@ Its sums come to about 2^28 (luma) and 2^25 (chroma) a CTU, against at most 2^21
 cases, so the accumulators' upper carry groups are used. The model's sums do not hold for that
 replay, so only slot 0 is checked by value there.
 
+The bus is a decoder with a default slave. ``ahb_hready`` is the block's ``ahb_hreadyout`` in
+the block's own data phases, the other slave's ready in that slave's phases, and high otherwise.
+The decoder is reset with ``fab_rst_n`` from power-up as the bus reset, and the master aborts its
+transfer at that reset, so no data phase is left from the power-up state. The AHB monitor follows
+every data phase of the block, also one whose address phase is taken during a register file
+reset, and checks ready and resp in every cycle and the read data against shadow registers. The
+interface lets the synchronized reset follow the pin after two or three cycles, so the monitor
+follows both latencies from each change of ``fab_rst_n`` and drops one once the outputs rule it
+out.
+
+In the ahb run the master and the decoder also keep running through 46 register file resets of
+20 ``fab_clk`` edges each, as on a bus with a reset of its own:
+
+* word reads of ``PICTURE`` back to back while the pin falls. The read taken at the second edge,
+  where the synchronized reset takes effect, must end after the release with the two-cycle ERROR
+  and read data 0, and the next read returns the reset value;
+* five transfers, each begun at edges 3, 11, 15 and 17 to 22 of a reset (21 is the first edge
+  after the pin rises): a write of ``PICTURE`` in range (0x0000_0203), a byte read of ``ID`` at
+  0x002, a word read of ``PICTURE``, and writes with a field out of range to ``SLOT_OFFSETS_2``
+  (0x0000_0802) and ``PICTURE`` (0x0000_0100).
+
+Each test compares ready and resp in every data phase cycle with the interface's sequence for a
+release two or three cycles after the pin, and checks the read data and the register's value
+afterwards. A transfer held in reset for three cycles or fewer (edges 19 to 22) is carried out,
+and one held longer gets the ERROR with no effect.
+
 The pictures run also folds the three ready and two valid outputs into a CRC-32 in every core cycle
 from the first reset on and compares it with ``+signature``. The interface leaves the cycles in
 which ready is low free, so the value is that of the frozen RTL and not a requirement. A change of
 the RTL's timing needs a new value, taken from the run's ``port signature`` line. The value was the
 same in Verilator from zero, all-ones and random start states with four seeds, and in the
-four-state simulator on the synthesized and the final netlist.
+four-state simulator on the synthesized and the final netlist. The decoder bus moved the register
+accesses after each reset and changed the value from ``e524abb1`` to ``fb3c14f1``. The register
+file of commit 945fa0a gives the same new value, so the change comes from the bus. The new value
+was the same in Verilator from zeros, all ones and random starts with seeds 1 to 5, and a copy with
+the window flag mutant below gives ``dceeed54``. It has not been run in the four-state simulator.
 
 ====================================  ================================================================
 run                                   what it adds
@@ -75,7 +105,8 @@ run                                   what it adds
                                       over every cycle of a configuration handoff, from a random
                                       start state
 ``+test=ahb``                         reset values, every ERROR case, the write wait state cycle by
-                                      cycle, IDLE and BUSY, back-to-back write and read
+                                      cycle, IDLE and BUSY, back-to-back write and read, and
+                                      transfers that meet a register file reset
 ``+test=overwrite +skew +stall ...``  four pictures with stalls on src and edge; once a picture has
                                       started, the core is handed settings that no picture uses,
                                       and the picture must still leave with its own
@@ -88,6 +119,15 @@ Results:
 * Twelve of twelve runs pass in about 9 s together (``tb/run.sh``), ``bench_ctu_cycles`` 679 and
   ``bench_sse_latency`` 6 (sign-off run on commit fe00fbe with ten runs, and CI on later commits
   up to 2bc6e82).
+* With the decoder bus and the transfers in reset, on the register file that ends a held data
+  phase after the release, twelve of twelve runs pass in about 10 s together (``tb/run.sh`` on the
+  working tree of commit 945fa0a), ``bench_ctu_cycles`` 678 and ``bench_sse_latency`` 6. The bus
+  moves the first accesses after each reset, which takes one cycle off the workload figure. The
+  twelve runs also pass from zeros, all ones and random starts with seeds 1 to 5 (84 of 84). The
+  register file of commit 945fa0a fails the ahb run with 105 errors (the back-to-back reads and
+  every start from edge 3 to 21 fail) and the resets run, whose write right after a release loses
+  its wait state. Copies of the current register file that give the ERROR after three cycles in
+  reset, or drive ``ahb_hresp`` high in reset, fail the ahb run too.
 * Coverage: lines 100%, branches 99.7% (``--only coverage`` during the work on the ten runs).
   The two branches not reached are the idle arms of simulation-only checks in ``lanai_input``
   and ``lanai_window``. CI now runs coverage with the function group, but the figures above are
@@ -193,7 +233,7 @@ each of the three (the run fails otherwise). The senders share ``core_rst_n`` an
 after it falls, so the block sees valid high as its reset takes hold. 120 ``fab_clk`` cycles are
 watched after each release. Every design runs twice: with ``ahb_hready`` from a decoder with a
 default slave, which is high outside the block's data phases and in the bus reset, and with
-``+bus=direct``, where ``ahb_hready`` is wired to ``ahb_hreadyout`` as in the main testbench.
+``+bus=direct``, where ``ahb_hready`` is wired to ``ahb_hreadyout``.
 
 ==============================================  ===============================================
 outputs                                         checked
@@ -473,6 +513,15 @@ Findings that changed the RTL
   so this was a failure of the requirement in simulation, not a silicon fault. The count is now a
   three-bit thermometer that shifts in ones (``reset_run``), known after three reset cycles from
   any start.
+* A data phase that the register file reset held for four cycles was cleared, so a master that
+  kept running through the reset got an OKAY with no effect, and read data 0. A decoder takes an
+  address phase in the reset whenever its default slave holds ``ahb_hready`` high, and a read
+  taken as the reset takes effect is held too. A write held for fewer cycles lost its range
+  check, which was kept for one cycle only. Such a data phase now ends after the release: carried
+  out if the reset held it three cycles or fewer, with the write's wait state and range check
+  again, and with the two-cycle ERROR otherwise. The thermometer now turns the held phase into
+  that ERROR instead of clearing it, which keeps every control output known after a reset from
+  any start. The ahb run's transfers in reset answer it.
 * The random-start reset run stopped at time 0 on six of eight seeds (1 to 8, in Verilator). The
   schedule and sum assertions of ``lanai_copy``, ``lanai_sse`` and ``lanai_output`` checked the
   random state before any reset. They are now armed by the first reset. The reset sweep then
@@ -482,6 +531,10 @@ Findings that changed the RTL
 Open weaknesses
 ---------------
 
+* The core domain's reset checks take the core's registered outputs to follow the pin by two
+  cycles. A copy with a three-flop reset synchronizer, which the interface allows, passed every
+  AHB check of the ahb, resets and reset timing runs but failed those three runs on ``reset
+  ready`` and ``reset valid``.
 * Only the workload run of the main testbench has run in four states on the final netlist. The
   sign-off runs the testbench in Verilator, which is two-state.
 * The port signature of the pictures run pins the frozen RTL's handshake timing, which the
