@@ -222,15 +222,16 @@ Resets
 Both resets are asserted asynchronously and synchronized inside the block for assertion and
 release, two to three cycles after the pin changes (the Lanai-DBF interface, section Resets).
 
-==============  ========  ===================================  ========================
-reset           domain    minimum length, both clocks running  bound from the pin
-==============  ========  ===================================  ========================
-``core_rst_n``  core_clk  32 ``core_clk`` cycles               709 ps, no hold check
-``fab_rst_n``   fab_clk   8 ``fab_clk`` cycles                 2,500 ps, no hold check
-==============  ========  ===================================  ========================
+==============  ========  ========================================  ========================
+reset           domain    minimum length, both clocks running       bound from the pin
+==============  ========  ========================================  ========================
+``core_rst_n``  core_clk  32 ``core_clk`` and 8 ``fab_clk`` cycles  709 ps, no hold check
+``fab_rst_n``   fab_clk   32 ``core_clk`` and 8 ``fab_clk`` cycles  2,500 ps, no hold check
+==============  ========  ========================================  ========================
 
-In shift mode the bound is one shift period (10 ns) for both. The models give each reset a
-setup check to its own clock and no hold check.
+Each pin needs both lengths, because the other domain also takes its reset through a
+synchronizer to clear its side of the handoffs. In shift mode the bound is one shift period
+(10 ns) for both. The models give each reset a setup check to its own clock and no hold check.
 
 After a core reset, the senders of the ``rec_``, ``src_`` and ``edge_`` streams must restart at
 the first item of a picture. In the SoC these senders share ``core_rst_n`` with the block. A

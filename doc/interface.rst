@@ -11,8 +11,9 @@ Ports
 -----
 
 All core ports are sampled and driven on the rising edge of ``core_clk``. AHB-Lite ports use
-``fab_clk``. ``COPIES`` is the slot count, set in the package ``lanai_pkg`` (3 in this
-implementation, see the plan).
+``fab_clk``. Either clock may run at the period that the table gives or any longer one, in any
+ratio and phase to the other. ``COPIES`` is the slot count, set in the package ``lanai_pkg`` (3 in
+this implementation, see the plan).
 
 =================  =====  =====  =========  ==========================================
 port               dir    width  clock      use
@@ -139,8 +140,12 @@ Beat k (0 to 7) of a unit carries luma column k of the unit's window, rows 0 to 
 k >= 4. Rows and columns are those of the unit's window.
 
 ``dbk_valid`` has no backpressure. A CTU's processing starts once all its items on all three
-streams are stored. Its beats then leave at most one a cycle, with idle cycles only between
-units, and its last beat leaves before the next CTU's first.
+streams are stored. An item is stored in the third cycle after its acceptance, or later where the
+input stage waits for one of its internal memories. The CTU's first tile read comes at most 27
+cycles after the later of two events: the storing of its last item, and the end of the previous
+CTU's processing cycles, counted from that CTU's first tile read (see Throughput and latency).
+Its beats then leave at most one a cycle, with idle cycles only between units, and its last beat
+leaves before the next CTU's first.
 
 Sums
 ----
@@ -191,11 +196,16 @@ address     name                 type  fields                                   
 ==========  ===================  ====  =================================================  =============
 
 * ``UPDATE_PENDING`` is 1 from a write to a RW register until the core has taken a configuration
-  that includes that write.
+  that includes that write. With both domains out of reset, it reads 0 at most 9 ``fab_clk`` plus
+  9 ``core_clk`` cycles after the end of the last write's data phase.
 * ``CORE_READY`` is 1 while the core is out of reset and holds a configuration from the
   register file.
 * ``PICTURES`` counts pictures whose last sums have left since the core's reset, modulo 65536.
-  It follows the core a few ``fab_clk`` cycles late.
+* ``CORE_READY`` and ``PICTURES`` follow the core through a status handoff. While both domains
+  are out of reset, ``CORE_READY`` shows the core's state of at most 9 ``fab_clk`` plus 6
+  ``core_clk`` cycles earlier, and ``PICTURES`` the count of at most 9 ``fab_clk`` plus 7
+  ``core_clk`` cycles earlier. After a reset of the register file both read 0 for up to 3
+  ``fab_clk`` plus 3 ``core_clk`` cycles after its synchronized release.
 * Version 1 of the register file answers byte and halfword reads with ERROR.
 
 Responses
@@ -222,13 +232,17 @@ Configuration handoff
 The RW registers are handed to the core as one set with a request and acknowledge over held
 data. A write that finds no handoff in flight starts one. Writes during a handoff update the
 registers, and another handoff follows once the first is acknowledged. The order of writes and
-handoffs is therefore free, and the core always ends with the last values written.
+handoffs is therefore free, and the core ends with the last values written, unless the register
+file is reset (see Resets).
 
 The core takes the latest configuration it holds when it accepts the first item of a picture on
 any of the three streams, and uses it for the whole picture. A picture still in processing keeps
 its own configuration. To change the configuration between two pictures, software writes the
 registers and waits for ``UPDATE_PENDING`` to read 0 before the next picture's first item is
-offered.
+offered. A write made while picture P's first item waits to be accepted, for example behind a
+full tile buffer, can be taken by P. Software therefore writes the configuration of picture P+1
+only after P's first item has been accepted. No register shows that acceptance, so the encoder,
+which sees it on the stream handshake, must order the writes after it.
 
 Resets
 ------
@@ -257,10 +271,25 @@ stored across a reset of its domain.
 
 * The registers return to their reset values. The core keeps its configuration and goes on
   processing. A reset of the register file starts no handoff, so the core uses the values last
-  handed to it until software writes a register again.
-* ``ahb_hreadyout`` is low from the cycle the synchronized reset takes effect until the first
-  cycle after its synchronized release. A transfer that starts between the port's release and the
-  synchronized release waits, and is performed once the register file is out of reset.
+  handed to it until software writes a register again. A handoff under way when the reset takes
+  effect is either completed or dropped. The core then holds one whole set, the one under way or
+  the one before it.
+* ``ahb_hreadyout`` and ``ahb_hresp`` are low from the cycle the synchronized reset takes effect
+  until the first cycle after its synchronized release.
+* ``fab_rst_n`` may fall while the bus and its master run. A data phase that the reset holds ends
+  after the synchronized release, its response starting in the first cycle after it, and never
+  with an OKAY that has no effect. Its address phase may have come before the reset took effect,
+  or during the reset from a decoder whose default slave drives ``ahb_hready`` high.
+* If the reset held it in three ``fab_clk`` cycles or fewer, as for a transfer that starts as
+  the port releases, it is carried out as outside a reset. A read returns the register's reset
+  value. Because the synchronizer takes two or three cycles, a transfer taken in the last cycles
+  before the pin rises, or as the reset takes effect, can end either way. A write gets its wait state after the release, is checked on the ``ahb_hwdata`` held
+  then, and takes effect or gets the two-cycle ERROR.
+* If the reset held it in a fourth cycle, it ends with the two-cycle ERROR and has no effect.
+* The block cannot tell a held data phase from none while ``ahb_hready`` is low. Where
+  ``ahb_hready`` is the block's own ``ahb_hreadyout``, with no other slave on the bus, every reset
+  therefore ends with that ERROR. A decoder with a default slave under the bus reset drives
+  ``ahb_hready`` high in the reset, and no data phase is then left from the power-up state.
 
 Both resets together return the whole block to its reset state. The core then loads the reset
 values.
@@ -271,4 +300,7 @@ Scan
 ``scan_en`` and ``scan_mode`` are 0 in functional mode. In shift mode (both at 1, every clock at
 10 ns) the 16 chains shift from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes ``core_clk``
 and ``fab_clk`` registers. With ``scan_mode`` at 1 the reset pins drive the internal resets
-directly.
+directly, so registers enter and leave reset at the first edge of their clock after the pin
+changes. The AHB outputs take the reset without a register in between. ``ahb_hreadyout`` is
+therefore low as soon as ``fab_rst_n`` falls, and high again as soon as it rises, unless a data
+phase that the reset held still has its wait state or ERROR to give (see Resets).
