@@ -3,8 +3,12 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 
 # MODE
-# Scan shift: shift enable and test mode are on, so the reset pins drive the internal resets.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Scan shift: test mode is on, so the reset pins drive the internal resets.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift enable is held at the scan flops' SE pins and not at scan_en, because OpenSTA passes no
+# clock through a gate whose SE is held at 1. The spare flops keep SE tied low.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*" *] \
+                       -filter "lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] lanai_dbf_common.sdc]
 
@@ -31,6 +35,15 @@ set_input_delay {*}$fab_outside -max 3000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 3000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# SCAN ENABLE
+# scan_en stays free at the clock gates, whose SE paths are timed on its core_clk budget. The two
+# gates of the register file take it across the clocks.
+set register_file_gates [get_cells -filter "ref_name =~ ICG* && name =~ u_regs.*" *]
+# scan_en holds still through the shift, so its path into the register file's gates is bounded by
+# one shift period, like the reset pins, in place of the 709 ps bound between the clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] \
+  -to [get_pins -of_objects $register_file_gates -filter "lib_pin_name == SE"]
 
 # RESETS
 # The reset pins are held inactive while chains shift, and reach the non-scan first stages of

@@ -292,6 +292,14 @@ shift      1            1              both at 10 ns
 With ``scan_mode`` at 1 the reset pins drive the internal resets directly. No SDC constrains a
 capture mode (``scan_en`` 0 with ``scan_mode`` 1), so at-speed capture is not timed.
 
+The shift SDC holds shift enable at the scan flops' SE pins and not at the ``scan_en`` port.
+OpenSTA passes no clock through a clock gate whose SE is held at 1, so a port held at 1 would
+leave every flop behind a gate, and its scan input, untimed. The gates' SE paths from
+``scan_en`` are timed on its ``core_clk`` budget, and the two register file gates on one shift
+period. Under this SDC the open timer times all 19,700 scan inputs behind the 504 clock gates of
+the final netlist (``make gated-hold``). An integrator who times the block in shift mode must
+keep these case settings on the flops' pins.
+
 Clock gating
 ------------
 

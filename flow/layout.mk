@@ -28,7 +28,7 @@ LAYOUT_CPUS ?= $(shell echo $$((15 - $(LAYOUT_THREADS))))-14
 
 .PHONY: place layout-netlist layout-place layout-reports layout-picture layout-map layout-check \
   early-placed layout-cts layout-route layout-final signoff-reports signoff-reports-fault \
-  layout-picture-routed gated-hold layout-ports spare-budget spare-map
+  layout-picture-routed gated-hold gated-hold-fault layout-ports spare-budget spare-map
 
 place: layout-place layout-reports layout-picture layout-map layout-check
 
@@ -180,27 +180,71 @@ spare-budget:
 	cat $(SPARE_BUDGET_DIR)/spare_budget.txt
 
 # SHIFT HOLD BEHIND CLOCK GATES
-# Hold at FF on the scan inputs of the flops behind inferred clock gates: in the layout tool on
-# its database, under the flow's and the shift constraints, and in the open timer on the final
-# netlist under the shift constraints, which it cannot read together with the flow's.
+# Hold and setup at FF on the scan inputs of the flops behind every clock gate: in the layout
+# tool on its database, under the flow's and the shift constraints, and in the open timer on the
+# final netlist under the shift constraints, which it cannot read together with the flow's. Each
+# run passes only with exit 0 and its own PASS line.
 GATED_HOLD_DIR ?= $(LAYOUT_REPORTS)/gated_hold
+GATED_HOLD_TIMEOUT ?= 1800
 GATED_HOLD_RUN = LAYOUT_PLATFORM=$(LAYOUT_PLATFORM) REPORTS_SPEF=$(REPORTS_SPEF)
+GATED_HOLD_LAYOUT = timeout $(GATED_HOLD_TIMEOUT) taskset -c $(LAYOUT_CPUS) $(LAYOUT_ROOT)/tools/layout \
+  -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/gated_hold.tcl
+GATED_HOLD_OPEN = timeout $(GATED_HOLD_TIMEOUT) taskset -c $(LAYOUT_CPUS) sta -no_splash \
+  -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/gated_hold.tcl
 
 gated-hold:
 	mkdir -p $(GATED_HOLD_DIR)
+	rm -f $(GATED_HOLD_DIR)/flow.txt $(GATED_HOLD_DIR)/shift.txt $(GATED_HOLD_DIR)/open_shift.txt
+	status=0; \
 	for mode in flow shift; do \
 	  $(GATED_HOLD_RUN) REPORTS_DESIGN=$(REPORTS_DATABASE) REPORTS_OUT=$(GATED_HOLD_DIR)/$$mode.txt \
 	    REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_$$mode.sdc \
-	    taskset -c $(LAYOUT_CPUS) $(LAYOUT_ROOT)/tools/layout -threads $(LAYOUT_THREADS) \
-	    -exit $(LAYOUT_ROOT)/flow/gated_hold.tcl \
-	    > $(GATED_HOLD_DIR)/$$mode.log 2>&1 || exit 1; \
-	done
+	    $(GATED_HOLD_LAYOUT) > $(GATED_HOLD_DIR)/$$mode.log 2>&1 || status=1; \
+	done; \
 	$(GATED_HOLD_RUN) REPORTS_DESIGN=$(LAYOUT_RESULTS)/6_final.v REPORTS_OUT=$(GATED_HOLD_DIR)/open_shift.txt \
 	  REPORTS_SDC=$(LAYOUT_ROOT)/constraints/lanai_dbf_shift.sdc \
-	  taskset -c $(LAYOUT_CPUS) sta -no_splash -threads $(LAYOUT_THREADS) -exit $(LAYOUT_ROOT)/flow/gated_hold.tcl \
-	  > $(GATED_HOLD_DIR)/open_shift.log 2>&1
-	grep -H '^scan_inputs\|^timed\|^untimed\|^failing\|^worst_hold' $(GATED_HOLD_DIR)/flow.txt \
-	  $(GATED_HOLD_DIR)/shift.txt $(GATED_HOLD_DIR)/open_shift.txt
+	  $(GATED_HOLD_OPEN) > $(GATED_HOLD_DIR)/open_shift.log 2>&1 || status=1; \
+	for run in flow shift open_shift; do \
+	  report=$(GATED_HOLD_DIR)/$$run.txt; \
+	  if grep -q '^PASS gated hold' $$report 2>/dev/null; then \
+	    grep -H '^scan_inputs\|^timed\|^untimed \|^failing\|^worst_hold\|^PASS' $$report; \
+	  elif grep -q '^FAIL gated hold' $$report 2>/dev/null; then \
+	    grep -H '^untimed\|^failing\|^worst_hold\|^FAIL' $$report; status=1; \
+	  else \
+	    echo "FAIL gated hold $$run: no verdict, see $(GATED_HOLD_DIR)/$$run.log"; \
+	    tail -n 3 $(GATED_HOLD_DIR)/$$run.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# FAULTS FOR THE GATED HOLD CHECK
+# The shift constraints with scan_en held at its port, as they were written first, leave the open
+# timer no clock behind any gate and must fail on untimed scan inputs. A constraint that matches
+# nothing must stop the check.
+GATED_HOLD_FAULT_DIR ?= $(GATED_HOLD_DIR)/fault
+GATED_HOLD_FAULT_RUN = $(GATED_HOLD_RUN) REPORTS_DESIGN=$(LAYOUT_RESULTS)/6_final.v
+
+gated-hold-fault:
+	mkdir -p $(GATED_HOLD_FAULT_DIR)
+	rm -f $(GATED_HOLD_FAULT_DIR)/*.txt
+	printf '%s\n' "source $(LAYOUT_ROOT)/constraints/lanai_dbf_shift.sdc" \
+	  'set_case_analysis 1 [get_ports scan_en]' > $(GATED_HOLD_FAULT_DIR)/held_port.sdc
+	if $(GATED_HOLD_FAULT_RUN) REPORTS_SDC=$(GATED_HOLD_FAULT_DIR)/held_port.sdc \
+	  REPORTS_OUT=$(GATED_HOLD_FAULT_DIR)/held_port.txt $(GATED_HOLD_OPEN) \
+	  > $(GATED_HOLD_FAULT_DIR)/held_port.log 2>&1; then \
+	  echo "gated_hold.tcl passed the shift constraints with scan_en held at its port"; exit 1; \
+	fi
+	grep -E '^FAIL gated hold: [1-9][0-9]* of [1-9][0-9]* scan inputs untimed' \
+	  $(GATED_HOLD_FAULT_DIR)/held_port.txt
+	printf '%s\n' "source $(LAYOUT_ROOT)/constraints/lanai_dbf_shift.sdc" \
+	  'set_false_path -to [get_pins no_such_cell/SI]' > $(GATED_HOLD_FAULT_DIR)/no_match.sdc
+	if $(GATED_HOLD_FAULT_RUN) REPORTS_SDC=$(GATED_HOLD_FAULT_DIR)/no_match.sdc \
+	  REPORTS_OUT=$(GATED_HOLD_FAULT_DIR)/no_match.txt $(GATED_HOLD_OPEN) \
+	  > $(GATED_HOLD_FAULT_DIR)/no_match.log 2>&1; then \
+	  echo "gated_hold.tcl passed a constraint that matches nothing"; exit 1; \
+	fi
+	grep 'FLW-972 gated_hold: .*no_match.sdc gives warnings: .*no_such_cell/SI' \
+	  $(GATED_HOLD_FAULT_DIR)/no_match.log
 
 # SIGN-OFF OF THE PLACED DESIGN
 # signoff takes a DEF for --early, which reports.tcl writes next to the database.

@@ -18,6 +18,8 @@ if [ ${#failures[@]} -eq 0 ]; then
   step signoff-reports-fault make signoff-reports-fault
   step clock-slew make clock-slew
   step clock-slew-fault make clock-slew-fault
+  step gated-hold make gated-hold
+  step gated-hold-fault make gated-hold-fault
   step count make count POWER_TSV=build/signoff-full/power/instances.tsv \
     POWER_REPORT=build/signoff-full/report.json
   step count-faults make tree-count-fault hold-count-fault power-split-fault \
