@@ -144,3 +144,12 @@ last net (here ``u_regs._0451_``) and fails on that net.
 Setup on the new path was not read. Every net name of the run was free of DEF escapes, so an
 exception written for a name such as ``u_regs.settings\[3\]`` has not been seen by the frozen
 check.
+
+Release 1.3's metal change
+--------------------------
+
+Release 1.3 changed the register file in metal alone on release 1.2's routed database. Its
+patches, map, scripts and sign-off configuration are kept in eco/release-1.3 as they stood. They
+are outside the build and CI, and they run at commit 65545f7, where ``make eco-layout`` and
+``make signoff`` use them from their places then (eco/, flow/, scripts/ and signoff/). The head
+carries that change in its RTL, so its layout needs none of them.
