@@ -79,9 +79,10 @@ signoff-routed:
 	signoff run signoff/lanai_dbf.toml --only macros,grid,routing,antenna,slack \
 	  --out build/signoff-routed -j 4
 
-# The routed design's constraints and exceptions. Their audit of every path takes about 18
-# minutes at SS in each mode, so CI starts it as soon as the route stands, beside the rest; four
-# jobs let the two modes' audits run side by side (with two they ran one after the other).
+# The routed design's constraints and exceptions. Their audit of every path takes about 30
+# minutes, the shift mode's now with the flops behind the clock gates, so CI starts it as soon as
+# the route stands, beside the rest; four jobs let the two modes' audits run side by side (with
+# two they ran one after the other).
 signoff-paths:
 	signoff run signoff/lanai_dbf.toml --only constrained,sdc,exceptions --out build/signoff-paths -j 4
 

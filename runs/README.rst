@@ -64,6 +64,10 @@ route t10, restitch    5fd6100+    sign-off pwr   +9.7      0         met   10  
 route t11, reaches     48dfff2+    sign-off pwr   +6.5      0         met   8          0    n/a        release-1.4.rst
 route t12, recovery    a826a7c+    sign-off slk   +9.8      0         met   8          0    n/a        release-1.4.rst
 route t13, slew rule   a826a7c+    sign-off slk   +9.8      0         met   8          0    n/a        release-1.4.rst
+route w1, head flow    945fa0a+    GDS            +5.4      0         met   n/a        1    n/a        signoff-1.4.rst
+route w1, mirrored     945fa0a+    GDS            +8.0      0         met   n/a        0    n/a        signoff-1.4.rst
+route w1, floors       0ca3ec3+    sign-off slk   +6.4      0         met   n/a        0    n/a        signoff-1.4.rst
+sign-off, release 1.4  534a7f0     sign-off       +6.4      0         met   21         0    107,262    signoff-1.4.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -206,3 +206,30 @@ A rebuild from a clean clone of commit 65545f7 with an empty HOME, after release
 entered the head (``make synth``, ``make layout-final LAYOUT_THREADS=4``, ``make eco-layout``, 8
 minutes), gave release 1.2's final DEF with SHA-1 82ab5873e7e81a9e9fdf121f7f5dd819724fcd6b and the
 ECO's DEF with SHA-1 0f63ad17e32dadc1f4ef22e68926a6f2f65d7552, both those of the release run.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new implementation. Its RTL carries release 1.3's register file change, and a
+data phase that the register file reset holds now ends after the release, carried out if the
+reset held it three cycles or fewer and with the two-cycle ERROR otherwise (the Lanai-DBF
+interface, Resets). Its shift constraints hold shift enable at the scan flops' SE pins, so the
+sign-off's timer clocks the 19,696 scan inputs behind the clock gates. Its layout flow is that of
+the release 1.4 trials: a designed spine at the top of the ``core_clk`` tree, the chains stitched
+again by clock leaf after the tree, a hold margin of 8 ps derived on a trial, and Vt swaps for
+power after the routed ECO. The function, the ports, COPIES = 3 and both latencies are those of
+release 1.3. Its whole sign-off from a clean checkout of commit 534a7f0 ended `SIGNOFF PASS
+lanai_dbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
+the lock passing on its own (runs, Sign-off of release 1.4). It meets release 1.2's targets and
+the power (79.96 mW), hold buffer (5,936) and cell area (17,834.6 um2) targets of the trials.
+What stays open: the mean ``core_clk`` arrival (495.8 ps against 440) and the tree's power (19.03
+mW against 17.8), the starting utilization (61.8%), 21 tracks of global route overflow, and the
+fault target of our equivalence proof (signoff/pending).
+
+Building release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+From commit 534a7f0, in a clean clone: ``make synth``, then ``make layout-final``. The final DEF
+is build/flow/results/asap7/lanai_dbf/base/6_final.def, SHA-1
+a7c3d886bab664ef3c536696349e15a708670ae2, both in the release run and in trial w1, which was
+built beside the working tree with six threads (runs, Sign-off of release 1.4).

@@ -132,12 +132,49 @@ a gate without a rising edge. OpenSTA also stops on the flow's constraints after
 (``scan_en already has an input delay with a reference pin, which OpenSTA can't replace or
 unset``), so it times neither mode on them.
 
+Shift constraints that clock the gated flops
+--------------------------------------------
+
+The sign-off times both modes in OpenROAD's timer, which is OpenSTA, so under the shift
+constraints above none of the flops behind a gate was timed in the sign-off either. About 19,700
+of the 25,689 chain flops sit behind a gate. The shift SDC now holds shift enable at the scan
+flops' SE pins (the spare flops excepted, whose SE is tied low) and leaves ``scan_en`` free at
+the gates, whose SE paths are timed on its ``core_clk`` budget. The register file's two gates
+take ``scan_en`` across the clocks and are bounded by one shift period, like the reset pins. A
+first draft gave ``scan_en`` a second budget on ``fab_clk`` and cut the paths between the clocks
+with false paths, and the sign-off's constrained group failed it (``crossings/shift``: no bound
+on the paths to ``u_regs.clockgate$_1/SE`` and 501 more).
+
+On the head's layout before the register file change (commit 945fa0a's flow, built on the
+working tree), ``make gated-hold``, which now follows every gate and counts a scan input as timed
+only with both a hold and a setup slack:
+
+==================  ===========================  ======  =======  ==========
+timer               constraints                  timed   untimed  worst hold
+==================  ===========================  ======  =======  ==========
+layout tool, .odb   ``lanai_dbf_flow.sdc``       19,700  0        +9.89 ps
+layout tool, .odb   new ``lanai_dbf_shift.sdc``  19,700  0        +9.89 ps
+OpenSTA, final .v   old ``lanai_dbf_shift.sdc``  0       19,700   none
+OpenSTA, final .v   new ``lanai_dbf_shift.sdc``  19,700  0        +9.88 ps
+==================  ===========================  ======  =======  ==========
+
+The sign-off's slack and electrical groups passed with the new SDC on that layout (shift setup
++504.7 ps at SS, hold +25.5 ps at SS and +6.2 ps at FF; the worst newly timed gated scan input
++9.4 ps at FF), and so did its constrained, sdc, exceptions, clocks and crossings groups. The flow
+needed no change, because its repair already reads the flow's SDC with ``scan_en`` free. The
+check fails on an untimed input, a failing hold, a missing verdict or a warning while the SDC is
+read, and ``make gated-hold-fault`` sees it fail with ``scan_en`` held at its port (19,700 of
+19,700 untimed) and on a constraint that matches nothing.
+
 Not checked
 -----------
 
-* Which timer the sign-off's shift mode uses was not looked into. If it is OpenSTA, the 8,712
-  scan inputs behind inferred gates are untimed in that mode, and their shift hold rests on the
-  flow's own timing above.
+* The SE case analysis and the register file bound select cells by name (``spare_*``,
+  ``u_regs.*``). A selection that matches nothing gives OpenSTA no warning, so the check above
+  would not see it. The shift mode is not timed on the synthesized netlist, where the case
+  analysis matches nothing.
+* The register file's two gates have no hold check on SE from ``scan_en``, because the common
+  constraints cut hold between the clocks.
 * Only 583 of the 19,700 gated flops were clocked in the capture cycle, because most enables are
   0 for the shifted-in pattern. The branch where a gate opens is therefore tried on few gates.
 * One capture pattern is run, the capture edge of both clocks falls at the same time, and the

@@ -2,7 +2,7 @@
 # Each step is one test; the last line counts them. The layout runs on cores 7 to 14 with eight
 # threads; the function sign-off takes cores 0 to 3 beside it, and the netlist checks 4 to 6.
 # The routed design's two sign-off groups start as soon as the route stands, the path audit
-# (about 18 minutes a mode, the two modes side by side) first, and run beside the routed checks.
+# (about 30 minutes, the two modes side by side) first, and run beside the routed checks.
 set -u
 cd "$(dirname "$0")/.."
 step_logs=build/ci

@@ -6,71 +6,68 @@ again for every candidate pair of beta and tc offsets to sum the squared error a
 luma and chroma apart. Slot 0 runs the picture's own offsets and is the only slot whose samples
 leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.41 GHz) at SS.
 
-![Routed layout: macros, logic band and the clock tree](runs/layout.png)
+![Routed layout of release 1.4: macros, logic band and the clock tree](runs/layout.png)
 
-Releases 1.2 and 1.3 are **signed off** (table of releases below). The head is the work toward
-release 1.4, which is **not signed off**: its RTL carries release 1.3's register file change
-(narrow reads, `ID` version 2) in place of the metal patch, and its layout flow builds the top of
-the `core_clk` tree from the floorplan (a trunk and a balanced spine to taps along the logic
-band). The layout flow takes it from synthesis through placement, clock trees, routing, a timing
-ECO on the routed database and the GDS merge in about five minutes. The figures below are release
-1.2's, from its whole sign-off; what stays open follows them.
+Release 1.4 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 534a7f0 ended `SIGNOFF PASS lanai_dbf: 27 passed` and every step of the project's own
+checks passed but the one listed below (runs, Sign-off of release 1.4). Its register file ends a
+data phase that the register file reset holds after the release, carried out or with the
+two-cycle ERROR (the Lanai-DBF interface, Resets), and its shift constraints let the sign-off's
+timer clock the flops behind the clock gates. Its layout flow builds the top of the `core_clk`
+tree from the floorplan (a trunk and a balanced spine to taps along the logic band), stitches the
+chains again by clock leaf after the tree, and recovers power by threshold swaps after the
+routed timing ECO. The flow takes it from synthesis to the GDS merge in about eight minutes.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Whole sign-off" is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f843f11
-(runs, Sign-off of release 1.2); its layout is variant r19 of runs, Release 1.2, byte for byte,
-482.5 x 241.4 um. The release 1.3 run from commit 65545f7 rebuilt the same layout and gave the same
-figures; release 1.3's own are in runs/releases.rst.
+"Whole sign-off" is the release 1.4 run above; its layout is 482.5 x 241.4 um, and its final DEF
+has SHA-1 a7c3d886bab664ef3c536696349e15a708670ae2.
 
 | target | limit | result | run |
 |---|---|---|---|
 | bit-exact deblocking and sums | every case | bench 16 of 16 items (RTL), gate-level simulation 24 of 24 (synthesized and final netlists) | whole sign-off |
-| throughput | 1,024 cycles a CTU | 679 (bench_ctu_cycles) | whole sign-off |
+| throughput | 1,024 cycles a CTU | 678 (bench_ctu_cycles) | whole sign-off |
 | sum latency | 12 cycles after the last beat | 6 (bench_sse_latency) | whole sign-off |
 | window latency | 32 cycles | 29 on the final netlist, over three bench runs (workload, pictures, stalls) | whole sign-off, own checks |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 99.37% | whole sign-off |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (81,329 cells in synthesis with the clock gates; 92,067 in release 1.0) | whole sign-off; runs, First synthesis and the copy count |
-| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,679 of 27,001 registers' next states and rests the rest on 64 random runs of 20,000 cycles with no difference, not on a proof (release 1.1: 1,309 of 84,860 compare points, among them slot 0's chroma stage-2 offsets `g_slot[0].u_copy.u_chroma.stage2_offset`). Our own proof of the final netlist passes in two steps with each clone paired to its source (one way, after one edge of each clock) and the 99 spare flops unpaired. Its reports do not show those registers proved against the RTL, because the step against the RTL compares only outputs, macro pins and a few unnamed register inputs, with the registers free, and the second step pairs the offset registers with those of the synthesized netlist | whole sign-off; `make equivalence-final` in it and in CI; `make equivalence` and `make equivalence-final` on the release 1.0 rebuild (runs, Equivalence of the rebuild) |
-| setup and hold, SS/TT/FF, both modes | no negative slack | setup +11.4 ps (func SS), hold +4.4 ps (FF), shift setup +532.1 ps | whole sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps | 23.8 ps at most (sign-off, against its 35.45 ps), 22.5 ps at SS and 18.4 ps at FF (our own check, against 30 ps) | whole sign-off |
-| clock slew at the clock pins | 60 ps | 37.2 ps at the registers' pins at TT (sign-off); at every pin of both trees, gates and buffers included, in both modes: 55.0 ps at SS, 47.1 ps at TT, 43.9 ps at FF (our own check, 33,191 pins) | whole sign-off, own checks |
-| stage balance, filter and sums | within 100 ps, enables of clock gates included | 53.1 ps (+6.0 to +59.1 ps; 3 gate enables in filter stage 3, 9 in sum stage 4) | whole sign-off, own checks |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (83,153 cells in synthesis with the clock gates) | whole sign-off; runs, First synthesis and the copy count |
+| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,685 of 27,001 registers' next states and rests the rest (slot 0's chroma stage-2 offsets among them) on 64 random runs of 20,000 cycles with no difference, not on a proof. Our own proof of the final netlist passes with each clone paired to its source and the spare flops unpaired (tools/README.rst) | whole sign-off; `make equivalence-final` in it and in CI |
+| setup and hold, SS/TT/FF, both modes | no negative slack | setup +6.4 ps (func SS), hold +10.4 ps (FF), shift setup +463.9 ps (SS) | whole sign-off |
+| shift mode clocks every gated flop | every scan input behind a clock gate timed | 19,696 of 19,696 behind 486 gates, in OpenSTA under the shift SDC, worst hold +10.6 ps at FF | own checks (`make gated-hold`) |
+| port registers near the mean arrival | 5% of the period or 30 ps | 23.8 ps at most (sign-off, against its 35.45 ps), 27.0 ps at SS and 16.6 ps at FF (our own check, against 30 ps) | whole sign-off, own checks |
+| clock slew at the clock pins | 60 ps | 32.3 ps at the registers' pins (sign-off); at every pin of both trees, gates and buffers included, in both modes: 58.7 ps at SS, 42.7 ps at TT, 36.4 ps at FF (our own check, 33,819 pins) | whole sign-off, own checks |
+| stage balance, filter and sums | within 100 ps, enables of clock gates included | 29.2 ps (+8.1 to +37.3 ps) | whole sign-off, own checks |
 | broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 17 loads, none reaches two copies | whole sign-off, own checks |
-| SLVT share | 25% of cells | 9.1% | whole sign-off, own checks |
-| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | whole sign-off, own checks; CI |
+| SLVT share | 25% of cells | 6.6% | whole sign-off, own checks |
+| outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | own checks; CI |
 | die area | at most 117,000 um2 | 116,476 um2 (482.544 x 241.380 um) | whole sign-off (goals) |
-| starting utilization | 62% | 61.7% on the L at placement (open, signoff/pending) | runs, Release 1.2; runs, Outline of release 1.1 |
-| cell area | below release 1.0's 19,200.8 um2 | 18,560.4 um2 (release 1.1: 18,203.5) | whole sign-off |
-| static IR drop | 3% per rail | VDD 2.236% (15.7 mV), VSS 2.032% (14.2 mV) | whole sign-off |
-| standard-cell power on the workload | release 1.2: at most 82.9 mW (release 1.1's figure, plus the spares' 0.001 mW); release 1.1: at most 80.7 mW | 86.6 mW at TT (255.7 mW less the macros' estimate of 169.1 mW; the tree 22.1 mW against 18.6) (open, signoff/pending) | whole sign-off; runs, Release 1.2 |
-| routing | no overflow, no violation | router: 0 violations; global route 34 tracks over the stated reserves west of the L's inner corner (open, signoff/pending) | r19 |
-| spare cells | about 1% of the standard cells, every register of the band within its region's reach | 99 groups, 1,188 cells (1.04% of 114,679 placed cells), 131.4 um2; farthest registers 10.0 to 27.0 um against reaches of 15 to 106 um | own checks; runs, Spare cells |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows (a second draw: below); LVS: 0 shorts, 0 opens | whole sign-off |
+| starting utilization | 62% | 61.8% on the L at placement (open, signoff/pending) | CI on 534a7f0 |
+| cell area | below release 1.1's 18,203.5 um2 | 17,834.6 um2 | whole sign-off |
+| static IR drop | 3% per rail | 2.12% (14.8 mV) | whole sign-off |
+| standard-cell power on the workload | at most 80.7 mW | 79.96 mW at TT (249.06 mW less the macros' estimate of 169.10 mW): tree 19.03, flops 38.88, hold buffers 1.61, other logic 20.44 | whole sign-off; own checks (`make count`) |
+| hold buffers | at most half of release 1.2's 14,208 | 5,936 (1,275 on scan paths) | own checks (`make count`) |
+| mean `core_clk` register arrival at SS | 440 ps | 495.8 ps (open, signoff/pending) | own checks (`make count`) |
+| clock tree power | 17.8 mW | 19.03 mW (open, signoff/pending) | whole sign-off; own checks |
+| routing | no overflow, no violation | router: 0 violations; global route 21 tracks over the stated reserves (open, signoff/pending) | whole sign-off; layout log |
+| spare cells | about 1% of the standard cells, every register of the band within its region's reach | 86 groups, 1,032 cells; farthest registers 8.6 to 101.7 um against reaches of 15 to 106 um | own checks |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows; LVS: 0 shorts, 0 opens | whole sign-off |
 
 ## What stays open
 
 signoff/pending lists what is not met, each with its figure and cause:
 
-- Standard-cell power: release 1.2 read 86.6 mW on the workload at TT against its bound of
-  82.9 mW and the target of 80.7 mW.
-- The starting utilization is 61.7% on the L against 62%; row A's line pairs set the box.
-- Global routing leaves 34 tracks over its stated reserves west of the L's inner corner, with
-  no violation after detailed routing.
-
-Release 1.4 is not yet built as a release, nor judged by a whole sign-off. Its trial t13, the
-head's flow on one placement (runs, Release 1.4 trials), read 78.8 mW of standard cells in the
-sign-off's power check (target 80.7 mW), 4,671 hold buffers (target at most 7,104, half of
-release 1.2's) and a cell area of 17,848 um2 (below release 1.1's 18,203.5), with the sign-off's
-slack and electrical checks passing; its mean `core_clk` arrival of 502.8 ps at SS (target 440
-ps) and its 18.7 mW of clock tree (target 17.8 mW) miss. On layouts with clock gate copies our
-equivalence proof passes, but its fault target no longer shows where a damaged netlist breaks
-the register map (tools/README.rst), so that step of `make signoff` fails. The stand-in ECO's
-route on t13 fails the compare's item on the base: the chosen net already runs 18 nm from a
-clock net on M2 where the clock rule asks 36 (runs, Release 1.4 trials). Both stand in
-signoff/pending.
+- The mean `core_clk` register arrival is 495.8 ps at SS against 440 ps, and the tree's power
+  19.03 mW against 17.8 mW. Two tap counts and one scheme of gate copies were tried.
+- The starting utilization is 61.8% on the L against 62%; row A's line pairs set the box.
+- Global routing leaves 21 tracks over its stated reserves after the tree, with no violation
+  after detailed routing.
+- One step of `make signoff` fails. On layouts with clock gate copies our equivalence proof
+  passes, but its fault target no longer shows where a damaged netlist breaks the register map,
+  so a damaged proof ends without an answer (tools/README.rst).
+- The release run's lock item was not applicable, because its clone had no locked copies beside
+  it; `signoff run --only lock` on a clean checkout of the same commit passed.
 
 ## Releases
 
@@ -83,11 +80,13 @@ one changed, what it left open and how it is built.
 | 1.1 | 75c0136 | `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.1 |
 | 1.2 | f843f11 | `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.2 |
 | 1.3 | 65545f7 | `SIGNOFF PASS lanai_dbf: 28 passed; ...` (release 1.2 again) and `SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.3 |
+| 1.4 | 534a7f0 | `SIGNOFF PASS lanai_dbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` (lock: `PASS lock 3 of 3` on its own) | runs, Sign-off of release 1.4 |
 
-Releases 1.0 to 1.2 are built with `make synth` and `make layout-final` at their commit, and
-release 1.3 with `make eco-layout` after those; the final DEF's SHA-1 is 928ea0c3... (1.0),
-76e8bec6... (1.1), 82ab5873... (1.2) and 0f63ad17... (1.3's ECO DEF), given in full in
-runs/releases.rst. A rebuild of release 1.3 from a clean clone gave both of its checksums.
+Releases 1.0 to 1.2 and 1.4 are built with `make synth` and `make layout-final` at their commit,
+and release 1.3 with `make eco-layout` after those; the final DEF's SHA-1 is 928ea0c3... (1.0),
+76e8bec6... (1.1), 82ab5873... (1.2), 0f63ad17... (1.3's ECO DEF) and a7c3d886... (1.4), given
+in full in runs/releases.rst. Release 1.3's ECO scripts and patches run at commit 65545f7 and are
+no longer in the head.
 
 ## Using it
 
@@ -107,10 +106,11 @@ they must catch, `signoff run --early` on the placed design, then clock trees, r
 and the GDS, the floorplan checks on the routed design with a fault of their own, equivalence
 of the final netlist, and two groups of the sign-off on the routed design, both started as soon
 as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
-takes about 20 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
-side by side (scripts/ci.sh). From a clean clone with an empty HOME, CI took 30 minutes on
-ecf52ab (15 passed, 0 failed; its final DEF was trial t13's of runs, Release 1.4 trials, byte for
-byte). It ends with a line `N passed, N failed`.
+takes about 30 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
+side by side (scripts/ci.sh). From a clean clone of commit 534a7f0 with an empty HOME, CI took
+42 minutes (15 passed, 0 failed; its final DEF was release 1.4's byte for byte), beside the last
+steps of the release run. The path audit took 31 of them, since the shift mode now times the
+flops behind the clock gates. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
 which must have the machine to itself. Then, one after the other on the same layout, it runs the
@@ -119,9 +119,8 @@ project's own checks (below), the equivalence proof of the final netlist and its
 reads them back (`make handoff`, `make handoff-check`). Last come the proof of the beat queue's
 reset mutant (`make formal-copy-reset`) and the fetch tag check (`make fetch-tags`), which read
 only the RTL and run even when the layout was not built. It ends with the same kind of line and
-runs outside CI. It took 89 minutes on commit f843f11 (release 1.2), of which the sign-off
-command took 69 and the steps after it 19. It then runs the metal-only ECO flow on the same
-layout with a stand-in edit that changes no function (one register file net driven again
+runs outside CI. It took 142 minutes on commit 534a7f0 (release 1.4), of which the sign-off
+command took 89. It then runs the metal-only ECO flow on the same layout with a stand-in edit that changes no function (one register file net driven again
 through two spare inverters of its nearest group): the held-net route, the compare with the base
 and their faults, and the sign-off's frozen check with the edit's nets excepted (eco/README.rst).
 The stand-in is no release and has no sign-off of its own.
@@ -130,6 +129,7 @@ Other targets: `make cases` (regenerate tests/cases from the model), `make bench
 testbench run in Verilator), `make synth`, `make place`, `make layout-final`, `make count`
 (clock trees, hold buffers by path kind and the sign-off's power split by part), `make
 hold-margin` (the hold each endpoint loses from the tree step to the routed extraction),
+`make gated-hold` (the scan inputs behind the clock gates, timed under the shift SDC),
 `make power-recover-report`, `make help`.
 
 `make handoff` builds the hand-off views of the layout in build/: GDS, a LEF abstract of the L,
@@ -154,6 +154,7 @@ what it does not measure, each run by `make signoff` together with a fault that 
 | clock gate test enables | tools/netlist_checks, tb/netlist_checks.py | every clock gate's SE comes from scan_en through buffers and inverter pairs, on the final netlist |
 | scan shift and capture | tools/netlist_checks, tb/scan_shift_tb.sv | every scan flop off the chains is a clone or a spare flop, and no spare flop is on a chain; every chain of the final netlist shifts at its length and polarity; one capture cycle, with D and the clock gates' enables rebuilt from the netlist (23,229 of 25,689 flops predicted on the gated layout; flops fed by a macro output are not) |
 | window latency | tools/netlist_checks, tb/window_latency_tb.sv | at most 32 cycles from a unit's first tile read to its last beat, on the final netlist |
+| shift timing behind the gates | flow/gated_hold.tcl, flow/layout.mk | every scan input behind a clock gate has setup and hold slack under the shift SDC in OpenSTA, as in the sign-off's timer, and in the layout tool, and none fails hold |
 | clock slew at every pin | flow/clock_slew.tcl, flow/slew.mk | both trees traced from the clock ports by connection through buffers, inverters, gates and any other cell, every pin's slew at SS, TT and FF in both modes on the routed parasitics, at most 60 ps, and no pin left unread |
 | routed reports | flow/signoff_reports.tcl, scripts/check_reports.py | SLVT share, clone loads and reach, stage balance with the clock gates' enables, every gate's enable slack, clock arrival at the port registers at SS and FF |
 
