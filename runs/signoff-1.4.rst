@@ -64,9 +64,9 @@ Whole sign-off
 (SHA-1 a7c3d886bab664ef3c536696349e15a708670ae2). The sign-off command's line::
 
     SIGNOFF PASS lanai_dbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    N/A   lock         there is no ../shared/lock, so nothing was compared
 
-The clone stood where no locked copies lie beside it, so the lock item did not apply.
+The clone stood where the sign-off finds no locked copies, so its lock item reported that nothing
+was compared and did not apply.
 ``signoff run --only lock`` on a clean clone of the same commit, beside them, gave ``PASS  lock
 3 of 3 items passed``.
 
