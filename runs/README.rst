@@ -68,6 +68,10 @@ route w1, head flow    945fa0a+    GDS            +5.4      0         met   n/a 
 route w1, mirrored     945fa0a+    GDS            +8.0      0         met   n/a        0    n/a        signoff-1.4.rst
 route w1, floors       0ca3ec3+    sign-off slk   +6.4      0         met   n/a        0    n/a        signoff-1.4.rst
 sign-off, release 1.4  534a7f0     sign-off       +6.4      0         met   21         0    107,262    signoff-1.4.rst
+route t14, leaves      75d53e8     sign-off pwr   +6.5      0         met   14         0    n/a        release-1.4.rst
+tree t15, distance     75d53e8     tree step      +6.5      0         met   n/a        n/a  n/a        release-1.4.rst
+route t16, inverters   75d53e8     sign-off pwr   +5.5      0         met   21         0    n/a        release-1.4.rst
+route t17, reach 130   75d53e8     GDS            +6.7      0         met   16         0    n/a        release-1.4.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

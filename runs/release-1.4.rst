@@ -184,3 +184,62 @@ routed picture. Two fail:
   ``clknet_4_7_0_fab_clk`` on M2 in t13 as the router left it, where the clock rule asks 36. The
   stand-in's own wires keep the rule (nearest 54 of 36). The frozen check was not reached.
 
+
+Leaf drivers and a spine of inverters
+-------------------------------------
+
+After the release, four more trials looked for the arrival and the tree's power. Each starts from
+the release's own placement, built by CI on commit 75d53e8 (its final DEF is the release's byte
+for byte), and reruns the tree step onward with one setting changed on make's command line. The
+flow itself was not changed. The base row is the release's layout read the same way.
+
+We first traced every register's clock path on the base. Below a tap, most registers see six to
+eight tree stages, gates included, whether they sit behind no gate (7,077 registers, 501.2 ps
+mean), one (14,567, 492.2 ps) or two (5,028, 499.0 ps). The builder pads the short branches to the
+latest, so the gates do not set the depth. The spine takes about 240 ps to a tap's output, and
+each stage below it costs 35 to 55 ps at SS.
+
+* t14 asks for strong leaves: ``-sink_clustering_buffer BUFx12f_ASAP7_75t_R
+  -sink_clustering_size 32``. The leaves fell from 2,213 to 1,574 and the tree's buffers from
+  2,975 to 2,209, but the tree came out later and its power higher, because a BUFx12f leaf
+  switches more internal power than the two or three small leaves it replaces. Its power
+  recovery kept no swap (every round was taken back for three ends with no swapped cell on their
+  paths, the first a scan input whose hold at SS fell 0.17 ps below its floor of 23.35 ps), so
+  only its tree power compares with the base.
+* t15 lets tree cells stand 80 um apart (``-distance_between_buffers 80``). At the tree step its
+  latency read 515.1 to 535.9 ps, against 504.7 to 525.1 ps on the base, so it was not routed.
+* t16 builds the spine's trunk, root, repeaters and first level from CKINVDCx20 in place of
+  BUFx16f (``CLOCK_SPINE_CELL``), four inverting stages on every path, so the taps see a true
+  clock. An inverter has no inner stage, so a spine stage costs about 36 ps in place of 50, and
+  the earliest gate's clock input moved from 280.8 to 244.3 ps. But each inverter's input is
+  11.1 fF against 2.2 fF, and the root's two branches then reach the repeaters at 83.4 and 85.7
+  ps at SS, with four spine pins over the 60 ps limit at SS, two at TT and one at FF.
+* t17 is t16 with a spine reach of 130 um (``CLOCK_SPINE_REACH``), which gives the trunk one
+  repeater and each root branch two, six inverting stages in all. The root's repeaters still read
+  61.2 and 60.4 ps at SS, and nine pins of one slot's transpose leaf read up to 62.7 ps. Its power
+  recovery kept 5,524 swaps, against 27,986 on the base, and its power was not measured.
+
+======================  =======  =======  =======  =======  =======
+figure                  base     t14      t15      t16      t17
+======================  =======  =======  =======  =======  =======
+tree step latency, ps   504.7    517.5    515.1    499.8    510.8
+tree buffers (step)     2,982    2,196    2,801    2,956    2,922
+routed mean, SS ps      495.8    518.4    not run  451.0    466.3
+routed mean, FF ps      267.8    282.4    not run  255.8    266.6
+tree cells (routed)     2,995    2,209    not run  2,969    2,938
+tree power, mW          19.03    22.13    not run  19.10    not run
+standard cells, mW      79.96    84.82    not run  80.39    not run
+flow setup slack, ps    +8.1     +6.5     not run  +5.5     +6.7
+clock pins over 60 ps   0        not run  not run  4 (SS)   11 (SS)
+======================  =======  =======  =======  =======  =======
+
+Tree step latency is the builder's own range at placement (its lower end here), and the routed
+means are ``make tree-count``. Power is the sign-off's power check (``signoff run --only power
+-D variant=...``) split by ``make power-split``; the base's figures are those of the release's
+whole sign-off. Slew is ``make clock-slew`` at every clock pin.
+
+Only the spine of inverters moved the arrival by more than the builder's own spread between like
+settings (about 30 ps), and neither of its two forms held the clock slew limit, so the flow keeps
+BUFx16f. A spine of inverters with more drive at the root and the first level, where the loads
+are, is the next attempt at the arrival. The tree's power was missed by taps, gate copies and
+leaf drivers; the sign-off's slack and electrical checks were run on none of these four trials.

@@ -222,9 +222,10 @@ release 1.3. Its whole sign-off from a clean checkout of commit 534a7f0 ended `S
 lanai_dbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
 the lock passing on its own (runs, Sign-off of release 1.4). It meets release 1.2's targets and
 the power (79.96 mW), hold buffer (5,936) and cell area (17,834.6 um2) targets of the trials.
-What stays open: the mean ``core_clk`` arrival (495.8 ps against 440) and the tree's power (19.03
-mW against 17.8), the starting utilization (61.8%), 21 tracks of global route overflow, and the
-fault target of our equivalence proof (signoff/pending).
+It is not signed off, because these stay open (signoff/pending): the mean ``core_clk`` arrival
+(495.8 ps against 440) and the tree's power (19.03 mW against 17.8), the starting utilization
+(61.8%), 21 tracks of global route overflow, and the fault target of our equivalence proof, the
+one step of ``make signoff`` that failed.
 
 Building release 1.4
 ~~~~~~~~~~~~~~~~~~~~

@@ -8,9 +8,10 @@ leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.4
 
 ![Routed layout of release 1.4: macros, logic band and the clock tree](runs/layout.png)
 
-Release 1.4 is **signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit 534a7f0 ended `SIGNOFF PASS lanai_dbf: 27 passed` and every step of the project's own
-checks passed but the one listed below (runs, Sign-off of release 1.4). Its register file ends a
+Release 1.4 passes the sign-off command but is **not signed off**: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 534a7f0 ended `SIGNOFF PASS lanai_dbf: 27
+passed`, but one step of the project's own checks failed and five of the project's targets are
+missed (What stays open; runs, Sign-off of release 1.4). Its register file ends a
 data phase that the register file reset holds after the release, carried out or with the
 two-cycle ERROR (the Lanai-DBF interface, Resets), and its shift constraints let the sign-off's
 timer clock the flops behind the clock gates. Its layout flow builds the top of the `core_clk`
@@ -59,7 +60,9 @@ has SHA-1 a7c3d886bab664ef3c536696349e15a708670ae2.
 signoff/pending lists what is not met, each with its figure and cause:
 
 - The mean `core_clk` register arrival is 495.8 ps at SS against 440 ps, and the tree's power
-  19.03 mW against 17.8 mW. Two tap counts and one scheme of gate copies were tried.
+  19.03 mW against 17.8 mW. Tap counts, gate copies and stronger leaf drivers missed both. A
+  spine of inverters reached 451.0 ps but broke the 60 ps clock slew limit at the spine, so it
+  is not in the flow (runs, Release 1.4 trials).
 - The starting utilization is 61.8% on the L against 62%; row A's line pairs set the box.
 - Global routing leaves 21 tracks over its stated reserves after the tree, with no violation
   after detailed routing.
