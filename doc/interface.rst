@@ -283,8 +283,9 @@ stored across a reset of its domain.
 * If the reset held it in three ``fab_clk`` cycles or fewer, as for a transfer that starts as
   the port releases, it is carried out as outside a reset. A read returns the register's reset
   value. Because the synchronizer takes two or three cycles, a transfer taken in the last cycles
-  before the pin rises, or as the reset takes effect, can end either way. A write gets its wait state after the release, is checked on the ``ahb_hwdata`` held
-  then, and takes effect or gets the two-cycle ERROR.
+  before the pin rises, or as the reset takes effect, can end either way. A write gets its wait
+  state after the release, is checked on the ``ahb_hwdata`` held then, and takes effect or gets
+  the two-cycle ERROR.
 * If the reset held it in a fourth cycle, it ends with the two-cycle ERROR and has no effect.
 * The block cannot tell a held data phase from none while ``ahb_hready`` is low. Where
   ``ahb_hready`` is the block's own ``ahb_hreadyout``, with no other slave on the bus, every reset
