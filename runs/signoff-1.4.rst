@@ -103,5 +103,7 @@ left in signoff/pending is closed. The hand-off views were built and read back w
 CI on a clean clone of the same commit, run beside the last steps, gave 15 passed, 0 failed in
 42 minutes, with the same final DEF.
 
-Not run: a second DRC draw on this layout, and the main testbench's new port signature in the
-four-state simulator.
+A second DRC draw ran later on the same final DEF, rebuilt by CI on commit 75d53e8 byte for byte
+(``signoff run --only drc --seed 2``): 3 of 3 items passed on a second draw of 245 of the 1,225 windows,
+with 105,814 markers in the 16 rules that stock blocks break too and that the sign-off does not
+judge. Not run: the main testbench's new port signature in the four-state simulator.

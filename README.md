@@ -53,7 +53,7 @@ has SHA-1 a7c3d886bab664ef3c536696349e15a708670ae2.
 | clock tree power | 17.8 mW | 19.03 mW (open, signoff/pending) | whole sign-off; own checks |
 | routing | no overflow, no violation | router: 0 violations; global route 21 tracks over the stated reserves (open, signoff/pending) | whole sign-off; layout log |
 | spare cells | about 1% of the standard cells, every register of the band within its region's reach | 86 groups, 1,032 cells; farthest registers 8.6 to 101.7 um against reaches of 15 to 106 um | own checks |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows; LVS: 0 shorts, 0 opens | whole sign-off |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows, nor on a second draw of 245 (`--seed 2`); LVS: 0 shorts, 0 opens | whole sign-off; runs, Sign-off of release 1.4 |
 
 ## What stays open
 
