@@ -81,7 +81,10 @@ four-state simulator on the synthesized and the final netlist. The decoder bus m
 accesses after each reset and changed the value from ``e524abb1`` to ``fb3c14f1``. The register
 file of commit 945fa0a gives the same new value, so the change comes from the bus. The new value
 was the same in Verilator from zeros, all ones and random starts with seeds 1 to 5, and a copy with
-the window flag mutant below gives ``dceeed54``. It has not been run in the four-state simulator.
+the window flag mutant below gives ``dceeed54``. In the four-state simulator the pictures run gave
+``fb3c14f1`` with 0 errors on the RTL and on release 1.4's synthesized and final netlists (built
+by CI on commit 75d53e8, whose final DEF is the release's), and with ``+signature=fb3c14f0`` it
+ended ``BENCH FAIL: 1 errors`` on the RTL.
 
 ====================================  ================================================================
 run                                   what it adds
@@ -535,8 +538,10 @@ Open weaknesses
   cycles. A copy with a three-flop reset synchronizer, which the interface allows, passed every
   AHB check of the ahb, resets and reset timing runs but failed those three runs on ``reset
   ready`` and ``reset valid``.
-* Only the workload run of the main testbench has run in four states on the final netlist. The
-  sign-off runs the testbench in Verilator, which is two-state.
+* Only the workload and pictures runs of the main testbench have run in four states on the final
+  netlist. The sign-off runs the testbench in Verilator, which is two-state. The testbench ends a
+  failing run with ``$finish``, so the four-state simulator exits 0 on it. Its verdict is the last
+  line (``BENCH PASS``), which is what ``tb/run.sh`` reads.
 * The port signature of the pictures run pins the frozen RTL's handshake timing, which the
   interface leaves free. It catches the window buffer flag mutant, but it would also fail a
   correct change of timing.
