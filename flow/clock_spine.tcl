@@ -94,7 +94,9 @@ if { [llength [$clock_net getITerms]] == 0 } {
 set ::spine_insts {}
 set ::spine_nets {}
 set ::westward_insts {}
+set trunk_master [spine_master $::env(CLOCK_TRUNK_CELL)]
 set node_master [spine_master $::env(CLOCK_SPINE_CELL)]
+set repeater_master [spine_master $::env(CLOCK_SPINE_REPEATER_CELL)]
 set tap_master [spine_master $::env(CLOCK_TAP_CELL)]
 set reach $::env(CLOCK_SPINE_REACH)
 set row_height [spine_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -154,10 +156,10 @@ for { set level 0 } { $level <= $levels } { incr level } {
 
 lassign [lindex $places 0 0] root_x root_y
 set trunk_y [expr {$die_y - 2 * $row_height}]
-set trunk_net [spine_buffer ${prefix}_trunk $node_master $port_x $trunk_y $clock_net]
+set trunk_net [spine_buffer ${prefix}_trunk $trunk_master $port_x $trunk_y $clock_net]
 lappend ::spine_nets $trunk_net
 set trunk_length [expr {abs($port_x - $root_x) + abs($trunk_y - $root_y)}]
-set parents [list [spine_repeaters ${prefix}_trunk $node_master $trunk_net $port_x $trunk_y \
+set parents [list [spine_repeaters ${prefix}_trunk $repeater_master $trunk_net $port_x $trunk_y \
   $root_x $root_y [spine_count $trunk_length 1 $reach] 1]]
 set repeaters [list [spine_count $trunk_length 1 $reach]]
 for { set level 0 } { $level <= $levels } { incr level } {
@@ -176,7 +178,7 @@ for { set level 0 } { $level <= $levels } { incr level } {
     set parent [lindex $parents [expr {$node / 2}]]
     if { $level > 0 } {
       lassign [lindex $places [expr {$level - 1}] [expr {$node / 2}]] x0 y0
-      set parent [spine_repeaters ${prefix}_${level}_$node $node_master $parent $x0 $y0 $x $y $count 0]
+      set parent [spine_repeaters ${prefix}_${level}_$node $repeater_master $parent $x0 $y0 $x $y $count 0]
     }
     if { $level == $levels } {
       lappend children [spine_buffer ${prefix}_tap_$node $tap_master $x $y $parent]
@@ -189,6 +191,33 @@ for { set level 0 } { $level <= $levels } { incr level } {
   set parents $children
 }
 set tap_nets $parents
+
+# POLARITY
+# With inverters among the spine's cells, every tap must still drive the clock's own edge, so
+# the inverting cells from the port to each tap's output must be even in number.
+proc spine_inverts { inst } {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if { $cell eq "" } {
+    utl::error FLW 980 "clock spine: no Liberty cell for [$inst getName]"
+  }
+  return [get_property $cell is_inverter]
+}
+foreach net $tap_nets {
+  set inst [[$net getFirstOutput] getInst]
+  set inversions 0
+  while 1 {
+    incr inversions [spine_inverts $inst]
+    set in_net [[$inst findITerm A] getNet]
+    if { $in_net eq $clock_net } {
+      break
+    }
+    set inst [[$in_net getFirstOutput] getInst]
+  }
+  if { $inversions % 2 } {
+    utl::error FLW 981 "clock spine: [$net getName] is inverted ($inversions inverting cells from\
+      the port); change the spine's cells or its reach"
+  }
+}
 
 proc nearest_tap { x } {
   set best 0

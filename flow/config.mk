@@ -142,7 +142,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_s
 export CLOCK_SPINE_PREFIX = clock_spine
 export CLOCK_SPINE_CLOCK = core_clk
 export CLOCK_SPINE_TAPS = 4
+# The trunk, the spine's nodes, its repeaters and the taps each have a cell of their own. Where
+# inverters are among them, the spine script stops unless every tap drives the clock's own edge.
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_SPINE_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_SPINE_REPEATER_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_CHANNEL_CELL = BUFx24_ASAP7_75t_R
 export CLOCK_SPINE_LAYERS = M6-M7
