@@ -188,10 +188,16 @@ routed picture. Two fail:
 Leaf drivers and a spine of inverters
 -------------------------------------
 
-After the release, four more trials looked for the arrival and the tree's power. Each starts from
-the release's own placement, built by CI on commit 75d53e8 (its final DEF is the release's byte
-for byte), and reruns the tree step onward with one setting changed on make's command line. The
-flow itself was not changed. The base row is the release's layout read the same way.
+After the release, seven more trials looked for the arrival and the tree's power. Each starts
+from the release's own placement, built by CI on commit 75d53e8 (its final DEF is the release's
+byte for byte), and reruns the tree step onward with settings given on make's command line. The
+cell of each part of the spine became a setting for t18 to t20 (``CLOCK_TRUNK_CELL``,
+``CLOCK_SPINE_CELL``, ``CLOCK_SPINE_REPEATER_CELL``, ``CLOCK_TAP_CELL``; commit 3fbe106), with
+the release's cells as the defaults, and the spine script now stops when a tap would drive the
+inverted clock.
+On t19 (inverters at the trunk, root and first level, buffers elsewhere) it stopped with
+``FLW-0981 clock spine: clock_spine_tap_0_clock is inverted (3 inverting cells from the port)``.
+With the defaults, the tree step of t0 gave the release's latency range exactly.
 
 We first traced every register's clock path on the base. Below a tap, most registers see six to
 eight tree stages, gates included, whether they sit behind no gate (7,077 registers, 501.2 ps
@@ -208,38 +214,45 @@ each stage below it costs 35 to 55 ps at SS.
   only its tree power compares with the base.
 * t15 lets tree cells stand 80 um apart (``-distance_between_buffers 80``). At the tree step its
   latency read 515.1 to 535.9 ps, against 504.7 to 525.1 ps on the base, so it was not routed.
-* t16 builds the spine's trunk, root, repeaters and first level from CKINVDCx20 in place of
-  BUFx16f (``CLOCK_SPINE_CELL``), four inverting stages on every path, so the taps see a true
-  clock. An inverter has no inner stage, so a spine stage costs about 36 ps in place of 50, and
-  the earliest gate's clock input moved from 280.8 to 244.3 ps. But each inverter's input is
-  11.1 fF against 2.2 fF, and the root's two branches then reach the repeaters at 83.4 and 85.7
-  ps at SS, with four spine pins over the 60 ps limit at SS, two at TT and one at FF.
-* t17 is t16 with a spine reach of 130 um (``CLOCK_SPINE_REACH``), which gives the trunk one
-  repeater and each root branch two, six inverting stages in all. The root's repeaters still read
-  61.2 and 60.4 ps at SS, and nine pins of one slot's transpose leaf read up to 62.7 ps. Its power
-  recovery kept 5,524 swaps, against 27,986 on the base, and its power was not measured.
+* t16 builds the trunk, root, repeaters and first level of the spine from CKINVDCx20 in place
+  of BUFx16f, four inverting stages on every path. An inverter has no inner stage, so a spine
+  stage costs about 36 ps in place of 50, and the taps' inputs came 25 to 35 ps earlier. But each
+  inverter's input is 11.1 fF against 2.2 fF, and the root's two branches reach the repeaters at
+  83.4 and 85.7 ps at SS.
+* t17 is t16 with a spine reach of 130 um, which gives the trunk one repeater and each root
+  branch two, six inverting stages in all. The root's repeaters still read 61.2 and 60.4 ps at SS,
+  and nine pins of one slot's transpose leaf read up to 62.7 ps.
+* t18 keeps BUFx16f repeaters (2.2 fF inputs) and makes the taps inverters, so the trunk, root,
+  first level and taps invert. It read 451.4 ps, 2,744 tree cells and 18.57 mW, the lowest tree
+  power of all trials, with four spine pins over 60 ps at SS: the root's input at 63.5 ps (the
+  trunk's 157 um wire and an 11.1 fF input), both root repeaters' inputs at 61.8 and 61.6 ps, and
+  one tap's input at 60.1 ps. TT and FF held 60 ps.
+* t20 makes the trunk a BUFx16f again, with inverters at the root and first level only. The root's
+  input then read 68.7 ps and the mean 479.9 ps.
 
-======================  =======  =======  =======  =======  =======
-figure                  base     t14      t15      t16      t17
-======================  =======  =======  =======  =======  =======
-tree step latency, ps   504.7    517.5    515.1    499.8    510.8
-tree buffers (step)     2,982    2,196    2,801    2,956    2,922
-routed mean, SS ps      495.8    518.4    not run  451.0    466.3
-routed mean, FF ps      267.8    282.4    not run  255.8    266.6
-tree cells (routed)     2,995    2,209    not run  2,969    2,938
-tree power, mW          19.03    22.13    not run  19.10    not run
-standard cells, mW      79.96    84.82    not run  80.39    not run
-flow setup slack, ps    +8.1     +6.5     not run  +5.5     +6.7
-clock pins over 60 ps   0        not run  not run  4 (SS)   11 (SS)
-======================  =======  =======  =======  =======  =======
+======================  =======  =======  =======  =======  =======  =======  =======
+figure                  base     t14      t15      t16      t17      t18      t20
+======================  =======  =======  =======  =======  =======  =======  =======
+tree step latency, ps   504.7    517.5    515.1    499.8    510.8    500.8    512.1
+tree buffers (step)     2,982    2,196    2,801    2,956    2,922    2,731    2,985
+routed mean, SS ps      495.8    518.4    not run  451.0    466.3    451.4    479.9
+routed mean, FF ps      267.8    282.4    not run  255.8    266.6    256.7    267.8
+tree cells (routed)     2,995    2,209    not run  2,969    2,938    2,744    2,998
+tree power, mW          19.03    22.13    not run  19.10    not run  18.57    not run
+standard cells, mW      79.96    84.82    not run  80.39    not run  79.73    not run
+flow setup slack, ps    +8.1     +6.5     not run  +5.5     +6.7     +5.3     +11.0
+clock pins over 60 ps   0        not run  not run  4 (SS)   11 (SS)  4 (SS)   3 (SS)
+======================  =======  =======  =======  =======  =======  =======  =======
 
-Tree step latency is the builder's own range at placement (its lower end here), and the routed
-means are ``make tree-count``. Power is the sign-off's power check (``signoff run --only power
--D variant=...``) split by ``make power-split``; the base's figures are those of the release's
-whole sign-off. Slew is ``make clock-slew`` at every clock pin.
+Tree step latency is the lower end of the builder's own range at placement, and the routed means
+are ``make tree-count``. Power is the sign-off's power check (``signoff run --only power -D
+variant=...``) split by ``make power-split``; the base's figures are those of the release's whole
+sign-off. Slew is ``make clock-slew`` at every clock pin in both modes; the overs are at SS.
 
 Only the spine of inverters moved the arrival by more than the builder's own spread between like
-settings (about 30 ps), and neither of its two forms held the clock slew limit, so the flow keeps
-BUFx16f. A spine of inverters with more drive at the root and the first level, where the loads
-are, is the next attempt at the arrival. The tree's power was missed by taps, gate copies and
-leaf drivers; the sign-off's slack and electrical checks were run on none of these four trials.
+settings (about 30 ps), and none of its forms held the clock slew limit at SS. The stages that
+miss it are the trunk's long wire into the root and the root's two branches, which on the base
+already read 48.2 ps at the root's input and 58.7 ps at a repeater's. Shortening them adds a stage, which costs about as much as the
+inverters save, so the flow keeps the release's cells. t18 is the nearest to both targets and
+misses the slew limit by 3.5 ps; it is where the next attempt at the arrival starts. The
+sign-off's slack and electrical checks were run on none of these trials.

@@ -61,8 +61,8 @@ signoff/pending lists what is not met, each with its figure and cause:
 
 - The mean `core_clk` register arrival is 495.8 ps at SS against 440 ps, and the tree's power
   19.03 mW against 17.8 mW. Tap counts, gate copies and stronger leaf drivers missed both. A
-  spine of inverters reached 451.0 ps but broke the 60 ps clock slew limit at the spine, so it
-  is not in the flow (runs, Release 1.4 trials).
+  spine of inverters reached 451.4 ps and 18.57 mW but broke the 60 ps clock slew limit at four
+  spine pins, by up to 3.5 ps at SS, so it is not in the flow (runs, Release 1.4 trials).
 - The starting utilization is 61.8% on the L against 62%; row A's line pairs set the box.
 - Global routing leaves 21 tracks over its stated reserves after the tree, with no violation
   after detailed routing.
