@@ -575,15 +575,16 @@ Clock trees, routing and closure
   the next inputs at SS, while drivers of 120 um (two branches of 60 um) left 44 to 49 ps and the
   trunk's single wire of 157 um 50 ps. So each of the root's branches gets one repeater halfway.
   A repeater that carries the clock westward is mirrored, so its input pin faces its driver and
-  its output its load. The trunk, the nodes, the repeaters and the taps each take their cell from
-  a setting, and the script stops if a tap would drive the inverted clock. Spines with CKINVDCx20
-  at some of these places reached a mean arrival of 451 ps but broke the slew limit at the root
-  (runs, Release 1.4 trials), so every spine cell stays a BUFx16f. Unmirrored, both wide nets ran west over it on M6, and on one layout the
+  its output its load. Unmirrored, both wide nets ran west over it on M6, and on one layout the
   router left a spacing fault between them.
   Routed and extracted at SS on trial t10, the spine's inputs read 41 to 51 ps, the taps' inputs
   arrive at 196.2 to 200.6 ps, within 4.4 ps of one another, and the stages cost 36 ps (trunk),
   9 ps (trunk wire), 51 ps (root), 5 ps, 44 ps (repeater), 4 ps, 44 ps (first level) and 5 ps of
   wire to the taps.
+  The trunk, the nodes, the repeaters and the taps each take their cell from a setting, and the
+  script stops if a tap would drive the inverted clock. Spines with CKINVDCx20 at some of these
+  places reached a mean arrival of 451 ps but broke the slew limit at the root (runs, Release 1.4
+  trials), so every spine cell stays a BUFx16f.
 * Insertion delay. Below a tap the builder needs three to four levels to the ungated registers,
   and the gated ones pass one or two clock gates with a level or two behind each (about 20 ps a
   gate and 35 to 45 ps a level at SS). From a tap's output (236 to 244 ps on t10) the registers'
