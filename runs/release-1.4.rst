@@ -188,16 +188,17 @@ routed picture. Two fail:
 Leaf drivers and a spine of inverters
 -------------------------------------
 
-After the release, seven more trials looked for the arrival and the tree's power. Each starts
-from the release's own placement, built by CI on commit 75d53e8 (its final DEF is the release's
-byte for byte), and reruns the tree step onward with settings given on make's command line. The
-cell of each part of the spine became a setting for t18 to t20 (``CLOCK_TRUNK_CELL``,
-``CLOCK_SPINE_CELL``, ``CLOCK_SPINE_REPEATER_CELL``, ``CLOCK_TAP_CELL``; commit 3fbe106), with
-the release's cells as the defaults, and the spine script now stops when a tap would drive the
-inverted clock.
-On t19 (inverters at the trunk, root and first level, buffers elsewhere) it stopped with
-``FLW-0981 clock spine: clock_spine_tap_0_clock is inverted (3 inverting cells from the port)``.
-With the defaults, the tree step of t0 gave the release's latency range exactly.
+After the release, seven more trials (t14 to t20) looked for the arrival and the tree's power.
+Each starts from the release's own placement, built by CI on commit 75d53e8 (its final DEF is the
+release's byte for byte), and reruns the tree step onward with settings given on make's command
+line. For these trials each part of the spine got a cell setting of its own
+(``CLOCK_TRUNK_CELL``, ``CLOCK_SPINE_CELL``, ``CLOCK_SPINE_REPEATER_CELL`` and
+``CLOCK_TAP_CELL``, commit 3fbe106), with the release's cells as the defaults, and the spine
+script now stops when a tap would drive the inverted clock. On t19 (``CLOCK_TRUNK_CELL`` and
+``CLOCK_SPINE_CELL`` set to CKINVDCx20, three inverting cells) it stopped with ``FLW-0981 clock
+spine: clock_spine_tap_0_clock is inverted (3 inverting cells from the port)``. With the defaults,
+the tree step of t0 gave the release's latency range exactly. The bullets below give each
+trial's settings by these names.
 
 We first traced every register's clock path on the base. Below a tap, most registers see six to
 eight tree stages, gates included, whether they sit behind no gate (7,077 registers, 501.2 ps
@@ -214,20 +215,23 @@ each stage below it costs 35 to 55 ps at SS.
   only its tree power compares with the base.
 * t15 lets tree cells stand 80 um apart (``-distance_between_buffers 80``). At the tree step its
   latency read 515.1 to 535.9 ps, against 504.7 to 525.1 ps on the base, so it was not routed.
-* t16 builds the trunk, root, repeaters and first level of the spine from CKINVDCx20 in place
-  of BUFx16f, four inverting stages on every path. An inverter has no inner stage, so a spine
-  stage costs about 36 ps in place of 50, and the taps' inputs came 25 to 35 ps earlier. But each
-  inverter's input is 11.1 fF against 2.2 fF, and the root's two branches reach the repeaters at
-  83.4 and 85.7 ps at SS.
-* t17 is t16 with a spine reach of 130 um, which gives the trunk one repeater and each root
-  branch two, six inverting stages in all. The root's repeaters still read 61.2 and 60.4 ps at SS,
-  and nine pins of one slot's transpose leaf read up to 62.7 ps.
+* t16 builds the trunk, root, repeaters and first level of the spine from CKINVDCx20 in place of
+  BUFx16f (``CLOCK_TRUNK_CELL``, ``CLOCK_SPINE_CELL`` and ``CLOCK_SPINE_REPEATER_CELL``), four
+  inverting stages on every path. An inverter has no inner stage, so a spine stage costs about 36
+  ps in place of 50, and the taps' inputs came 25 to 35 ps earlier. But each inverter's input is
+  11.1 fF against 2.2 fF, and the root's two branches reach the repeaters at 83.4 and 85.7 ps at
+  SS.
+* t17 is t16 with a spine reach of 130 um (``CLOCK_SPINE_REACH``), which gives the trunk one
+  repeater and each root branch two, six inverting stages in all. The root's repeaters still read
+  61.2 and 60.4 ps at SS, and nine pins of one slot's transpose leaf read up to 62.7 ps.
 * t18 keeps BUFx16f repeaters (2.2 fF inputs) and makes the taps inverters, so the trunk, root,
-  first level and taps invert. It read 451.4 ps, 2,744 tree cells and 18.57 mW, the lowest tree
+  first level and taps invert (``CLOCK_TRUNK_CELL``, ``CLOCK_SPINE_CELL`` and ``CLOCK_TAP_CELL``
+  set to CKINVDCx20). It read 451.4 ps, 2,744 tree cells and 18.57 mW, the lowest tree
   power of all trials, with four spine pins over 60 ps at SS: the root's input at 63.5 ps (the
   trunk's 157 um wire and an 11.1 fF input), both root repeaters' inputs at 61.8 and 61.6 ps, and
   one tap's input at 60.1 ps. TT and FF held 60 ps.
-* t20 makes the trunk a BUFx16f again, with inverters at the root and first level only. The root's
+* t20 makes the trunk a BUFx16f again, with inverters at the root and first level only
+  (``CLOCK_SPINE_CELL`` set to CKINVDCx20). The root's
   input then read 68.7 ps and the mean 479.9 ps.
 
 ======================  =======  =======  =======  =======  =======  =======  =======
@@ -252,7 +256,8 @@ sign-off. Slew is ``make clock-slew`` at every clock pin in both modes; the over
 Only the spine of inverters moved the arrival by more than the builder's own spread between like
 settings (about 30 ps), and none of its forms held the clock slew limit at SS. The stages that
 miss it are the trunk's long wire into the root and the root's two branches, which on the base
-already read 48.2 ps at the root's input and 58.7 ps at a repeater's. Shortening them adds a stage, which costs about as much as the
-inverters save, so the flow keeps the release's cells. t18 is the nearest to both targets and
-misses the slew limit by 3.5 ps; it is where the next attempt at the arrival starts. The
-sign-off's slack and electrical checks were run on none of these trials.
+already read 48.2 ps at the root's input and 58.7 ps at a repeater's. Shortening them adds a
+stage, which costs about as much as the inverters save, so the flow keeps the release's cells.
+t18 is the nearest to both targets and misses the slew limit by 3.5 ps, and the next attempt at
+the arrival starts from it. The sign-off's slack and electrical checks were run on none of these
+trials.
