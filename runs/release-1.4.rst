@@ -197,7 +197,8 @@ line. For these trials each part of the spine got a cell setting of its own
 script now stops when a tap would drive the inverted clock. On t19 (``CLOCK_TRUNK_CELL`` and
 ``CLOCK_SPINE_CELL`` set to CKINVDCx20, three inverting cells) it stopped with ``FLW-0981 clock
 spine: clock_spine_tap_0_clock is inverted (3 inverting cells from the port)``. With the defaults,
-the tree step of t0 gave the release's latency range exactly. The bullets below give each
+the tree step of t0 gave the release's latency range exactly, and CI on commit e601be1 built the
+release's final DEF byte for byte. The bullets below give each
 trial's settings by these names.
 
 We first traced every register's clock path on the base. Below a tap, most registers see six to
