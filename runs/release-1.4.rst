@@ -260,5 +260,8 @@ miss it are the trunk's long wire into the root and the root's two branches, whi
 already read 48.2 ps at the root's input and 58.7 ps at a repeater's. Shortening them adds a
 stage, which costs about as much as the inverters save, so the flow keeps the release's cells.
 t18 is the nearest to both targets and misses the slew limit by 3.5 ps, and the next attempt at
-the arrival starts from it. The sign-off's slack and electrical checks were run on none of these
-trials.
+the arrival starts from it. The sign-off's slack and electrical checks ran on t18 alone
+(``signoff run --only slack,electrical -D variant=t18``): electrical passed 13 of 13 items, and
+slack failed setup at SS in the functional mode by 6.6 ps, at 12 of 57,853 endpoints (28.3 ps in
+all), the worst from ``src_data[80]`` into the input stage, where the flow's own setup read +5.3
+ps. Its hold read +9.7 ps. So t18 would also need its input paths mended.
