@@ -72,7 +72,7 @@ route t14, leaves      75d53e8     sign-off pwr   +6.5      0         met   14  
 tree t15, distance     75d53e8     tree step      +6.5      0         met   n/a        n/a  n/a        release-1.4.rst
 route t16, inverters   75d53e8     sign-off pwr   +5.5      0         met   21         0    n/a        release-1.4.rst
 route t17, reach 130   75d53e8     GDS            +6.7      0         met   16         0    n/a        release-1.4.rst
-route t18, inverters   3fbe106     sign-off pwr   +5.3      0         met   24         0    n/a        release-1.4.rst
+route t18, inverters   3fbe106     sign-off slk   -6.6      -0.03     met   24         0    n/a        release-1.4.rst
 route t20, inverters   3fbe106     GDS            +11.0     0         met   15         0    n/a        release-1.4.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
