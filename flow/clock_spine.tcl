@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set prefix $::env(CLOCK_SPINE_PREFIX)
 source [file join [file dirname [info script]] floorplan_query.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 proc spine_master { name } {
   set master [[ord::get_db] findMaster $name]
@@ -196,11 +197,11 @@ set tap_nets $parents
 # With inverters among the spine's cells, every tap must still drive the clock's own edge, so
 # the inverting cells from the port to each tap's output must be even in number.
 proc spine_inverts { inst } {
-  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-  if { $cell eq "" } {
+  set kind [liberty_kind $inst]
+  if { $kind eq "unknown" } {
     utl::error FLW 980 "clock spine: no Liberty cell for [$inst getName]"
   }
-  return [get_property $cell is_inverter]
+  return [expr {$kind eq "inverter"}]
 }
 foreach net $tap_nets {
   set inst [[$net getFirstOutput] getInst]
