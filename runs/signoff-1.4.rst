@@ -104,9 +104,9 @@ CI on a clean clone of the same commit, run beside the last steps, gave 15 passe
 42 minutes, with the same final DEF.
 
 A second DRC draw ran later on the same final DEF, rebuilt by CI on commit 75d53e8 byte for byte
-(``signoff run --only drc --seed 2``): 3 of 3 items passed on a second draw of 245 of the 1,225 windows,
-with 105,814 markers in the 16 rules that stock blocks break too and that the sign-off does not
-judge. The pictures run of the main testbench, whose port signature the register file change
+(``signoff run --only drc --seed 2``): 3 of 3 items passed on a second draw of 245 of the 1,225
+windows, with 105,814 markers in the 16 rules that stock blocks break too and that the sign-off
+does not judge. The pictures run of the main testbench, whose port signature the register file change
 moved to ``fb3c14f1``, was then run in the four-state simulator on the RTL and on the synthesized
 and final netlists of that build, with every register and macro word starting unknown: each gave
 ``fb3c14f1``, 8,096 beats, 42 sum beats and 0 errors.
