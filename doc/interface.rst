@@ -275,22 +275,24 @@ stored across a reset of its domain.
   effect is either completed or dropped. The core then holds one whole set, the one under way or
   the one before it.
 * ``ahb_hreadyout`` and ``ahb_hresp`` are low from the cycle the synchronized reset takes effect
-  until the first cycle after its synchronized release.
-* ``fab_rst_n`` may fall while the bus and its master run. A data phase that the reset holds ends
-  after the synchronized release, its response starting in the first cycle after it, and never
-  with an OKAY that has no effect. Its address phase may have come before the reset took effect,
-  or during the reset from a decoder whose default slave drives ``ahb_hready`` high.
-* If the reset held it in three ``fab_clk`` cycles or fewer, as for a transfer that starts as
-  the port releases, it is carried out as outside a reset. A read returns the register's reset
-  value. Because the synchronizer takes two or three cycles, a transfer taken in the last cycles
-  before the pin rises, or as the reset takes effect, can end either way. A write gets its wait
-  state after the release, is checked on the ``ahb_hwdata`` held then, and takes effect or gets
-  the two-cycle ERROR.
-* If the reset held it in a fourth cycle, it ends with the two-cycle ERROR and has no effect.
-* The block cannot tell a held data phase from none while ``ahb_hready`` is low. Where
-  ``ahb_hready`` is the block's own ``ahb_hreadyout``, with no other slave on the bus, every reset
-  therefore ends with that ERROR. A decoder with a default slave under the bus reset drives
-  ``ahb_hready`` high in the reset, and no data phase is then left from the power-up state.
+  until the first cycle after its synchronized release, except for the ERROR of a held transfer
+  below.
+* ``fab_rst_n`` may fall while the bus and its master run. The address phase of a data phase that
+  the reset holds may have come before the reset took effect, or during the reset from a decoder
+  whose default slave drives ``ahb_hready`` high.
+* A transfer whose data phase the reset holds for a fourth ``fab_clk`` cycle gets the two-cycle
+  ERROR in that cycle and the next, inside the reset, and has no effect. For a transfer under way
+  when the reset takes effect, that ERROR ends before the pin of a reset of the minimum length
+  rises, so a master that shares ``fab_rst_n`` finds nothing left to answer after the release.
+* A transfer that the reset holds for three cycles or fewer, such as one that starts as the pin
+  rises, is carried out after the synchronized release as outside a reset. A read returns the
+  register's reset value. A write gets its wait state after the release, is checked on the
+  ``ahb_hwdata`` held then, and takes effect or gets the two-cycle ERROR. Because the
+  synchronizer takes two or three cycles, a transfer under way as the pin falls or rises can end
+  either way.
+* A data phase that holds no transfer of the block (IDLE, BUSY, ``ahb_hsel`` low, or none at all)
+  gets a zero-wait OKAY in the first cycle after the synchronized release, whatever drives
+  ``ahb_hready`` and from any power-up state.
 
 Both resets together return the whole block to its reset state. The core then loads the reset
 values.
@@ -303,5 +305,6 @@ Scan
 and ``fab_clk`` registers. With ``scan_mode`` at 1 the reset pins drive the internal resets
 directly, so registers enter and leave reset at the first edge of their clock after the pin
 changes. The AHB outputs take the reset without a register in between. ``ahb_hreadyout`` is
-therefore low as soon as ``fab_rst_n`` falls, and high again as soon as it rises, unless a data
-phase that the reset held still has its wait state or ERROR to give (see Resets).
+therefore low as soon as ``fab_rst_n`` falls, except for the ERROR of a transfer held a fourth
+cycle, and high again as soon as it rises, unless a transfer that the reset held still has its
+wait state or ERROR to give (see Resets).
