@@ -296,9 +296,9 @@ The shift SDC holds shift enable at the scan flops' SE pins and not at the ``sca
 OpenSTA passes no clock through a clock gate whose SE is held at 1, so a port held at 1 would
 leave every flop behind a gate, and its scan input, untimed. The gates' SE paths from
 ``scan_en`` are timed on its ``core_clk`` budget, and the two register file gates on one shift
-period. Under this SDC the open timer times all 19,700 scan inputs behind the 504 clock gates of
-the final netlist (``make gated-hold``). An integrator who times the block in shift mode must
-keep these case settings on the flops' pins.
+period. Under this SDC the open timer times every scan input behind a clock gate of the final
+netlist, 19,696 in release 1.4 (``make gated-hold``). An integrator who times the block in shift
+mode must keep these case settings on the flops' pins.
 
 Clock gating
 ------------

@@ -88,8 +88,8 @@ one changed, what it left open and how it is built.
 Releases 1.0 to 1.2 and 1.4 are built with `make synth` and `make layout-final` at their commit,
 and release 1.3 with `make eco-layout` after those; the final DEF's SHA-1 is 928ea0c3... (1.0),
 76e8bec6... (1.1), 82ab5873... (1.2), 0f63ad17... (1.3's ECO DEF) and a7c3d886... (1.4), given
-in full in runs/releases.rst. Release 1.3's ECO scripts and patches run at commit 65545f7 and are
-no longer in the head.
+in full in runs/releases.rst. Release 1.3's ECO scripts and patches stand in eco/release-1.3,
+outside the build and CI, and run at commit 65545f7.
 
 ## Using it
 
