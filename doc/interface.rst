@@ -140,10 +140,13 @@ Beat k (0 to 7) of a unit carries luma column k of the unit's window, rows 0 to 
 k >= 4. Rows and columns are those of the unit's window.
 
 ``dbk_valid`` has no backpressure. A CTU's processing starts once all its items on all three
-streams are stored. An item is stored in the third cycle after its acceptance, or later where the
-input stage waits for one of its internal memories. The CTU's first tile read comes at most 27
-cycles after the later of two events: the storing of its last item, and the end of the previous
-CTU's processing cycles, counted from that CTU's first tile read (see Throughput and latency).
+streams are stored. An item is stored in the third cycle after its acceptance, or up to 37 cycles
+later where it waits for a border memory that the window or another stream is using. All items of
+a CTU are stored at most 21 cycles after the last of them is accepted. The CTU's first tile read
+comes at most 27 cycles after the later of two events: the storing of its last item, and the end
+of the previous CTU's processing cycles, counted from that CTU's first tile read (see Throughput
+and latency). It therefore comes at most 48 cycles after the last acceptance, unless that end of
+processing is later.
 Its beats then leave at most one a cycle, with idle cycles only between units, and its last beat
 leaves before the next CTU's first.
 
