@@ -278,13 +278,15 @@ stored across a reset of its domain.
   effect is either completed or dropped. The core then holds one whole set, the one under way or
   the one before it.
 * ``ahb_hreadyout`` and ``ahb_hresp`` are low from the cycle the synchronized reset takes effect
-  until the first cycle after its synchronized release, except for the ERROR of a held transfer
-  below.
+  until the first cycle after its synchronized release, with two exceptions. An ERROR whose first
+  cycle came just before the reset took effect ends with its second cycle (both high) in the
+  reset's first cycle. A held transfer gets its ERROR as below.
 * ``fab_rst_n`` may fall while the bus and its master run. The address phase of a data phase that
   the reset holds may have come before the reset took effect, or during the reset from a decoder
   whose default slave drives ``ahb_hready`` high.
 * A transfer whose data phase the reset holds for a fourth ``fab_clk`` cycle gets the two-cycle
-  ERROR in that cycle and the next, inside the reset, and has no effect. For a transfer under way
+  ERROR in that cycle and the next, inside the reset, and has no effect. A power-up state can hold
+  such a transfer, and the power-up reset then refuses it in the same way. For a transfer under way
   when the reset takes effect, that ERROR ends before the pin of a reset of the minimum length
   rises, so a master that shares ``fab_rst_n`` finds nothing left to answer after the release.
 * A transfer that the reset holds for three cycles or fewer, such as one that starts as the pin
@@ -308,6 +310,6 @@ Scan
 and ``fab_clk`` registers. With ``scan_mode`` at 1 the reset pins drive the internal resets
 directly, so registers enter and leave reset at the first edge of their clock after the pin
 changes. The AHB outputs take the reset without a register in between. ``ahb_hreadyout`` is
-therefore low as soon as ``fab_rst_n`` falls, except for the ERROR of a transfer held a fourth
-cycle, and high again as soon as it rises, unless a transfer that the reset held still has its
-wait state or ERROR to give (see Resets).
+therefore low as soon as ``fab_rst_n`` falls, except for the ERRORs that end in the reset, and
+high again as soon as it rises, unless a transfer that the reset held still has its wait state or
+ERROR to give (see Resets).
