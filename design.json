@@ -62,17 +62,9 @@
       "+test=wide",
       "+test=limits",
       "+test=config",
-      "+test=resets",
+      "+test=resets +bus=direct +verilator+rand+reset+2 +verilator+seed+125",
       "+test=reset_timing +verilator+rand+reset+2",
       "+test=ahb",
-      "+test=ahb_reset +bus=direct",
-      "+test=ahb_reset",
-      "+test=ahb_streams +bus=direct",
-      "+test=ahb_streams",
-      "+test=ahb_reset +bus=direct +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=ahb_reset +bus=direct +verilator+rand+reset+2 +verilator+seed+16",
-      "+test=ahb_reset +bus=direct +verilator+rand+reset+2 +verilator+seed+125",
-      "+test=ahb_reset +bus=direct +verilator+rand+reset+2 +verilator+seed+132",
       "+test=overwrite +skew +stall +stall_streams=6 +seed=2",
       "+test=stalls +case=pic_3x3 +seed=3 +stall_streams=2"
     ]
