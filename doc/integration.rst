@@ -297,7 +297,7 @@ OpenSTA passes no clock through a clock gate whose SE is held at 1, so a port he
 leave every flop behind a gate, and its scan input, untimed. The gates' SE paths from
 ``scan_en`` are timed on its ``core_clk`` budget, and the two register file gates on one shift
 period. Under this SDC the open timer times every scan input behind a clock gate of the final
-netlist, 19,696 in release 1.4 (``make gated-hold``). An integrator who times the block in shift
+netlist, 19,700 in release 1.5 (``make gated-hold``). An integrator who times the block in shift
 mode must keep these case settings on the flops' pins.
 
 Clock gating
@@ -320,13 +320,13 @@ Below them, synthesis turns the register enables into 322 more gates of the same
 (instances named ``*.clockgate$_N``), each for 4 to 32 bits that share an enable: 79 in the
 input stage, 99 in the window assembler, 35 in the front end, one in the register file on
 ``fab_clk``, and 36 in each slot (32 in the transpose, 3 for the sums, 1 in the luma filter),
-8,708 register bits in all (synthesis of release 1.4, ``clock_gates.txt``). Their test
+8,712 register bits in all (synthesis of release 1.5, ``clock_gates.txt``). Their test
 enables are on ``scan_en`` too, so shift clocks every flop, and a register behind one is clocked
 only in cycles where it loads. The tree builder balances the branches behind them against the
 rest, so the mean arrival and the port budgets below count them like any register. The layout
 also copies a gate into each of sixteen columns of the band that holds at least eight of its
 loads, with the gate's enable and test enable (named after the gate with ``_column`` and the
-column's number). Release 1.4 has 158 such copies, so its netlist holds 486 gates.
+column's number). Release 1.5 has 163 such copies, so its netlist holds 491 gates.
 
 What rests on the typical-only SRAM models
 ------------------------------------------

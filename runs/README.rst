@@ -74,6 +74,9 @@ route t16, inverters   75d53e8     sign-off pwr   +5.5      0         met   21  
 route t17, reach 130   75d53e8     GDS            +6.7      0         met   16         0    n/a        release-1.4.rst
 route t18, inverters   3fbe106     sign-off slk   -6.6      -0.03     met   24         0    n/a        release-1.4.rst
 route t20, inverters   3fbe106     GDS            +11.0     0         met   15         0    n/a        release-1.4.rst
+route r15a, reset fix  14d25f3     sign-off slk   +5.3      0         met   n/a        0    n/a        signoff-1.5.rst
+route r15b, reset fix  b5e8e7e     sign-off slk   +6.3      0         met   n/a        0    n/a        signoff-1.5.rst
+sign-off, release 1.5  256bd5f     sign-off       +6.3      0         met   30         0    105,722    signoff-1.5.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where
