@@ -234,3 +234,31 @@ From commit 534a7f0, in a clean clone: ``make synth``, then ``make layout-final`
 is build/flow/results/asap7/lanai_dbf/base/6_final.def, SHA-1
 a7c3d886bab664ef3c536696349e15a708670ae2, both in the release run and in trial w1, which was
 built beside the working tree with six threads (runs, Sign-off of release 1.4).
+
+Release 1.5
+-----------
+
+Release 1.5 is a new implementation with one change in the register file. A transfer that the
+register file reset holds for a fourth cycle now gets the two-cycle ERROR inside the reset, and a
+data phase with no transfer gets a zero-wait OKAY after the release, where release 1.4 gave every
+data phase held a fourth cycle the ERROR after the release (the Lanai-DBF interface, Resets; runs,
+Register file reset of release 1.5). The testbench gained a bus of one slave and those cases. The
+layout flow, the constraints, the ports, COPIES = 3 and both latencies are release 1.4's. Its
+whole sign-off from a clean checkout of commit 256bd5f ended `SIGNOFF PASS lanai_dbf: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, the lock passing in it (runs,
+Sign-off of release 1.5). It meets the hold buffer (5,641) and cell area (17,718.9 um2) targets
+of release 1.4. It is not signed off, because these stay open (signoff/pending): the four-state
+runs on the bus of one slave, which no register file that answers inside the reset passes, the
+standard-cell power (81.41 mW against 80.7, the power recovery having taken every round back),
+the mean ``core_clk`` arrival (484.9 ps against 440) and the tree's power (19.23 mW against 17.8),
+the starting utilization (61.6%), 30 tracks of global route overflow, the hand-off timing summary
+(one end at -0.5 ps where the sign-off reads +6.3 ps), and the fault target of our equivalence
+proof. The first and the last two are the three steps of ``make signoff`` that failed.
+
+Building release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+From commit 256bd5f, in a clean clone: ``make synth``, then ``make layout-final``. The final DEF
+is build/flow/results/asap7/lanai_dbf/base/6_final.def, SHA-1
+a493aa5d8813e7f44a24c3644eda204e39158e6b, both in the release run and in a build beside the
+working tree with six threads on commit b5e8e7e, whose RTL and flow are the release's.
