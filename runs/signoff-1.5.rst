@@ -104,6 +104,6 @@ window latency (29 cycles), the stage and port reports, the every-pin slew check
 the counts, the hold margin, the floorplan checks on the routed DEF and the faults of each.
 The hand-off views were built, and the layout picture of the README came from the same layout. The
 stand-in ECO picked ``u_regs._0486_`` (two spare inverters of group regs3, 4.6 um away) and passed
-its edits, route and route faults. The stand-in's frozen check and the two RTL checks
-(``formal-copy-reset``, ``fetch-tags``) were still running when this record was written, so the
-summary line of ``make signoff`` is not given here.
+its edits, route, route faults and frozen check, and ``formal-copy-reset`` passed. The last step,
+``fetch-tags``, was still running when this record was written, so the summary line of ``make
+signoff`` is not given here.
