@@ -53,12 +53,10 @@ bench:
 
 # FOUR-STATE RESET SIMULATION
 # No control output may be unknown after a reset, on the RTL and on each netlist given.
-# CI passes --pending signoff/pending, so that a miss listed there does not stop a landing.
 FOUR_STATE_NETLISTS ?= build/synth/lanai_dbf.v
-FOUR_STATE_ARGS ?=
 
 four-state:
-	tools/four_state $(FOUR_STATE_ARGS) $(FOUR_STATE_NETLISTS)
+	tools/four_state $(FOUR_STATE_NETLISTS)
 
 # The check must fail on a copy of the RTL with one ready register left without reset.
 four-state-fault:

@@ -286,9 +286,12 @@ stored across a reset of its domain.
   whose default slave drives ``ahb_hready`` high.
 * A transfer whose data phase the reset holds for a fourth ``fab_clk`` cycle gets the two-cycle
   ERROR in that cycle and the next, inside the reset, and has no effect. A power-up state can hold
-  such a transfer, and the power-up reset then refuses it in the same way. For a transfer under way
-  when the reset takes effect, that ERROR ends before the pin of a reset of the minimum length
-  rises, so a master that shares ``fab_rst_n`` finds nothing left to answer after the release.
+  such a transfer, and the power-up reset then refuses it in the same way. After five reset cycles
+  without an accepted transfer the data phase holds none, whatever the power-up state, so from then
+  to the release both outputs are low, also where ``ahb_hready`` is ``ahb_hreadyout``. For a
+  transfer under way when the reset takes effect, that ERROR ends before the pin of a reset of the
+  minimum length rises, so a master that shares ``fab_rst_n`` finds nothing left to answer after
+  the release.
 * A transfer that the reset holds for three cycles or fewer, such as one that starts as the pin
   rises, is carried out after the synchronized release as outside a reset. A read returns the
   register's reset value. A write gets its wait state after the release, is checked on the

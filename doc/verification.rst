@@ -278,8 +278,10 @@ outputs                                         checked
 ``ahb_hreadyout``                               known at every falling ``fab_clk`` edge, and
                                                 low from the fourth ``fab_clk`` edge after
                                                 ``fab_rst_n`` falls to the second after it rises
+                                                (power-on reset on the bus of one slave: below)
 ``ahb_hresp``                                   known at every falling ``fab_clk`` edge, and
-                                                OKAY on every transfer
+                                                OKAY on every transfer (power-on reset on the
+                                                bus of one slave: below)
 ``dbk_data``, ``sse_data``                      known and equal to the case, in order, in every
                                                 cycle with the valid high; a beat or sum where
                                                 none is due fails
@@ -289,38 +291,26 @@ outputs                                         checked
 ==============================================  ===============================================
 
 Checking starts three edges of each clock after time 0, since the synchronized resets take two to
-three cycles to arrive, and does not pause during the later resets. The first X or Z of an output
-in each phase is an error naming the output, clock, cycle and phase, and the run ends in
-``FOUR-STATE FAIL``. A layout database is first written out as Verilog by the router. The kit's
+three cycles to arrive, and does not pause during the later resets. On the bus of one slave the
+power-up data phase may hold a transfer, which the power-on reset refuses inside the reset, so
+there ``ahb_hreadyout`` and ``ahb_hresp`` may follow the unknown power-up state until the power-on
+reset's first cycle out of reset, two ``fab_clk`` edges after the pin rises. From that cycle on
+every control output must be known on both buses, and every later reset is checked in full. The
+first X or Z of an output in each phase is an error naming the output, clock, cycle and phase, and
+the run ends in ``FOUR-STATE FAIL``. A layout database is first written out as Verilog by the router. The kit's
 cell models are RVT only, so LVT and SLVT cells are renamed to their RVT twins, which have the
 same function. Cell timing is ignored.
 
-With traffic, ``make four-state`` (the RTL and the synthesized netlist, both bus models) passed in
-11 s, with three pictures of three complete, no data error, no output high in reset and traffic at
-all three resets. The final netlist of the base layout run passed the same way in about 10 s more.
+With traffic, ``make four-state`` passed its six runs (the RTL, the synthesized netlist and the
+final netlist of the release 1.6 layout, each on both buses), each with three pictures of three
+complete, no data error, no output high in reset and traffic at all three resets. The runs on the
+bus of one slave fail on release 1.5's register file (runs, Four-state power-up of release 1.6).
 ``make four-state-fault`` removes the reset of ``ready_reg`` in a copy of ``lanai_input`` and must
 fail naming ``rec_ready``. It did, with ``rec_ready`` unknown from core cycle 3. A copy of the
 final netlist with the chip enables of the ten 256x128 macros tied low failed on 7,158 data errors
 with both bus models. Before the traffic was added the script also failed, as it must, on a
 missing netlist, a missing simulator, a missing RTL file, an unknown option and a copy in which the
 reset line was not found.
-
-Release 1.5's register file fails the runs with ``+bus=direct`` on the RTL and on the
-synthesized netlist (commit 14d25f3, by hand), and passes those with the decoder bus.
-``ahb_hreadyout`` and ``ahb_hresp`` are X from ``fab_clk`` cycle 3 of the power-on reset to the
-end, and on the netlist the X reaches the configuration handoff and the ready outputs. The reset
-now refuses a held transfer with an ERROR inside the reset, so the outputs in the reset depend on
-whether the power-up data phase holds a transfer, which starts unknown here. With ``ahb_hready``
-wired back, no later cycle makes that data phase known. An answer inside the reset needs
-``ahb_hreadyout`` high in some reset cycle, and this testbench asks both outputs known from cycle
-3 and ``ahb_hreadyout`` low from cycle 4 of every reset, so no register file that answers there
-can pass it. The miss stands in signoff/pending, and CI, which passes that file to the script,
-counts these two runs as listed while the row stands, so that a fault seen on the bus of one
-slave alone would not stop a landing then; ``make signoff`` counts them as failed. The two-state
-runs from random power-up states
-on the same bus end the reset known, with a zero-wait OKAY (the resets run, and seeds 1 to 400 by
-hand). Release 1.4's register file passed with both buses, but ended every reset on the bus of one
-slave with an ERROR that no transfer asked for.
 
 Not covered besides the points under Open weaknesses: power-up before the first reset (synthesis
 warns of an unknown ``edge_ready`` there), ``scan_mode`` at 1, and metastability, because the
@@ -559,6 +549,15 @@ Findings that changed the RTL
   so this was a failure of the requirement in simulation, not a silicon fault. The count is now a
   three-bit thermometer that shifts in ones (``reset_run``), known after three reset cycles from
   any start.
+* Release 1.5's register file left ``ahb_hreadyout`` and ``ahb_hresp`` unknown after the power-on
+  reset on the bus of one slave, from ``fab_clk`` cycle 11 to the end of the four-state run, so
+  the ID read never completed (26 bus errors, 4,710 data errors on the RTL). The data phase
+  registers load only in a cycle with ``ahb_hready`` high, and wired back that stayed at their
+  power-up X. A held transfer is refused by its fifth reset cycle, so after five reset cycles
+  without an accepted transfer no data phase can hold one. ``data_valid`` is now cleared there,
+  whatever ``ahb_hready`` is, from a five-bit thermometer of such cycles (``quiet_run``). On a
+  legal bus the register is already 0 in those cycles, so two-state runs are unchanged. The
+  four-state runs on the bus of one slave fail on release 1.5's RTL and pass now.
 * A data phase that the register file reset held for four cycles was cleared, so a master that
   kept running through the reset got an OKAY with no effect, and read data 0. A decoder takes an
   address phase in the reset whenever its default slave holds ``ahb_hready`` high, and a read

@@ -67,9 +67,11 @@ unknown, so ``ahb_hreadyout`` is, and fed back as ``ahb_hready`` it keeps the da
 registers unknown to the end. Any register file that answers a held transfer inside the reset
 needs ``ahb_hreadyout`` high in some reset cycle that depends on the power-up state, while this
 testbench asks for both outputs known from cycle 3 and ``ahb_hreadyout`` low from cycle 4 of every
-reset. We found no form that meets both, so the miss stands in signoff/pending as
-``four_state_direct_bus``. In two-state runs from random power-up states the same bus ends every
-reset known, with a zero-wait OKAY.
+reset. We found no form that meets both and listed the miss. That conclusion was wrong: once the
+reset has run five cycles without an accepted transfer no data phase can hold one, and clearing it
+there makes the outputs known inside the reset without changing any two-state outcome. Release 1.6
+does that (runs, Four-state power-up of release 1.6). In two-state runs from random power-up states
+the same bus ends every reset known, with a zero-wait OKAY.
 
 Implementation
 --------------

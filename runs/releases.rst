@@ -248,7 +248,8 @@ whole sign-off from a clean checkout of commit 256bd5f ended `SIGNOFF PASS lanai
 not applicable: frozen, antenna, rebuilt, levels, faults, record`, the lock passing in it (runs,
 Sign-off of release 1.5). It meets the hold buffer (5,641) and cell area (17,718.9 um2) targets
 of release 1.4. It is not signed off, because these stay open (signoff/pending): the four-state
-runs on the bus of one slave, which no register file that answers inside the reset passes, the
+runs on the bus of one slave (mended in release 1.6, whose register file answers inside the reset
+and passes them), the
 standard-cell power (81.41 mW against 80.7, the power recovery having taken every round back),
 the mean ``core_clk`` arrival (484.9 ps against 440) and the tree's power (19.23 mW against 17.8),
 the starting utilization (61.6%), 30 tracks of global route overflow, the hand-off timing summary

@@ -13,7 +13,7 @@ background model-test taskset -c 0-3 make model-test
 background signoff-function taskset -c 0-3 make signoff-function
 
 step synth taskset -c 4-14 make synth
-background four-state taskset -c 4-6 make four-state FOUR_STATE_ARGS="--pending signoff/pending"
+background four-state taskset -c 4-6 make four-state
 background equivalence taskset -c 4-6 make equivalence
 
 step place make place LAYOUT_THREADS=$layout_threads
