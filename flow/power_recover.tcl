@@ -216,10 +216,11 @@ set recover_slvt [power_recover::slvt_count]
 set recover_limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # FLOORS
-# A corner's setup and hold end the pass no lower than its margin and no lower than before. A
-# slack more than the guard over its margin may fall to that much over it, because a swap moves
-# the clock pins' load and with it slacks of ends on no swapped cell's path, and a fall of 0.1 ps
-# in the slow corner's hold, 21 ps over its margin, took back every round of one layout.
+# A corner's setup and hold end the pass no lower than before. A slack more than the guard over
+# its margin may fall to that much over it, because a swap moves the clock pins' load and with it
+# slacks of ends on no swapped cell's path, and a fall of 0.1 ps in the slow corner's hold, 21 ps
+# over its margin, took back every round of one layout. The floor is never over the slack before
+# the pass, because a slack that starts under its margin would otherwise take back every round.
 # Slacks are compared to 0.01 ps, the resolution of the reports.
 set power_recover::resolution 0.01
 set recover_floors {}
@@ -229,7 +230,7 @@ foreach {view sides} $power_recover::views {
       set margin $::env(POWER_RECOVER_[string toupper $side]_MARGIN)
       set before [dict get $recover_before $view $corner $side]
       dict set recover_floors $view $corner $side \
-        [expr {max($margin, min($before, $margin + $::env(POWER_RECOVER_SETUP_GUARD)))}]
+        [expr {min($before, $margin + $::env(POWER_RECOVER_SETUP_GUARD))}]
     }
   }
 }

@@ -14,6 +14,19 @@ repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 \
   -repair_args "-skip_pin_swap" \
   -route_args "-output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt"
 
+# FUNCTIONAL VIEW
+# The flow times scan_en free, and the functional mode holds it at 0, which makes the timer read
+# up to 6 ps less setup slack on the sums' adders at SS (release 1.5: +5.6 ps free, -0.4 ps held).
+# So setup is repaired again with scan_en held, as the functional mode and its hand-off views see
+# it. Hold was repaired free, which covers both modes.
+set_case_analysis 0 [get_ports scan_en]
+repair_routed_timing -rounds 2 -setup_margin 5 -skip_hold \
+  -extract_args "-ext_model_file $::env(RCX_RULES)" \
+  -repair_args "-skip_pin_swap" \
+  -route_args "-output_drc $::env(REPORTS_DIR)/5_route_eco_functional_drc.rpt"
+puts "route_eco: functional wns [sta::worst_slack -max] hold [sta::worst_slack -min]"
+unset_case_analysis [get_ports scan_en]
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "route_eco: after wns [sta::worst_slack -max] hold [sta::worst_slack -min]"
 
