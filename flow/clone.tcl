@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] broadcast.tcl]
 set block [ord::get_db_block]
 set limit $::env(CLONE_MAX_LOADS)
 set copy_pattern $::env(CLONE_COPY_PATTERN)
@@ -105,19 +106,30 @@ foreach register $registers {
   set trees {}
   set leaves [clone_leaf_loads $net 0 trees]
   set groups [dict create]
+  set shared 0
   foreach leaf $leaves {
     set copy ""
+    set inst [[lindex $leaf 0] getInst]
     if { [[[lindex $leaf 0] getMTerm] getName] ne "SI" } {
-      regexp $copy_pattern [string map {\\ {}} [[[lindex $leaf 0] getInst] getName]] copy
+      if { ![regexp $copy_pattern [string map {\\ {}} [$inst getName]] copy] } {
+        set owner [flat_cell_copy $inst $copy_pattern 12]
+        if { $owner ne "" } {
+          set copy "g_slot\[[regsub -all {[^0-9]} $owner {}]\]"
+        }
+      }
+      if { $copy eq "" } {
+        incr shared
+      }
     }
     dict lappend groups $copy $leaf
   }
 
   # Scan inputs stay with the register itself, so the chains keep their order.
-  # A register whose loads lie in one copy within the limit keeps them. Every other one is
-  # cloned, whatever its slack, so that no register drives two copies.
+  # A register whose loads lie in one copy within the limit, or in the shared logic alone,
+  # keeps them. Every other one is cloned, whatever its slack, so that no register drives two
+  # copies or a copy and the shared logic.
   set copies [llength [lsearch -all -inline -not [dict keys $groups] ""]]
-  set spread [expr {$copies > 1}]
+  set spread [expr {$copies > 1 || ($copies == 1 && $shared > 0)}]
   dict for {copy members} $groups {
     if { $copy ne "" && [llength $members] > $limit } {
       set spread 1
