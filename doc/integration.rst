@@ -102,28 +102,27 @@ or onto both layers, along their whole length.
 The specification allows 3% of static drop on each rail inside the block. The drop in the top's
 grid comes on top of it.
 
-Static drop inside the block, from the whole sign-off of release 1.2 (ideal supplies on the M9
-pin shapes, power from the workload run at TT, 255.7 mW of which the macros' estimate is 169.1
+Static drop inside the block, from the whole sign-off of release 1.6 (ideal supplies on the M9
+pin shapes, power from the workload run at TT, 247.7 mW of which the macros' estimate is 169.1
 mW):
 
 ======  ==================  ====================================================
 rail    worst drop          where
 ======  ==================  ====================================================
-VDD     2.236% (15.7 mV)    ``clkbuf_leaf_327_core_clk`` at (163.0, 87.2) um
-VSS     2.032% (14.2 mV)    ``clkbuf_leaf_327_core_clk`` at (163.0, 86.9) um
+VDD     2.008% (14.1 mV)    ``clkbuf_leaf_35_clock_spine_tap_0_clock`` at (80.0, 86.7) um
+VSS     1.712% (12.0 mV)    ``hold25871`` at (162.0, 86.4) um
 ======  ==================  ====================================================
 
-Both worst points are one leaf buffer of the tree on the lowest rows of the logic band in the
-west arm, above the south arm's macros. Both rails carry the same current, so the power by rail
-is the block's 255.7 mW on each. The top's drop budget must allow for the block's 2.3% on
-``VDD``. Release 1.1 read 2.069% on ``VDD``, release 1.0 2.140%, and its layout before the last 3.099% at a tree buffer at
-the end of a channel's rails, which were fed from one side (runs, Closure at the smaller
-outline).
+Both worst points lie on the lowest rows of the logic band in the west arm, above the south arm's
+macros. The top's drop budget must allow for the block's 2.0% on ``VDD``. Release 1.2 read 2.236%
+there, release 1.1 2.069% and release 1.0 2.140%, and the layout before release 1.0's last 3.099%
+at a tree buffer at the end of a channel's rails, which were fed from one side (runs, Closure at
+the smaller outline).
 
-Power on the workload at TT, from the same run: 255.7 mW, of which 169.1 mW is the macros'
-estimate and 86.6 mW the standard cells (release 1.1: 252.0 and 82.9 mW; release 1.0: 264.0 and
-94.9 mW). Of the standard cells, the clock tree takes 22.1 mW, the registers 40.5 mW and the
-other logic 23.9 mW, with 2.8 mW of leakage in all.
+Power on the workload at TT, from the same run: 247.7 mW, of which 169.1 mW is the macros'
+estimate and 78.5 mW the standard cells (release 1.2: 255.7 and 86.6 mW). Of the standard cells,
+the clock tree takes 18.0 mW, the registers 39.0 mW, the hold buffers 1.2 mW and the other logic
+20.4 mW (``make count``), with 2.7 mW of leakage in all.
 
 Clocks
 ------
@@ -297,7 +296,7 @@ OpenSTA passes no clock through a clock gate whose SE is held at 1, so a port he
 leave every flop behind a gate, and its scan input, untimed. The gates' SE paths from
 ``scan_en`` are timed on its ``core_clk`` budget, and the two register file gates on one shift
 period. Under this SDC the open timer times every scan input behind a clock gate of the final
-netlist, 19,700 in release 1.5 (``make gated-hold``). An integrator who times the block in shift
+netlist, 19,699 in release 1.6 (``make gated-hold``). An integrator who times the block in shift
 mode must keep these case settings on the flops' pins.
 
 Clock gating
@@ -320,13 +319,13 @@ Below them, synthesis turns the register enables into 322 more gates of the same
 (instances named ``*.clockgate$_N``), each for 4 to 32 bits that share an enable: 79 in the
 input stage, 99 in the window assembler, 35 in the front end, one in the register file on
 ``fab_clk``, and 36 in each slot (32 in the transpose, 3 for the sums, 1 in the luma filter),
-8,712 register bits in all (synthesis of release 1.5, ``clock_gates.txt``). Their test
+8,711 register bits in all (synthesis of release 1.6, ``clock_gates.txt``). Their test
 enables are on ``scan_en`` too, so shift clocks every flop, and a register behind one is clocked
 only in cycles where it loads. The tree builder balances the branches behind them against the
 rest, so the mean arrival and the port budgets below count them like any register. The layout
 also copies a gate into each of sixteen columns of the band that holds at least eight of its
 loads, with the gate's enable and test enable (named after the gate with ``_column`` and the
-column's number). Release 1.5 has 163 such copies, so its netlist holds 491 gates.
+column's number). Release 1.6 has 143 such copies, so its netlist holds 471 gates.
 
 What rests on the typical-only SRAM models
 ------------------------------------------

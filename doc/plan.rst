@@ -628,7 +628,9 @@ Clock trees, routing and closure
   repaired with the rest. Sign-off reads the two mode SDCs as they are.
 * Routing on M2 to M7 (M1 within cells), then a scripted timing ECO on the routed database
   (``flow/route_eco.tcl``): setup and hold on extracted wires at both corners, four rounds that
-  each route the changed nets again and are taken back if they make timing worse. The database as
+  each route the changed nets again and are taken back if they make timing worse, then two rounds
+  of setup alone with ``scan_en`` held at 0, as the functional mode holds it, since the timer
+  reads the sums' adders up to 6 ps slower that way than with it free. The database as
   the router left it is kept beside the result. Fillers follow, then the GDS merge. The ASAP7
   platform has no metal fill rules, so no metal fill is added.
 * Power recovery after the routed ECO (``flow/power_recover.tcl``). ASAP7's threshold twins
@@ -636,19 +638,22 @@ Clock trees, routing and closure
   higher threshold (SLVT to LVT, LVT to RVT) with no wire moved. Rounds at 200, 100, 50, 25 and
   12 ps of spare slack swap every cell that clears the step over the setup floor and a guard of
   20 ps, then take back each swapped cell on a path that ends under a floor, until none does.
-  The floors are 5 ps or the figure before the pass, whichever is higher, for setup and hold at
-  SS and FF with ``scan_en`` free, at 0 and (hold) at 1, but no more than the guard over 5 ps. A
-  swap moves the load on the clock pins and with it ends on no swapped cell's path, and a fall of
-  0.1 ps in the hold at SS, 21 ps over its margin, once took back every round. The guard stands for what the
+  The floors are the figure before the pass, but no more than the guard over 5 ps, for setup and
+  hold at SS and FF with ``scan_en`` free, at 0 and (hold) at 1. A swap moves the load on the
+  clock pins and with it ends on no swapped cell's path, and a fall of 0.1 ps in the hold at SS,
+  21 ps over its margin, once took back every round. A floor of at least 5 ps took back every
+  round of release 1.5, whose functional setup started at -0.44 ps. The guard stands for what the
   sign-off reads apart from the flow on slow, heavily loaded nets: without it a trial met the
   flow's floors and failed the sign-off's setup by 6.0 ps. Clock cells, gates, spares,
   synchronizer flops and the cells of port paths keep their threshold. A pass that ends under a
   floor, with a router violation, a changed clock tree or more SLVT cells is taken back whole.
   The tool's own power recovery changed no cell on this design, and downsizing saved 0.9 of
   319.6 mW in the tool's estimate for 300 new slew violations, so neither is used.
-* Broadcast registers. Every register of the window and front end that feeds more than one copy
-  is cloned after placement, one clone a copy of at most 24 loads, so no register drives two
-  copies.
+* Broadcast registers. Every register of the window and front end that feeds more than one copy,
+  or one copy and the shared logic, is cloned after placement, one clone a copy of at most 24
+  loads, so no register drives two copies or a copy and the shared logic. A top-level cell
+  belongs to the copy that all its fan-out lies in, up to twelve cells on, as in the routed
+  reports.
 
 RTL freeze
 ----------

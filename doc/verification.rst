@@ -531,9 +531,13 @@ On cts2 the stage spread misses because setup is not closed there (``sum_stage2`
 and reach misses because the clone step then kept registers with placed slack to spare. Every
 register that feeds more than one copy is now cloned. The final layout's figures come from
 ``make signoff`` on the frozen RTL, with 1,104 clones. The copy of a load is taken from its
-instance name. A cell that repair built without a module name is given to the copy that all its
-loads lie in, up to four cells on, and counts as shared logic otherwise; before that rule, five
-clones of the final layout reached a repair gate of their own copy and failed reach.
+instance name. A cell without a module name is given to the copy that all its loads lie in, up to
+twelve cells on, and counts as shared logic otherwise; before that rule, five clones of the final
+layout reached a repair gate of their own copy and failed reach. On layout run r16a two registers
+of the window drove the shared logic and, through such a top-level cell, copy 0, because the clone
+step then read a load's copy from its name alone and kept a register with loads in one copy and
+the shared logic. The clone step now uses the same rule and clones such a register (release 1.6,
+1,106 clones).
 
 Findings that changed the RTL
 -----------------------------

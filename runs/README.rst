@@ -77,6 +77,10 @@ route t20, inverters   3fbe106     GDS            +11.0     0         met   15  
 route r15a, reset fix  14d25f3     sign-off slk   +5.3      0         met   n/a        0    n/a        signoff-1.5.rst
 route r15b, reset fix  b5e8e7e     sign-off slk   +6.3      0         met   n/a        0    n/a        signoff-1.5.rst
 sign-off, release 1.5  256bd5f     sign-off       +6.3      0         met   30         0    105,722    signoff-1.5.rst
+route r16a, power-up   c5cc1ec     sign-off slk   +13.6     0         met   32         0    n/a        signoff-1.6.rst
+route r16b, clones     26935a3     GDS            +14.5     0         met   30         0    n/a        signoff-1.6.rst
+route r16c, PDN rows   26935a3+    route          +5.6      0         met   24         0    n/a        signoff-1.6.rst
+sign-off, release 1.6  26935a3     sign-off       +17.5     0         met   30         0    104,501    signoff-1.6.rst
 =====================  ==========  =============  ========  ========  ====  =========  ===  =========  ==========================
 
 Synthesis WNS is the synthesis tool's layout estimate. Routed WNS is the sign-off's at SS where

@@ -263,3 +263,34 @@ From commit 256bd5f, in a clean clone: ``make synth``, then ``make layout-final`
 is build/flow/results/asap7/lanai_dbf/base/6_final.def, SHA-1
 a493aa5d8813e7f44a24c3644eda204e39158e6b, both in the release run and in a build beside the
 working tree with six threads on commit b5e8e7e, whose RTL and flow are the release's.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new implementation with release 1.5's register file and one more change there:
+the data phase is cleared after five reset cycles without an accepted transfer, so that every
+control output is known after the power-on reset on a bus of one slave in four-state simulation
+(runs, Four-state power-up of release 1.6). Its layout flow repairs routed setup a second time
+with ``scan_en`` held at 0, keeps each power recovery floor at or under the slack before the pass,
+and clones a broadcast register that drives a copy and the shared logic, reading a top-level
+cell's copy from its fan-out (runs, Sign-off of release 1.6). The constraints, the ports,
+COPIES = 3 and both latencies are release 1.5's.
+
+Its whole sign-off from a clean checkout of commit 26935a3 ended ``SIGNOFF FAIL lanai_dbf (not
+signed off): 27 passed; failed: equiv``. The equiv check loses the partner of every clone on one
+clone of a register with a synchronous reset, and passes with that clone taken out, while the rtl
+check and our own proof of the final netlist pass; the row stands in signoff/pending as a fault of
+the check. The release meets the standard-cell power (78.55 mW against 80.7), passes the hand-off
+timing summary and the second DRC draw, and reads the tree's power (18.03 mW) and the mean
+``core_clk`` arrival (459.4 ps) better than releases 1.4 and 1.5, both still over their targets.
+The starting utilization (61.8%) equals release 1.4's. Global route overflow (30 tracks) is
+release 1.5's and worse than release 1.4's 21. The fault target of our equivalence proof still
+fails.
+
+Building release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+From commit 26935a3, in a clean clone: ``make synth``, then ``make layout-final``. The final DEF
+is build/flow/results/asap7/lanai_dbf/base/6_final.def, SHA-1
+d074e91206c176036304e7b1b4d2e30afc811ded, both in the release run and in layout run r16b, which
+was built beside the working tree with four threads.

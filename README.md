@@ -6,24 +6,29 @@ again for every candidate pair of beta and tc offsets to sum the squared error a
 luma and chroma apart. Slot 0 runs the picture's own offsets and is the only slot whose samples
 leave the block. It is one flat ASAP7 macro with 20 SRAMs, closed at 709 ps (1.41 GHz) at SS.
 
-![Routed layout of release 1.5: macros, logic band and the clock tree](runs/layout.png)
+![Routed layout of release 1.6: macros, logic band and the clock tree](runs/layout.png)
 
-Release 1.5 passes the sign-off command but is **not signed off**: `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 256bd5f ended `SIGNOFF PASS lanai_dbf: 28
-passed`, but three steps of the project's own checks failed and five of the project's targets are
-missed (What stays open; runs, Sign-off of release 1.5). Its register file refuses a transfer that
-the register file reset holds for a fourth cycle with the two-cycle ERROR inside the reset, and
-gives a data phase with no transfer a zero-wait OKAY after the release (the Lanai-DBF interface,
-Resets). Its layout flow is release 1.4's, which builds the top of the `core_clk` tree from the
-floorplan (a trunk and a balanced spine to taps along the logic band), stitches the chains again
-by clock leaf after the tree, and recovers power by threshold swaps after the routed timing ECO.
-The flow takes it from synthesis to the GDS merge in about nine minutes.
+Release 1.6 is **not signed off**: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit 26935a3 ended `SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: equiv`. The
+equiv check loses every clone's partner on one clone, which we count as a fault of that check
+(signoff/pending); our own proof of the final netlist stands in and passes. One step of the
+project's own checks fails as listed, and four of the project's targets are missed (What stays
+open; runs, Sign-off of release 1.6).
+
+Its register file refuses a transfer that the register file reset holds for a fourth cycle with
+the two-cycle ERROR inside the reset, gives a data phase with no transfer a zero-wait OKAY after
+the release, and clears the data phase after five reset cycles without a transfer, so its outputs
+are known inside the reset from any power-up state (the Lanai-DBF interface, Resets). Its layout flow builds the top of the `core_clk` tree from the floorplan (a
+trunk and a balanced spine to taps along the logic band), clones broadcast registers by copy,
+stitches the chains again by clock leaf after the tree, repairs routed timing with `scan_en` free
+and then held at 0, and recovers power by threshold swaps. The flow takes it from synthesis to the
+GDS merge in about eight minutes.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst holds the table of runs and their records.
-"Whole sign-off" is the release 1.5 run above; its layout is 482.5 x 241.4 um, and its final DEF
-has SHA-1 a493aa5d8813e7f44a24c3644eda204e39158e6b.
+"Whole sign-off" is the release 1.6 run above; its layout is 482.5 x 241.4 um, and its final DEF
+has SHA-1 d074e91206c176036304e7b1b4d2e30afc811ded.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -33,54 +38,51 @@ has SHA-1 a493aa5d8813e7f44a24c3644eda204e39158e6b.
 | window latency | 32 cycles | 29 on the final netlist, over three bench runs (workload, pictures, stalls) | whole sign-off, own checks |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 (the survivor of all, lanai_copy.sv:218, has an SBY proof that it changes no output with resets of two edges or more, `make formal-copy-reset`) | whole sign-off |
 | coverage | 90% of lines and branches | 100% and 100% | whole sign-off |
-| copy count | nearest 80,000 cells, 3 to 8 | 3 (81,717 cells in synthesis with the clock gates) | whole sign-off; runs, First synthesis and the copy count |
-| equivalence, synthesized and final netlists | proved | sign-off's equiv check passes. Its rtl check proves 25,681 of 27,001 registers' next states and rests the rest (slot 0's chroma stage-2 offsets among them) on 64 random runs of 20,000 cycles with no difference, not on a proof. Our own proof of the final netlist passes with each clone paired to its source and the spare flops unpaired (tools/README.rst) | whole sign-off; `make equivalence-final` in it and in CI |
-| setup and hold, SS/TT/FF, both modes | no negative slack | setup +6.3 ps (func SS), hold +9.4 ps (FF), shift setup +457.1 ps (SS) | whole sign-off |
-| shift mode clocks every gated flop | every scan input behind a clock gate timed | 19,700 of 19,700 behind 491 gates, in OpenSTA under the shift SDC, worst hold +9.9 ps at FF | own checks (`make gated-hold`) |
-| port registers near the mean arrival | 5% of the period or 30 ps | 16.0 ps at most (sign-off, against its 35.45 ps), 15.2 ps at SS and 13.4 ps at FF (our own check, against 30 ps) | whole sign-off, own checks |
-| clock slew at the clock pins | 60 ps | 32.6 ps at the registers' pins (sign-off); at every pin of both trees, gates and buffers included, in both modes: 55.8 ps at SS, 46.2 ps at TT, 42.1 ps at FF (our own check, 32,883 pins) | whole sign-off, own checks |
-| stage balance, filter and sums | within 100 ps, enables of clock gates included | 70.5 ps (-0.5 to +70.0 ps in our own report at SS; one sum stage 3 end at -0.5 ps there, where the sign-off reads +6.3 ps) | whole sign-off, own checks |
-| broadcast clones | at most 24 loads, one copy | 1,104 clones, at most 15 loads, none reaches two copies | whole sign-off, own checks |
-| SLVT share | 25% of cells | 9.4% | whole sign-off, own checks |
+| copy count | nearest 80,000 cells, 3 to 8 | 3 (83,024 cells in synthesis with the clock gates) | whole sign-off; runs, First synthesis and the copy count |
+| equivalence, synthesized and final netlists | proved | sign-off's equiv check fails (5 of 6 items) because it loses every clone's partner on one clone of a register with a synchronous reset (open, signoff/pending, a fault of the check); it passes with that clone taken out. Its rtl check passes, with 1,284 of 84,857 compare points (slot 0's chroma stage-2 offsets among them) resting on 64 random runs of 20,000 cycles with no difference, not on a proof. Our own proof of the final netlist passes with each clone paired to its source and the spare flops unpaired (tools/README.rst), and stands in for equiv | whole sign-off; `make equivalence-final` in it and in CI |
+| setup and hold, SS/TT/FF, both modes | no negative slack | setup +17.5 ps (func SS), hold +7.3 ps (FF), shift setup +448.4 ps (SS) | whole sign-off |
+| shift mode clocks every gated flop | every scan input behind a clock gate timed | 19,699 of 19,699 behind 471 gates, in OpenSTA under the shift SDC, worst hold +7.6 ps at FF | own checks (`make gated-hold`) |
+| port registers near the mean arrival | 5% of the period or 30 ps | 24.5 ps at most (sign-off, against its 35.45 ps), 29.6 ps at SS and 17.2 ps at FF (our own check, against 30 ps) | whole sign-off, own checks |
+| clock slew at the clock pins | 60 ps | 34.1 ps at the registers' pins (sign-off); at every pin of both trees, gates and buffers included, in both modes: 54.2 ps at SS, 38.9 ps at TT, 36.2 ps at FF (our own check, 32,142 pins) | whole sign-off, own checks |
+| stage balance, filter and sums | within 100 ps, enables of clock gates included | 30.7 ps (+14.4 to +45.1 ps in our own report at SS) | whole sign-off, own checks |
+| broadcast clones | at most 24 loads, one copy | 1,106 clones, at most 17 loads, none reaches two copies or a copy and the shared logic | whole sign-off, own checks |
+| SLVT share | 25% of cells | 7.6% | whole sign-off, own checks |
 | outline, pins, notch, macros, chains, layers | plan, Floorplan | 0 misses on the placed and the routed DEF | own checks; CI |
 | die area | at most 117,000 um2 | 116,476 um2 (482.544 x 241.380 um) | whole sign-off (goals) |
-| starting utilization | 62% | 61.6% on the L at placement (open, signoff/pending) | CI on f5cbf80, the release's layout |
-| cell area | below release 1.1's 18,203.5 um2 | 17,718.9 um2 | whole sign-off |
-| static IR drop | 3% per rail | 2.07% (14.5 mV) | whole sign-off |
-| standard-cell power on the workload | at most 80.7 mW | 81.41 mW at TT (250.53 mW less the macros' estimate of 169.12 mW): tree 19.23, flops 40.18, hold buffers 1.61, other logic 20.39 (open, signoff/pending) | whole sign-off; own checks (`make count`) |
-| hold buffers | at most half of release 1.2's 14,208 | 5,641 (1,169 on scan paths) | own checks (`make count`) |
-| mean `core_clk` register arrival at SS | 440 ps | 484.9 ps (open, signoff/pending) | own checks (`make count`) |
-| clock tree power | 17.8 mW | 19.23 mW (open, signoff/pending) | whole sign-off; own checks |
+| starting utilization | 62% | 61.8% on the L at placement (open, signoff/pending) | layout run r16b, the release's layout |
+| cell area | below release 1.1's 18,203.5 um2 | 17,665.9 um2 | whole sign-off |
+| static IR drop | 3% per rail | 2.01% (14.1 mV) | whole sign-off |
+| standard-cell power on the workload | at most 80.7 mW | 78.55 mW at TT (247.65 mW less the macros' estimate of 169.11 mW): tree 18.03, flops 38.95, hold buffers 1.20, other logic 20.36 | whole sign-off; own checks (`make count`) |
+| hold buffers | at most half of release 1.2's 14,208 | 4,006 (758 on scan paths) | own checks (`make count`) |
+| mean `core_clk` register arrival at SS | 440 ps | 459.4 ps, the sign-off's own figure 455.2 ps (open, signoff/pending) | own checks (`make count`) |
+| clock tree power | 17.8 mW | 18.03 mW (open, signoff/pending) | whole sign-off; own checks |
 | routing | no overflow, no violation | router: 0 violations; global route 30 tracks over the stated reserves (open, signoff/pending) | whole sign-off; layout log |
-| spare cells | about 1% of the standard cells, every register of the band within its region's reach | 83 groups, 996 cells; farthest registers 3.6 to 95.5 um against reaches of 15 to 106 um | own checks |
-| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows (a second draw was not run on this layout); LVS: 0 shorts, 0 opens | whole sign-off |
+| spare cells | about 1% of the standard cells, every register of the band within its region's reach | 83 groups, 996 cells; farthest registers 2.3 to 99.0 um against reaches of 15 to 106 um | own checks |
+| DRC and LVS | the kit's deck | DRC: no judged marker on 245 of 1,225 windows, nor on the second draw of 245 (`--seed 2`); LVS: 0 shorts, 0 opens | whole sign-off |
 
 ## What stays open
 
 signoff/pending lists what is not met, each with its figure and cause:
 
-- The register file reset now answers a held transfer inside the reset, so on a bus of one slave
-  its outputs in the reset depend on the power-up state. The four-state simulation with
-  `ahb_hready` wired to `ahb_hreadyout` reads them unknown from the power-on reset on, and no
-  register file that answers inside the reset passes it. CI counts those runs as the listed miss,
-  `make signoff` as failed (Lanai-DBF verification, Four-state reset simulation).
-- Standard-cell power is 81.41 mW against 80.7 mW. The power recovery took every round back,
-  because the flow's own timer read -0.44 ps of setup before the pass and its floor rule asks for
-  the 5 ps margin in that case; the rule waits for the next implementation (runs, Sign-off of
-  release 1.5).
-- The mean `core_clk` register arrival is 484.9 ps at SS against 440 ps, and the tree's power
-  19.23 mW against 17.8 mW. Tap counts, gate copies and stronger leaf drivers missed both. A
-  spine of inverters reached 451.4 ps and 18.57 mW on release 1.4's placement but broke the 60 ps
-  clock slew limit at four spine pins, by up to 3.5 ps at SS, so it is not in the flow (runs,
-  Release 1.4 trials).
-- The starting utilization is 61.6% on the L against 62%; row A's line pairs set the box.
-- Global routing leaves 30 tracks over its stated reserves after the tree, with no violation
-  after detailed routing.
-- Three steps of `make signoff` fail: the four-state runs on the bus of one slave (above), the
-  hand-off timing summary, which reads one end at -0.5 ps where the sign-off reads +6.3 ps on the
-  same path, and the fault target of our equivalence proof. On layouts with clock gate copies that proof passes, but
-  its fault target no longer shows where a damaged netlist breaks the register map, so a damaged
+- The sign-off's equiv check fails: it loses the partner of every clone (1,106) when the layout
+  holds the clone of `u_window.broadcast_source_luma_mask[4]`, a register with a synchronous
+  reset whose clone shares its D, CLK, SE and SI nets, and passes with that one clone taken out.
+  Its rtl check passes on the same netlist, and our own proof of the final netlist (`make
+  equivalence-final`) stands in. The row is a fault of the check (`tool:`).
+- The mean `core_clk` register arrival is 459.4 ps at SS against 440 ps, and the tree's power
+  18.03 mW against 17.8 mW. Tap counts, gate copies and stronger leaf drivers missed both, and a
+  spine of inverters broke the 60 ps clock slew limit (runs, Release 1.4 trials). Layout run
+  r16a, the same flow without the clone change, read 449.7 ps and 17.67 mW.
+- The starting utilization is 61.8% on the L against 62%; row A's line pairs set the box.
+- Global routing leaves 30 tracks over its stated reserves after the tree, most where the M5 to
+  M8 via arrays of the grid's strap columns cross the band, with no violation after detailed
+  routing. Arrays of three rows in place of six gave 24 tracks (layout run r16c), with their IR
+  drop not yet measured.
+- The fault target of our equivalence proof fails: on layouts with clock gate copies a damaged
   proof ends without an answer (tools/README.rst).
+- Within their targets, three figures are worse than release 1.5's: the port registers' farthest
+  arrival from the mean (29.6 ps at SS against 30 ps, 15.2 ps before), hold at FF (+7.3 ps, +9.4
+  ps before) and the synthesized cells (83,024, 81,717 before).
 
 ## Releases
 
@@ -95,12 +97,14 @@ one changed, what it left open and how it is built.
 | 1.3 | 65545f7 | `SIGNOFF PASS lanai_dbf: 28 passed; ...` (release 1.2 again) and `SIGNOFF PASS lanai_dbf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.3 |
 | 1.4 | 534a7f0 | `SIGNOFF PASS lanai_dbf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` (lock: `PASS lock 3 of 3` on its own) | runs, Sign-off of release 1.4 |
 | 1.5 | 256bd5f | `SIGNOFF PASS lanai_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` | runs, Sign-off of release 1.5 |
+| 1.6 | 26935a3 | `SIGNOFF FAIL lanai_dbf (not signed off): 27 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record` (equiv: signoff/pending, a fault of the check) | runs, Sign-off of release 1.6 |
 
-Releases 1.0 to 1.2, 1.4 and 1.5 are built with `make synth` and `make layout-final` at their
+Releases 1.0 to 1.2 and 1.4 to 1.6 are built with `make synth` and `make layout-final` at their
 commit, and release 1.3 with `make eco-layout` after those; the final DEF's SHA-1 is 928ea0c3...
-(1.0), 76e8bec6... (1.1), 82ab5873... (1.2), 0f63ad17... (1.3's ECO DEF), a7c3d886... (1.4) and
-a493aa5d... (1.5), given in full in runs/releases.rst. Release 1.3's ECO scripts and patches stand in eco/release-1.3,
-outside the build and CI, and run at commit 65545f7.
+(1.0), 76e8bec6... (1.1), 82ab5873... (1.2), 0f63ad17... (1.3's ECO DEF), a7c3d886... (1.4),
+a493aa5d... (1.5) and d074e912... (1.6), given in full in runs/releases.rst. Release 1.3's ECO
+scripts and patches stand in eco/release-1.3, outside the build and CI, and run at commit
+65545f7.
 
 ## Using it
 
@@ -133,8 +137,9 @@ project's own checks (below), the equivalence proof of the final netlist and its
 reads them back (`make handoff`, `make handoff-check`). Last come the proof of the beat queue's
 reset mutant (`make formal-copy-reset`) and the fetch tag check (`make fetch-tags`), which read
 only the RTL and run even when the layout was not built. It ends with the same kind of line and
-runs outside CI. It took 142 minutes on commit 534a7f0 (release 1.4), of which the sign-off
-command took 89. It then runs the metal-only ECO flow on the same layout with a stand-in edit that changes no function (one register file net driven again
+runs outside CI. On commit 26935a3 (release 1.6) it took about 194 minutes, of which the
+sign-off command took 134 with the second DRC draw and CI beside it; its last four steps ran again
+after the build machine's disk filled (runs, Sign-off of release 1.6). It then runs the metal-only ECO flow on the same layout with a stand-in edit that changes no function (one register file net driven again
 through two spare inverters of its nearest group): the held-net route, the compare with the base
 and their faults, and the sign-off's frozen check with the edit's nets excepted (eco/README.rst).
 The stand-in is no release and has no sign-off of its own.
@@ -153,8 +158,8 @@ in both modes (the summary fails `make handoff` on any failing endpoint; commit 
 earlier only reported it), and the clone and stage report. `make handoff-check` reads them back as an
 integrator would (LEF against the DEF, each model against the block's own port paths, both
 netlists linked), and `make handoff-check-fault` sees each check fail on damaged views
-(runs/handoff.rst). doc/integration.rst holds the integration notes. The views were built
-from the signed-off build.
+(runs/handoff.rst). doc/integration.rst holds the integration notes. Release 1.6's views were
+built and read back in its release run.
 
 ## Checks of our own
 
