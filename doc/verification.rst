@@ -123,7 +123,7 @@ run                                   what it adds
 ``+test=config``                      seven pictures with changing settings, each picture's first
                                       item held back on one stream until another stream has started
                                       the next picture
-``+test=resets +bus=direct ...``     the register file resets above on both buses, from a random
+``+test=resets +bus=direct ...``    the register file resets above on both buses, from a random
                                       power-up on the bus of one slave, then each reset alone in
                                       mid-traffic, an AHB write and read in the first cycle after
                                       each reset, reset with ``rec_valid`` high, both resets under

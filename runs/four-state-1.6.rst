@@ -40,14 +40,14 @@ Runs
 ``make four-state`` with the new testbench, final netlist of the layout run r16a (commit
 d2b6c47 with the register file change in the working tree, final DEF SHA-1 38dbe89b...):
 
-=========================================  =====================  ===========================
-run                                        release 1.5 RTL        release 1.6
-=========================================  =====================  ===========================
-RTL, decoder bus                           pass                   pass
-RTL, bus of one slave                      FAIL (X from cycle 11) pass
-synthesized netlist, both buses            not run                pass, pass
-final netlist, both buses                  not run                pass, pass
-=========================================  =====================  ===========================
+=========================================  ======================  ===========================
+run                                        release 1.5 RTL         release 1.6
+=========================================  ======================  ===========================
+RTL, decoder bus                           pass                    pass
+RTL, bus of one slave                      FAIL (X from cycle 11)  pass
+synthesized netlist, both buses            not run                 pass, pass
+final netlist, both buses                  not run                 pass, pass
+=========================================  ======================  ===========================
 
 .. code-block:: text
 
@@ -58,6 +58,8 @@ final netlist, both buses                  not run                pass, pass
    pass netlist_6_final direct bus
    6 passed, 0 failed
 
-The release 1.5 column ran the same script on a copy of release 1.5's ``lanai_regs.sv``. The
+The release 1.5 column ran the same script on a copy of release 1.5's ``lanai_regs.sv``. In the
+release run (runs, Sign-off of release 1.6) and in CI on commit 26935a3 the same six runs passed on
+release 1.6's netlists. The
 two-state testbench passed its twelve runs unchanged (``make bench``), and the sign-off's bench
 and coverage items passed (16 of 16, 3 of 3).

@@ -29,13 +29,13 @@ timing it in both timers on both SPEFs on release 1.5's layout:
   at sign-off and gave the hand-off 2.1 ps more slack than the sign-off on this path. On another
   end (``g_slot[1].u_sse.stage3_luma_total[0][20]``) it runs 3.8 ps the other way.
 
-=======================================  =============  ============
-timer, on the path                       hand-off SPEF  sign-off SPEF
-=======================================  =============  ============
-layout tool, as the hand-off runs it     -0.51 ps       -2.49 ps
-layout tool, joint inputs not counted    +8.37 ps       +6.35 ps
-OpenSTA set up as the sign-off           +8.42 ps       +6.30 ps
-=======================================  =============  ============
+===============================================  =============  =============
+timer, on the path                               hand-off SPEF  sign-off SPEF
+===============================================  =============  =============
+layout tool, as the hand-off runs it             -0.51 ps       -2.49 ps
+layout tool, inputs switching together ignored   +8.37 ps       +6.35 ps
+OpenSTA set up as the sign-off                   +8.42 ps       +6.30 ps
+===============================================  =============  =============
 
 The hand-off's timing reports keep the layout tool's reading, which is the more pessimistic of the
 two on adders. The flow now repairs setup a second time with ``scan_en`` held at 0 (two rounds,
