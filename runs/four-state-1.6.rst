@@ -59,7 +59,7 @@ final netlist, both buses                  not run                 pass, pass
    6 passed, 0 failed
 
 The release 1.5 column ran the same script on a copy of release 1.5's ``lanai_regs.sv``. In the
-release run (runs, Sign-off of release 1.6) and in CI on commit 26935a3 the same six runs passed on
-release 1.6's netlists. The
+release run (runs, Sign-off of release 1.6) the same six runs passed on release 1.6's netlists, and
+CI on commit 26935a3 passed its four (the RTL and the synthesized netlist). The
 two-state testbench passed its twelve runs unchanged (``make bench``), and the sign-off's bench
 and coverage items passed (16 of 16, 3 of 3).

@@ -125,10 +125,10 @@ and the GDS, the floorplan checks on the routed design with a fault of their own
 of the final netlist, and two groups of the sign-off on the routed design, both started as soon
 as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit of every path
 takes about 30 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
-side by side (scripts/ci.sh). From a clean clone of commit 534a7f0 with an empty HOME, CI took
-42 minutes (15 passed, 0 failed; its final DEF was release 1.4's byte for byte), beside the last
-steps of the release run. The path audit took 31 of them, since the shift mode now times the
-flops behind the clock gates. It ends with a line `N passed, N failed`.
+side by side (scripts/ci.sh). From a clean clone of commit 26935a3 with an empty HOME, CI took
+38 minutes (15 passed, 0 failed; its final DEF was release 1.6's byte for byte), beside the last
+steps of the release run. The path audit took 28 of them, since the shift mode times the flops
+behind the clock gates. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
 which must have the machine to itself. Then, one after the other on the same layout, it runs the
