@@ -37,8 +37,8 @@ control output known from there on, on both buses. Every later reset is checked 
 Runs
 ----
 
-``make four-state`` with the new testbench, final netlist of the layout run r16a (commit
-d2b6c47 with the register file change in the working tree, final DEF SHA-1 38dbe89b...):
+``make four-state`` with the new testbench, final netlist of the layout run r16a (built from the
+working tree that became commit c5cc1ec, final DEF SHA-1 38dbe89b...):
 
 =========================================  ======================  ===========================
 run                                        release 1.5 RTL         release 1.6
