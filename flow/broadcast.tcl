@@ -33,3 +33,12 @@ proc flat_cell_copy { inst copy_pattern depth } {
   }
   return [expr {[llength $owners] == 1 ? [lindex $owners 0] : ""}]
 }
+
+# The copy that a load's cell belongs to (copyN), by its name or else by its fan-out, or "" for
+# the shared logic.
+proc cell_copy { inst copy_pattern } {
+  if { [regexp $copy_pattern [string map {\\ {}} [$inst getName]] copy] } {
+    return copy[regsub -all {[^0-9]} $copy {}]
+  }
+  return [flat_cell_copy $inst $copy_pattern 12]
+}

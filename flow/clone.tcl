@@ -111,11 +111,9 @@ foreach register $registers {
     set copy ""
     set inst [[lindex $leaf 0] getInst]
     if { [[[lindex $leaf 0] getMTerm] getName] ne "SI" } {
-      if { ![regexp $copy_pattern [string map {\\ {}} [$inst getName]] copy] } {
-        set owner [flat_cell_copy $inst $copy_pattern 12]
-        if { $owner ne "" } {
-          set copy "g_slot\[[regsub -all {[^0-9]} $owner {}]\]"
-        }
+      set owner [cell_copy $inst $copy_pattern]
+      if { $owner ne "" } {
+        set copy "g_slot\[[regsub -all {[^0-9]} $owner {}]\]"
       }
       if { $copy eq "" } {
         incr shared

@@ -134,9 +134,7 @@ proc broadcast_leaves { net copy_pattern repeaters } {
     }
     if { [[$iterm getMTerm] getName] eq "SI" } {
       lappend leaves scan
-    } elseif { [regexp $copy_pattern [string map {\\ {}} [$inst getName]] copy] } {
-      lappend leaves copy[regsub -all {[^0-9]} $copy {}]
-    } elseif { [set owner [flat_cell_copy $inst $copy_pattern 12]] ne "" } {
+    } elseif { [set owner [cell_copy $inst $copy_pattern]] ne "" } {
       lappend leaves $owner
     } else {
       lappend leaves shared
