@@ -293,4 +293,5 @@ Building release 1.6
 From commit 26935a3, in a clean clone: ``make synth``, then ``make layout-final``. The final DEF
 is build/flow/results/asap7/lanai_dbf/base/6_final.def, SHA-1
 d074e91206c176036304e7b1b4d2e30afc811ded, both in the release run and in layout run r16b, which
-was built beside the working tree with four threads.
+was built beside the working tree with four threads. Commit 9d40def, which gives the clone step
+and the routed reports one procedure for a load's copy, rebuilt the same DEF (layout run r16d).
