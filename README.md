@@ -127,8 +127,9 @@ as the route stands: `signoff run --only constrained,sdc,exceptions` (its audit 
 takes about 30 minutes) and `--only macros,grid,routing,antenna,slack`. Independent steps run
 side by side (scripts/ci.sh). From a clean clone of commit 26935a3 with an empty HOME, CI took
 38 minutes (15 passed, 0 failed; its final DEF was release 1.6's byte for byte), beside the last
-steps of the release run. The path audit took 28 of them, since the shift mode times the flops
-behind the clock gates. It ends with a line `N passed, N failed`.
+steps of the release run, and the same on commit 9d40def in 34 minutes. The path audit took 28
+of them, since the shift mode times the flops behind the clock gates. It ends with a line `N
+passed, N failed`.
 
 `make signoff` rebuilds the design from synthesis to GDS and runs the sign-off command in full,
 which must have the machine to itself. Then, one after the other on the same layout, it runs the
